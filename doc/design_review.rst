@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan of ``tcx`` was reviewed against the requirements before design work
+started, by working concrete cases through it and recomputing its budgets.
+Every finding below was shown with a failing case, and the plan was changed as
+the fix column says. No requirement was eased. Where the design now differs
+from the fixed plan, the fix column says so. Tests named in code are runs of
+the testbench, selected with ``+test=NAME``. Figures of flow runs are kept in
+runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - DR-1
+     - The CRC state forwarded at S1 is stale for slots of one client 2 to 4
+       cycles apart. A 100G client issued in cycles 0, 2, 5 and 7 loses a
+       block from its CRC, because slot 5 takes slot 2's state before slot
+       2's S5 has updated it and then writes the old state back.
+     - serious
+     - The CRC state is forwarded at S5 from a history of S5 results matched
+       by client, and the residue stays forwarded at S1 and S2. The design
+       differs from the plan in the depth and the write-back. The history
+       holds five entries, of which H1 to H4 are compared, because two
+       emitting slots of a client are at least two cycles apart. Context
+       macro 8 holds only the CRC state, written at the end of S5, and the
+       residue is written from the S2 output register at t + 3.
+     - ``distance`` (one client at every distance 1 to 6, CRC checked against
+       the model), ``random``
+   * - DR-2
+     - A distance of 5 had no forwarding source. Slot 8's read met slot 3's
+       context write on one edge, which the macro model leaves undefined, and
+       by slot 8's S1 no register held slot 3's residue.
+     - serious
+     - A write register W holds the last residue written. With the earlier
+       residue write-back the read meets the write at distance 3 for the
+       residue and 5 for the CRC state. W is a copy of the S2 output register
+       and serves distance 3, the history serves distance 5, and the colliding
+       read is not issued.
+     - ``distance``, distances 3 and 5 in particular
+   * - DR-3
+     - A dedicated-only calendar cannot carry legal 240 Gb/s mixes at any
+       depth from 40 to 160. At 80 entries 2 x 40G with 16 x 10G need 90, and
+       1 x 100G with 14 x 10G need 88. With 100 ppm some mixes fail even at
+       160.
+     - serious
+     - The calendar is work-conserving. Shared entries, and dedicated entries
+       whose client has no word, go to the backlogged client with the least
+       free space. Capacity is 4.0 G blocks/s against 3.7504 G at every
+       depth.
+     - ``mixes`` (both mixes at ``CAL_DEPTH`` 80, no word dropped)
+   * - DR-4
+     - After a core reset both banks are empty and the root gate closes,
+       which freezes the issue pointer. A switch request waiting for the
+       empty bank to wrap never completes, and every ingress word is dropped.
+     - serious
+     - The calendar control runs on ``clk`` outside the root gate, a switch
+       from an empty bank takes effect at once, and the root enable includes
+       a requested or pending switch, one cycle before the first issue. The
+       plan's clear-pending term is gone, because a restart now clears no
+       memory. The root enable also holds for a busy ingest, busy counters
+       and a pending ring access.
+     - ``switch``, ``core_reset``
+   * - DR-5
+     - Credits returned after the root gate has closed are never counted.
+       After a few idle periods the count reaches 0 and the engine deadlocks.
+     - serious
+     - The return register and the credit count run on ``clk`` outside the
+       root gate, behind their own gate, which the credit input opens.
+     - ``switch`` (credits returned while idle, then full load)
+   * - DR-6
+     - A synchronous reset does not reach flops behind closed clock gates, so
+       the credit count and the issue pointer keep their power-up values (37
+       credits sent to a mapper loaded for 16). A four-state simulation hides
+       this, because a gate latch at X gives X edges that the simulator
+       treats as real.
+     - serious
+     - Every gate enable includes the reset of its domain, the minimum reset
+       length is stated in the Interface specification (section Clocks, resets
+       and modes), and the four-state
+       reset check starts with the gate latches at 0.
+     - four-state reset check, ``core_reset``, ``ring_reset``
+   * - DR-7
+     - With the macro clock 50 ps behind the register tree, hold into the
+       macros needs 108 ps against about 36 ps of ``SDFH`` clock-to-QN at FF,
+       about 2,200 hold cells.
+     - serious
+     - The macro clock pins are placed about 50 ps ahead of the register
+       leaves, which leaves about 8 ps to meet. With the 5% derate the paths
+       into the macros keep about 710 ps rather than the plan's 770 ps, as
+       the specification derives.
+     - ``signoff run`` slack at FF, hold-cell count in runs/
+   * - DR-8
+     - The floorplan regions did not fit. A column of three counter macros
+       (90 um) does not fit the 32 um north strip, and three context columns
+       with facing pins need 45 um, not 40.
+     - serious
+     - Macros stand in rows along the south and north core edges, with a
+       central band for the data flow, and the regions were recomputed. The
+       channel widths follow from each row's span (10.19 to 16.92 um on a
+       196 um core), and macro placement stops if one falls under 8 um.
+     - floorplan run, floorplan check script in CI
+   * - DR-9
+     - A 3% drop (18.9 mV) with one feed point per bump at 40 um needs M6 and
+       M7 straps about every 2 um per net, which leaves about 30% of M6, too
+       few tracks for the 538-bit bus from the merge to the encoder if it
+       runs over a macro row.
+     - serious
+     - The buses run in the central band, never over macros, and the grid
+       density is set from the drop budget together with the band's tracks.
+       The design differs from the plan in the M6 width. The straps are
+       0.16 um wide and leave three quarters of M6, for which the
+       specification estimates 20 to 28 mV, over the limit. The measured
+       drop decides, and the M6 straps are widened if it fails.
+     - placement drop estimate, ``signoff run`` ir and routing, global-route
+       overflow in runs/
+   * - DR-10
+     - Each partial ingress word takes a whole slot. More than about 4.7% of
+       two-block words from a 25G client at 80 entries overflow its queue,
+       and there is no backpressure.
+     - serious
+     - Throughput is guaranteed for full words, the Interface specification
+       (section Throughput) states the share of partial words that the
+       spare slots carry, and
+       partial words are merged correctly and counted.
+     - ``errors`` (partial words at every lane count, overflow counted),
+       ``random``
+   * - DR-11
+     - Fewer than about 9 initial credits plus the mapper's return latency
+       stall the engine with credits outstanding.
+     - minor
+     - The minimum initial count, 8 plus the return latency, is stated in the
+       Interface specification (section Egress and credits), and the
+       workload runs at it.
+     - ``workload``
+   * - DR-12
+     - A per-stage logic budget of 830 ps was optimistic, since ``SDFH``
+       clock-to-QN is 97 to 118 ps at SS.
+     - minor
+     - The plan lowered the budget to 785 ps. The specification derives 770
+       to 790 ps with the 5% derate.
+     - placed and routed timing in runs/
+   * - DR-13
+     - ``CAL_DEPTH`` moves the cell count only by about -1.8% to +3.5% over
+       its range, at 22 cells an entry.
+     - minor
+     - The specification says so. If the first synthesis lands outside that
+       reach, the planned size is corrected, never padded or cut.
+     - first-synthesis record in runs/, ``signoff run`` size
+
+The review did not check ring framing and the hop count under a ring reset,
+the crossing handshake under a reset of one side, sync-header and block-type
+error handling, counter widths and saturation, S0 at ``CAL_DEPTH`` 160,
+electromigration or chain lengths. The ``ring_reset``, ``core_reset`` and
+``errors`` runs exercise some of these, but none was reviewed. The changes
+made after the review (residue write-back at t + 3 with W at distance 3, the
+five-entry CRC history, the 263-bit buffer entry, the two-stage ingest and the
+restart by a context-valid flag) have not had a review of their own and are
+covered only by the runs named above.
