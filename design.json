@@ -1,0 +1,92 @@
+{
+  "top": "tcx",
+  "files": [
+    "rtl/tcx_sync.sv",
+    "rtl/tcx_reset_sync.sv",
+    "rtl/tcx_clock_gate.sv",
+    "rtl/tcx_ram_64x64.sv",
+    "rtl/tcx_ram_128x64.sv",
+    "rtl/tcx_ingest.sv",
+    "rtl/tcx_ingress_buffer.sv",
+    "rtl/tcx_calendar.sv",
+    "rtl/tcx_scheduler.sv",
+    "rtl/tcx_context.sv",
+    "rtl/tcx_transcoder.sv",
+    "rtl/tcx_crc.sv",
+    "rtl/tcx_egress.sv",
+    "rtl/tcx_counters.sv",
+    "rtl/tcx_regs.sv",
+    "rtl/tcx_ring_cdc.sv",
+    "rtl/tcx_ring.sv",
+    "rtl/tcx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tcx_tb",
+    "files": [
+      "model/tcx_model_pkg.sv",
+      "tb/tcx_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=distance",
+      "+test=mixes",
+      "+test=switch",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=errors",
+      "+test=ring",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tcx_model_pkg.sv",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/tcx_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_blocks_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
