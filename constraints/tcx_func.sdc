@@ -1,0 +1,85 @@
+# clocks
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -setup 120 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks {clk ring_clk}]
+}
+
+# test controls
+# scan_en is 0 in normal operation, so scan flops load their D pins and
+# every clock gate follows its own enable
+set_case_analysis 0 [get_ports scan_en]
+# scan_mode is 0 in normal operation, so both reset synchronizers drive the
+# internal resets
+set_case_analysis 0 [get_ports scan_mode]
+
+# port environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the register files have a typical view only, so they carry a wider derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+
+# port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# ingress
+set ingress [get_ports {ing_valid[*] ing_client[*] ing_block[*]}]
+set_input_delay {*}$core -max 400 $ingress
+set_input_delay {*}$core -min 0 $ingress
+
+# egress
+set egress [get_ports {egr_valid egr_block[*] egr_crc[*] egr_client[*] egr_last}]
+set_output_delay {*}$core -max 500 $egress
+set_output_delay {*}$core -min 0 $egress
+set_input_delay {*}$core -max 450 [get_ports egr_credit]
+set_input_delay {*}$core -min 0 [get_ports egr_credit]
+
+# control ring
+set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]
+set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]
+set_input_delay {*}$ring -max 1800 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 1800 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# scan chains
+# the tester holds scan_in and ignores scan_out in normal operation, so both
+# are timed from the clock edge alone
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core 0 $core_scan_in
+set_output_delay {*}$core 0 $core_scan_out
+set_input_delay {*}$ring 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring 0 [get_ports {scan_out[7]}]
+
+# resets
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+# rst_n and ring_rst_n assert asynchronously and release through two-flop
+# synchronizers, so only their delay to the synchronizers is bounded
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# the synchronizers time the release, so the clear pins need no removal check
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# clock crossings
+# clk and ring_clk are asynchronous and every crossing ends in a synchronizer
+# or a held handshake word, so the path is bounded to one clk period
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# the same bound towards the core
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# an asynchronous capture has no hold relation to the launching clock
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# the same towards the core
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
