@@ -1,0 +1,84 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_PNR ?= /usr/local/bin/laypnr
+FLOW_VIEWER ?= openroad
+FLOW_CORES ?= 8
+FLOW_WORK := $(FLOW_ROOT)/build/flow
+FLOW_NETLIST ?= $(FLOW_ROOT)/build/synth/tcx.v
+FLOW_SDC ?= $(FLOW_ROOT)/constraints/tcx_func.sdc
+FLOW_PLATFORM ?= $(FLOW_ROOT)/build/platform/asap7_m7
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/tcx/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/tcx/base
+
+# The netlist and constraints are copied in as the stock flow's synthesis
+# results, and -o keeps make from running its own synthesis over them.
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	PLATFORM_DIR=$(FLOW_PLATFORM) \
+	OPENROAD_EXE=$(FLOW_PNR) \
+	NUM_CORES=$(FLOW_CORES) \
+	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
+	SDC_FILE=$(FLOW_SDC) \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-def flow-picture \
+	flow-ir flow-check flow-check-cases flow-clean FORCE
+
+# Copied when their content differs, so that pointing FLOW_NETLIST or
+# FLOW_SDC at an older file still starts the flow again.
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) FORCE
+	mkdir -p $(FLOW_RESULTS)
+	cmp -s $< $@ || { cp $< $@ && rm -f $(FLOW_RESULTS)/1_synth.odb; }
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) FORCE
+	mkdir -p $(FLOW_RESULTS)
+	cmp -s $< $@ || { cp $< $@ && rm -f $(FLOW_RESULTS)/1_synth.odb; }
+
+FORCE:
+
+# stages
+flow-synth: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) synth
+
+flow-floorplan: flow-synth
+	$(FLOW_MAKE) floorplan
+
+flow-place: flow-floorplan
+	$(FLOW_MAKE) place
+
+flow-cts: flow-place
+	$(FLOW_MAKE) cts
+
+flow-route: flow-cts
+	$(FLOW_MAKE) route
+
+# The open tools cannot read laypnr's databases, so they get DEF copies.
+$(FLOW_WORK)/tcx_%.def: $(FLOW_RESULTS)/%.odb $(FLOW_ROOT)/flow/write_def.tcl
+	DB_IN=$< DEF_OUT=$@ $(FLOW_PNR) -exit -no_init $(FLOW_ROOT)/flow/write_def.tcl \
+		> $(FLOW_LOGS)/write_def_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/write_def_$*.log; exit 1; }
+
+flow-def: $(FLOW_WORK)/tcx_2_floorplan.def $(FLOW_WORK)/tcx_3_place.def
+
+flow-picture: $(FLOW_WORK)/tcx_3_place.def
+	QT_QPA_PLATFORM=offscreen DEF_IN=$< PNG_OUT=$(FLOW_WORK)/tcx_place.png \
+		PLATFORM_DIR=$(FLOW_PLATFORM) \
+		$(FLOW_VIEWER) -exit -no_init $(FLOW_ROOT)/flow/picture.tcl
+
+flow-ir: flow-place
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ir_estimate.tcl RUN_LOG_NAME_STEM=3_ir_estimate
+
+# checks
+flow-check: $(FLOW_WORK)/tcx_2_floorplan.def $(FLOW_WORK)/tcx_3_place.def
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --stage floorplan \
+		--def $(FLOW_WORK)/tcx_2_floorplan.def --platform $(FLOW_PLATFORM) --config $(FLOW_ROOT)/flow/config.mk
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --stage place \
+		--def $(FLOW_WORK)/tcx_3_place.def --platform $(FLOW_PLATFORM) --config $(FLOW_ROOT)/flow/config.mk
+
+flow-check-cases: flow-place
+	TCX_ROOT=$(FLOW_ROOT) $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/tests/cases/floorplan/place_checks_cases.tcl \
+		RUN_LOG_NAME_STEM=place_checks_cases
+	python3 $(FLOW_ROOT)/tests/cases/floorplan/run_cases.py --platform $(FLOW_PLATFORM)
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
