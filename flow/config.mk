@@ -1,0 +1,56 @@
+TCX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TCX_FLOW := $(TCX_ROOT)/flow
+
+export DESIGN_NAME = tcx
+export DESIGN_NICKNAME = tcx
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(TCX_ROOT)/build/platform/asap7_m7
+
+# netlist and constraints from synthesis
+export SYNTH_NETLIST_FILES ?= $(TCX_ROOT)/build/synth/tcx.v
+export SDC_FILE ?= $(TCX_ROOT)/constraints/tcx_func.sdc
+
+# the block is signed off at SS, 0.63 V and 100 C, and the platform's default corner is the fast one
+export CORNER = WC
+
+# Synthesis maps to all three flavours. RVT comes first, since the flops,
+# taps, ties and fillers take the first one.
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# the register files have no layout, only their abstract
+export GDS_ALLOW_EMPTY = fakeregfile_.*
+
+# seven metal layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# floorplan
+# DIE_AREA and CORE_AREA stay unset until RTL freeze, and the floorplan
+# hook derives the outline from the netlist at 46% utilization until then
+export PRE_FLOORPLAN_TCL = $(TCX_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL = $(TCX_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TCX_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TCX_FLOW)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# power grid
+export PDN_TCL = $(TCX_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TCX_FLOW)/pdn_feeds.tcl
+
+# placement
+# The rows are 40% full after the scan swap and 43% after repair. A target
+# density of 0.55 keeps related logic close and leaves ten points for the
+# clock tree and timing repair.
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(TCX_FLOW)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TCX_FLOW)/detail_place.tcl
+
+# Every port is registered next to its edge, so port buffers would only add delay.
+export DONT_BUFFER_PORTS = 1

@@ -1,0 +1,133 @@
+set halo 2.0
+set min_channel 8.0
+set min_row_piece 14.0
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [expr { double([$core xMin]) / $dbu }]
+set core_ly [expr { double([$core yMin]) / $dbu }]
+set core_ux [expr { double([$core xMax]) / $dbu }]
+set core_uy [expr { double([$core yMax]) / $dbu }]
+set scale [expr { ($core_ux - $core_lx) / 196.0 }]
+set track_pitch [expr { double([[[[ord::get_db] getTech] findLayer M4] getPitch]) / $dbu }]
+
+# Each group lists its master, core edge, x span on a 196 um wide core and
+# the orientations from west to east. C marks a channel to the macro before,
+# A a macro that abuts it back to back.
+set groups {
+  {u_ingress_buffer fakeregfile_128x64 south 22 90 {MY C-R0 A-MY C-R0 A-MY}}
+  {u_counters fakeregfile_64x64 south 100 142 {R0 A-MY C-R0}}
+  {u_context fakeregfile_64x64 north 22 138 {R0 A-MY C-R0 A-MY C-R0 A-MY C-R0 A-MY C-R0}}
+}
+
+set channels {}
+set rows {}
+foreach group $groups {
+  lassign $group pattern master_name edge span_lx span_ux slots
+
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] != "BLOCK" || ![string match "*${pattern}*" [$inst getName]] } {
+      continue
+    }
+    if { [$master getName] != $master_name } {
+      error "[$inst getName] is a [$master getName], $master_name expected"
+    }
+    if { ![regexp {g_ram\\?\[([0-9]+)\\?\]} [$inst getName] -> index] } {
+      error "[$inst getName]: no g_ram index"
+    }
+    lappend found [list $index $inst]
+  }
+  if { [llength $found] != [llength $slots] } {
+    error "$pattern: [llength $found] macros found, [llength $slots] expected"
+  }
+  set found [lsort -integer -index 0 $found]
+
+  set master [[lindex $found 0 1] getMaster]
+  set width [expr { double([$master getWidth]) / $dbu }]
+  set height [expr { double([$master getHeight]) / $dbu }]
+  set span_lx [expr { $core_lx + $span_lx * $scale }]
+  set span_ux [expr { $core_lx + $span_ux * $scale }]
+  set channel_count [llength [lsearch -all $slots C-*]]
+  set channel [expr { ($span_ux - $span_lx - [llength $slots] * $width) / max(1, $channel_count) }]
+  if { $channel_count > 0 && $channel < $min_channel } {
+    error [format "%s: channels of %.2f um are under %.1f um, so the core is too narrow" \
+      $pattern $channel $min_channel]
+  }
+  if { $edge == "south" } {
+    set y $core_ly
+  } else {
+    set y [expr { $core_uy - $height }]
+  }
+
+  set x $span_lx
+  set previous_ux ""
+  foreach slot $slots entry $found {
+    lassign [split $slot -] gap orient
+    if { $orient == "" } {
+      set orient $gap
+    } elseif { $gap == "C" } {
+      set x [expr { $x + $channel }]
+    }
+    set inst [lindex $entry 1]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+
+    # place_macro puts the pins on the M4 tracks, which can lift a north
+    # macro past the core edge by part of a track
+    set box [$inst getBBox]
+    if { [$box yMax] > [$core yMax] } {
+      $inst setPlacementStatus PLACED
+      place_macro -macro_name [$inst getName] -orientation $orient \
+        -location [list $x [expr { $y - $track_pitch }]]
+      set box [$inst getBBox]
+    }
+    $inst setPlacementStatus FIRM
+
+    set lx [expr { double([$box xMin]) / $dbu }]
+    set ux [expr { double([$box xMax]) / $dbu }]
+    if { $gap == "C" } {
+      lappend channels [list $previous_ux $lx $edge $height]
+    }
+    if { $previous_ux == "" } {
+      dict set rows $pattern lx $lx
+    }
+    set previous_ux $ux
+    puts [format "tcx macros: %-48s %s %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+      $lx [expr { double([$box yMin]) / $dbu }]]
+    set x [expr { $x + $width }]
+  }
+  dict set rows $pattern ux $previous_ux
+  dict set rows $pattern height $height
+  puts [format "tcx macros: %s, %d macros from x %.2f to %.2f, channels %.2f um" \
+    $pattern [llength $found] [dict get $rows $pattern lx] $previous_ux $channel]
+}
+
+# ingress buffer to counters channel
+set ingress_ux [dict get $rows u_ingress_buffer ux]
+set counters_lx [dict get $rows u_counters lx]
+if { $counters_lx - $ingress_ux < $min_channel } {
+  error [format "ingress buffer to counters: %.2f um, under %.1f um" \
+    [expr { $counters_lx - $ingress_ux }] $min_channel]
+}
+set height [expr { min([dict get $rows u_ingress_buffer height], [dict get $rows u_counters height]) }]
+lappend channels [list $ingress_ux $counters_lx south $height]
+
+# channel blockages
+# The row pieces left in the channels are too short for taps, so cut_rows
+# drops them as well.
+foreach channel $channels {
+  lassign $channel lx ux edge height
+  if { $edge == "south" } {
+    set ly $core_ly
+    set uy [expr { $core_ly + $height + $halo }]
+  } else {
+    set ly [expr { $core_uy - $height - $halo }]
+    set uy $core_uy
+  }
+  odb::dbBlockage_create $block [expr { round($lx * $dbu) }] [expr { round($ly * $dbu) }] \
+    [expr { round($ux * $dbu) }] [expr { round($uy * $dbu) }]
+  puts [format "tcx macros: channel blockage %.3f %.3f %.3f %.3f" $lx $ly $ux $uy]
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $min_row_piece

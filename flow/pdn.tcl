@@ -1,0 +1,34 @@
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid, with the M7 straps as the block's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins {M7}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# With one feed point a bump, most of the drop is the spreading out of that
+# point, which the density of M7 and M5 sets. The M6 straps stay 0.288 um
+# wide, so that 20 of every 31 tracks remain for the west-east buses.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 2.0 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 2.0 -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 1.5 -offset 0.5
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays put the M6 to M7 cuts 34 nm apart, under the
+# deck's 45 nm.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# macro grid
+# The halo is half that of the rows, so that the core's M5 straps still
+# reach the first row beside a macro.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_.*} \
+  -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 2.0 -offset 0.5
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

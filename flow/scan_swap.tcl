@@ -1,0 +1,60 @@
+source [file join [file dirname [info script]] scan_cells.tcl]
+
+set block [ord::get_db_block]
+set port [$block findBTerm scan_en]
+if { $port == "NULL" } {
+  error "no scan_en port"
+}
+set scan_en [$port getNet]
+if { $scan_en == "NULL" } {
+  set scan_en [odb::dbNet_create $block scan_en]
+  $port connect $scan_en
+}
+
+set swapped 0
+set kept {}
+set synchronizers 0
+foreach inst [$block getInsts] {
+  set twin [tcx_scan_twin $inst]
+  if { $twin == "NULL" } {
+    if { [tcx_is_synchronizer $inst] && [string match DFF* [[$inst getMaster] getName]] } {
+      incr synchronizers
+    }
+    if { [regexp {^(DFF|DHL|DLL|SDF)} [[$inst getMaster] getName]] } {
+      dict incr kept [[$inst getMaster] getName]
+    }
+    continue
+  }
+
+  # the scan flop has two pins more, which swapMaster refuses, so the
+  # instance is made anew under its own name
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != "NULL" } {
+      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $twin $name]
+  dict for {pin net} $nets {
+    [$inst findITerm $pin] connect $net
+  }
+  [$inst findITerm SE] connect $scan_en
+
+  # SI is held on scan_en until the chains are stitched by location after
+  # global placement
+  [$inst findITerm SI] connect $scan_en
+  incr swapped
+}
+
+puts "tcx scan: $swapped flops swapped to scan flops, $synchronizers synchronizer flops kept"
+
+# The crossings always hold synchronizers, so finding none means their
+# names have changed and they would have gone into the chains.
+if { $synchronizers == 0 } {
+  error "no synchronizer flops found"
+}
+dict for {master count} $kept {
+  puts "tcx scan: $count $master kept"
+}

@@ -1,0 +1,5 @@
+create_clock -name clk -period 1000 [get_ports clk]
+set_input_delay 400 -clock clk [get_ports {ing_*}]
+set_input_delay 400 -clock clk [get_ports ing_blocks*]
+set_output_delay 500 -clock clk [get_ports egr_*]
+set_false_path -to [get_pins u_missing/D]
