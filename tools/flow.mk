@@ -60,6 +60,10 @@ $(FLOW_WORK)/tcx_%.def: $(FLOW_RESULTS)/%.odb $(FLOW_ROOT)/flow/write_def.tcl
 
 flow-def: $(FLOW_WORK)/tcx_2_floorplan.def $(FLOW_WORK)/tcx_3_place.def
 
+$(FLOW_WORK)/tcx_%.v: $(FLOW_RESULTS)/%.odb $(FLOW_ROOT)/flow/write_netlist.tcl
+	DB_IN=$< NETLIST_OUT=$@ $(FLOW_PNR) -exit -no_init $(FLOW_ROOT)/flow/write_netlist.tcl \
+		> $(FLOW_LOGS)/write_netlist_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/write_netlist_$*.log; exit 1; }
+
 flow-picture: $(FLOW_WORK)/tcx_3_place.def
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< PNG_OUT=$(FLOW_WORK)/tcx_place.png \
 		PLATFORM_DIR=$(FLOW_PLATFORM) \
