@@ -1,5 +1,5 @@
 module tcx #(
-  parameter int CAL_DEPTH = 80
+  parameter int CAL_DEPTH = 160
 ) (
   input  logic         clk,
   input  logic         rst_n,
