@@ -5,9 +5,9 @@ The plan of ``tcx`` was reviewed against the requirements before design work
 started, by working concrete cases through it and recomputing its budgets.
 Every finding below was shown with a failing case, and the plan was changed as
 the fix column says. No requirement was eased. Where the design now differs
-from the fixed plan, the fix column says so. Tests named in code are runs of
-the testbench, selected with ``+test=NAME``. Figures of flow runs are kept in
-runs/.
+from the fixed plan, the second table lists the change. Tests named in code are
+runs of the testbench, selected with ``+test=NAME``. Figures of flow runs are
+kept in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -26,11 +26,8 @@ runs/.
      - serious
      - The CRC state is forwarded at S5 from a history of S5 results matched
        by client, and the residue stays forwarded at S1 and S2. The design
-       differs from the plan in the depth and the write-back. The history
-       holds five entries, of which H1 to H4 are compared, because two
-       emitting slots of a client are at least two cycles apart. Context
-       macro 8 holds only the CRC state, written at the end of S5, and the
-       residue is written from the S2 output register at t + 3.
+       has since changed the history depth and the write-back (see Changes
+       after the review).
      - ``distance`` (one client at every distance 1 to 6, CRC checked against
        the model), ``random``
    * - DR-2
@@ -38,23 +35,22 @@ runs/.
        context write on one edge, which the macro model leaves undefined, and
        by slot 8's S1 no register held slot 3's residue.
      - serious
-     - A write register W holds the last residue written. With the earlier
-       residue write-back the read meets the write at distance 3 for the
-       residue and 5 for the CRC state. W is a copy of the S2 output register
-       and serves distance 3, the history serves distance 5, and the colliding
-       read is not issued.
+     - A write register W holds the last residue written, and the colliding
+       read is not issued. With the earlier residue write-back of the design
+       the collision moves to distance 3 for the residue, which W serves, and
+       stays at 5 for the CRC state, which the history serves.
      - ``distance``, distances 3 and 5 in particular
    * - DR-3
      - A dedicated-only calendar cannot carry legal 240 Gb/s mixes at any
        depth from 40 to 160. At 80 entries 2 x 40G with 16 x 10G need 90, and
-       1 x 100G with 14 x 10G need 88. With 100 ppm some mixes fail even at
-       160.
+       1 x 100G with 14 x 10G need 88. With 100 ppm both fail at 160 as well,
+       needing 164 and 161 entries.
      - serious
      - The calendar is work-conserving. Shared entries, and dedicated entries
        whose client has no word, go to the backlogged client with the least
        free space. Capacity is 4.0 G blocks/s against 3.7504 G at every
        depth.
-     - ``mixes`` (both mixes at ``CAL_DEPTH`` 80, no word dropped)
+     - ``mixes`` (both mixes at ``CAL_DEPTH`` 160, no word dropped)
    * - DR-4
      - After a core reset both banks are empty and the root gate closes,
        which freezes the issue pointer. A switch request waiting for the
@@ -103,8 +99,9 @@ runs/.
      - serious
      - Macros stand in rows along the south and north core edges, with a
        central band for the data flow, and the regions were recomputed. The
-       channel widths follow from each row's span (10.19 to 16.92 um on a
-       196 um core), and macro placement stops if one falls under 8 um.
+       channel widths follow from each row's span (9.80 to 16.36 um on the
+       193.374 um core of R002), and macro placement stops if one falls under
+       8 um.
      - floorplan run, floorplan check script in CI
    * - DR-9
      - A 3% drop (18.9 mV) with one feed point per bump at 40 um needs M6 and
@@ -151,15 +148,79 @@ runs/.
        its range, at 22 cells an entry.
      - minor
      - The specification says so. If the first synthesis lands outside that
-       reach, the planned size is corrected, never padded or cut.
-     - first-synthesis record in runs/, ``signoff run`` size
+       reach, the planned size is corrected, never padded or cut. R001 measured
+       about 52 cells an entry and 40,878 placed cells, outside the reach, so
+       the planned size was corrected and ``CAL_DEPTH`` set to 160 (46,301
+       placed cells in R002).
+     - R001, R002, ``signoff run`` size
+
+Changes after the review
+------------------------
+
+The design departs from the reviewed plan in the points below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - reason
+     - covering runs
+   * - The residue is written to context macros 0 to 7 from the S2 output
+       register at the end of t + 3, not after S5. Distances 1 and 2 take it
+       from the S2 output register, distance 3 from W and 4 or more from
+       memory.
+     - The residue is final in the S2 output register. Writing it there saves
+       carrying 460 bits through S3 to S5, and the only forwarding registers
+       left are the S2 output register and W.
+     - ``distance``, ``workload``, ``random``
+   * - The CRC state has the ninth context macro to itself, written at the
+       end of S5. A history of S5 results serves distances 2 to 5 and memory
+       serves 6 or more. Distance 1 cannot occur between emitting slots.
+     - A macro takes one write per cycle, and the residue and the CRC state
+       are written in different cycles. Two emitting slots of a client are at
+       least two cycles apart, so S5 has no one-cycle loop.
+     - ``distance``, ``random``
+   * - ``CAL_DEPTH`` is 160 instead of 80.
+     - R001 placed 40,878 cells at 80, 18% under the planned 50,000 and
+       outside the reach of ``CAL_DEPTH``, and 160 comes nearest within 40 to
+       160.
+     - every bench run at 160 (R002), ``mixes`` and ``workload`` in
+       particular, R001, R002
+   * - A buffer entry holds four 65-bit records (control flag and payload
+       after replacement) and the lane count, 263 of its 320 bits, instead of
+       the 264 block bits with the lane count and flags in the spare bits.
+     - The header and type checks and the replacement are done in ingest, so
+       the sync header reduces to one flag and the datapath needs no second
+       check.
+     - ``errors``, ``random``
+   * - The restart and the snapshot request are driven as 20-bit one-hot
+       strobes, beside the client number that the slot stages compare.
+     - Each client's queue state, accumulators and clock gates take their own
+       strobe bit, with no client decode in their enable paths.
+     - ``ring`` (restart and snapshots under traffic), ``core_reset``,
+       ``random``
+   * - The counters are written back two cycles after their read, with the
+       read data registered in between.
+     - The read data is registered before the adders to keep the macro
+       outputs off the carry paths. The write then lands two clients behind
+       the read, so the rotation never reads and writes one address in one
+       cycle.
+     - ``workload``, ``errors``, ``ring``, ``random``
+   * - A restart clears a context-valid flag and marks the counters for
+       clearing at the client's next turn, instead of clearing the context
+       and the counters before the client's first slot.
+     - The restart takes effect in one cycle and needs no memory clear, so
+       the root enable needs no clear-pending term.
+     - ``ring`` (restart under traffic), ``errors``
+
+None of these changes has been through a review of its own yet. They are
+covered only by the runs named above.
 
 The review did not check ring framing and the hop count under a ring reset,
 the crossing handshake under a reset of one side, sync-header and block-type
 error handling, counter widths and saturation, S0 at ``CAL_DEPTH`` 160,
 electromigration or chain lengths. The ``ring_reset``, ``core_reset`` and
-``errors`` runs exercise some of these, but none was reviewed. The changes
-made after the review (residue write-back at t + 3 with W at distance 3, the
-five-entry CRC history, the 263-bit buffer entry, the two-stage ingest and the
-restart by a context-valid flag) have not had a review of their own and are
-covered only by the runs named above.
+``errors`` runs exercise some of these, but none was reviewed. S0 at 160 is
+now the design's own depth. R002 shows no setup violation after placement with
+ideal clocks, but the S0 path has not been reviewed.

@@ -276,7 +276,7 @@ fills the queues and loses words, which are counted in DROPPED_WORDS.
 Calendar and scheduling
 -----------------------
 
-The calendar has two banks of ``CAL_DEPTH`` entries (80 in this design). Each
+The calendar has two banks of ``CAL_DEPTH`` entries (160 in this design). Each
 entry names a client and is either dedicated to it or shared. The active bank
 issues one entry per cycle, from entry 0 to its length less one, and then wraps
 to entry 0. The ring writes only the inactive bank (entries and length). A
@@ -301,7 +301,7 @@ cycle. The switch pending flag in ENGINE_STATUS is set from the write until
 the switch has taken effect.
 
 Software gives each client the whole entries that its rate with 100 ppm fills
-(one entry is worth 4000 / ``CAL_DEPTH`` million blocks per second, 50 at 80
+(one entry is worth 4000 / ``CAL_DEPTH`` million blocks per second, 25 at 160
 entries) and leaves the rest shared.
 
 513-bit block
@@ -599,7 +599,7 @@ Colliding requests
    * - ring write of CAL_ENTRY or CAL_LENGTH against issue
      - no conflict, the ring writes only the inactive bank
    * - ring write of CAL_ENTRY or CAL_LENGTH in the cycle a switch takes
-     effect
+       effect
      - the write lands in the bank that becomes active
    * - CAL_SWITCH against issue
      - the switch waits for the wrap, so every entry of the active bank is used

@@ -13,11 +13,13 @@ north edge, on its own clock, programs the engine and reads its counters.
 
 The block is implemented flat, as one level, on the ASAP7 PDK reduced to seven
 metal layers. It runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) and
-holds about 50,000 placed cells and 17 SRAM macros. The ports, formats,
-registers, ring protocol and reset behaviour are defined in the Interface
-specification and are not repeated here. Figures called estimates below rest
-on library data, hand calculation or the typical-only macro models. Measured
-figures are recorded in runs/.
+holds 17 SRAM macros. The requirements ask for about 50,000 placed cells, and
+run R002 places 46,301 at ``CAL_DEPTH`` 160 (see Cell count and CAL_DEPTH).
+The ports, formats, registers, ring protocol and reset behaviour are defined in
+the Interface specification and are not repeated here. Figures called
+estimates below rest on library data, hand calculation or the typical-only
+macro models. Every measured figure names its run, and the runs are recorded
+in runs/.
 
 Units
 -----
@@ -37,8 +39,8 @@ Units
      - five buffer macros
    * - calendar
      - ``tcx_calendar``
-     - two entry banks, bank lengths, issue pointer, entry register, bank
-       switch
+     - two entry banks, bank lengths, following-entry index, entry register,
+       bank switch
    * - scheduler
      - ``tcx_scheduler``
      - per-client queue state, slot owner, back-to-back flag, read addresses
@@ -61,8 +63,8 @@ Units
        UNPROVISIONED_WORDS
    * - registers
      - ``tcx_regs``
-     - core side of ring accesses, register decode, restart and calendar
-       strobes
+     - core side of ring accesses, register decode, calendar and credit
+       strobes, one-hot restart and snapshot strobes
    * - control ring
      - ``tcx_ring``, ``tcx_ring_cdc``
      - framing, hop byte, status, posted reads, crossing of one access into
@@ -73,7 +75,9 @@ Units
      - macros, ICG cell, two-flop synchronizer, reset synchronizer
 
 A signal named ``sN_*`` belongs to stage N of its slot. It is either a
-register loaded at the end of stage N-1 or logic of stage N.
+register loaded at the end of stage N-1 or logic of stage N. Cycle n ends with
+the rising edge that loads the registers written in cycle n, and a value loaded
+by that edge is held in cycle n + 1.
 
 Pipeline
 --------
@@ -104,11 +108,19 @@ A word reaches the ingress buffer two cycles after it is captured at the port.
      - p + 3
      - the word is visible in the queue state and can be issued
 
-The port registers have no reset. A word sampled at T0 is therefore checked
-like any other. The buffer is written at the end of I1, and the queue state
-shows the word from the next cycle. The read of an entry therefore cannot meet
-its write on one edge. The I1 register carries each block as a 65-bit record (a
-control flag and the payload after replacement) together with the lane count.
+The port registers have no reset, so a word sampled at T0 is checked like any
+other. The I1 register carries each block as a 65-bit record (a control flag
+and the payload after replacement) together with the lane count.
+
+The admission checks in I1 use the queue state as it was registered at the
+start of the cycle. A slot issued from the same queue in that cycle therefore
+does not make room for the word. A word that is in I1 in the restart cycle of
+its client is dropped and not counted, and a word that reaches I1 later is
+checked against the new configuration. The buffer is written at the queue tail
+at the end of I1, and the queue state shows the word from the next cycle, so
+the read of an entry cannot meet its write on one edge. The counter event
+register is loaded at the end of I1 and holds the word's events in cycle
+p + 3.
 
 Slot stages
 ~~~~~~~~~~~
@@ -244,8 +256,8 @@ Two emitting slots of one client are at least two cycles apart, because a slot
 that emits leaves at most three blocks held and the next slot adds at most
 four. S5 therefore does not need its result of the previous cycle, and H0 is
 not compared. The history shifts by one entry each cycle. In the S5 cycle of a
-slot, entry Hk holds the result of the S5 cycle k + 1 cycles
-earlier. An entry is valid when that cycle emitted a block.
+slot, entry Hk holds the result of the S5 cycle k + 1 cycles earlier. An entry
+is valid when that cycle emitted a block.
 
 A read that would meet a write of the same address on one edge is not issued,
 because the macro model leaves its result undefined. This happens at d = 3
@@ -257,7 +269,10 @@ Restart
 ~~~~~~~
 
 A CLIENT_CONFIG write takes effect in one cycle w, in which the register
-unit raises ``restart_valid`` for the client. In that cycle:
+unit raises ``restart_valid`` with the client number and, beside it, a 20-bit
+one-hot strobe of the same client. The scheduler and the counters take their
+own bit of the one-hot strobe, and the slot stages compare the client number
+with the client of their slot. In that cycle:
 
 - The client's context-valid flag is cleared. No memory is cleared.
 - The scheduler treats the client's queue as empty and does not issue it.
@@ -265,8 +280,8 @@ unit raises ``restart_valid`` for the client. In that cycle:
 - W is loaded as invalid if it would take the client's residue.
 - The client's queue is emptied and its ENABLE, BASE and SIZE are loaded.
 - A word of the client in I1 is dropped and not counted.
-- The client's accumulators are cleared and its counters are marked for
-  clearing.
+- The client's accumulators are cleared, so events held in that cycle are
+  lost, and its counters are marked for clearing.
 
 A cancelled slot keeps its credit reservation and releases the credit in
 S3, but it writes no context and emits no block. Slots in S3 and later leave
@@ -387,6 +402,12 @@ kept although 476 of the 576 bits are used.
    * - 319 to 263
      - 0 (57 spare bits)
 
+The queue of a client occupies entries BASE to BASE + SIZE - 1. An entry is
+written at the address of the queue tail and read at the address of the queue
+head, and both wrap from BASE + SIZE - 1 to BASE. An entry is read only while
+it is queued, and the queue state shows a word only from the cycle after its
+write, so a buffer read never meets a write of the same entry.
+
 Each memory takes at most one read and one write per cycle. The context macros
 are read in S0 and written in S3 (macros 0 to 7) or S5 (macro 8). The buffer
 is written in I1 and read in S0. The counter macros are read at a client's
@@ -401,44 +422,113 @@ Calendar
 ~~~~~~~~
 
 Each bank holds ``CAL_DEPTH`` entries of 6 bits (client and dedicated flag) in
-flops, with a length register per bank, the active-bank bit, the switch pending
-flag and the issue pointer. The calendar runs on ``clk`` outside the root gate,
-so that a switch can wake the engine. Each bank is behind a separate clock
-gate, opened only by a ring write into it, and the control registers have a
-third.
+flops, which have no reset. The control registers are the two bank lengths,
+the active-bank bit, the switch pending flag, the index of the entry that
+follows the current one and the entry register, which holds the current entry
+with its client also as a one-hot vector. The calendar runs on ``clk`` outside
+the root gate, so that a switch can wake the engine. Each bank is behind its
+own clock gate, opened only by a CAL_ENTRY write into it, and the control
+registers have a third.
 
-An entry register holds the entry in use. The index of the following entry
-(pointer plus one, or entry 0 after the last) is itself kept in a register, so
-the following entry is looked up through a ``CAL_DEPTH``-to-1 multiplexer
-addressed by a register, and entry 0 of the other bank is taken instead when a
-switch takes effect. S0 therefore sees only registers (the entry's client as a
-one-hot vector and its dedicated flag) and its depth does not depend on
-``CAL_DEPTH``. A CAL_ENTRY write to entry 0 in the cycle in which a switch
-takes effect is forwarded into the entry register. A second multiplexer reads
-the inactive bank for the ring. Lengths are clamped to ``CAL_DEPTH`` when
-written.
+The entry register loads from a ``CAL_DEPTH``-to-1 multiplexer addressed by
+the following-index register, or from entry 0 of the other bank when a switch
+takes effect. S0 therefore sees only registers (the entry's client as a one-hot
+vector and its dedicated flag), and its depth does not depend on
+``CAL_DEPTH``. A second multiplexer reads the inactive bank for the ring.
 
-The pointer advances in each cycle in which the active bank is not empty and
-the credit count is not zero, whether or not a slot is issued.
+In each cycle in which the active bank is not empty and the credit count is not
+zero, the current entry is used, whether or not a slot is issued, and the
+following entry becomes current at the end of the cycle. The entry after the
+last one (index length - 1) is entry 0.
+
+A CAL_SWITCH write lands in some cycle n. The switch takes effect at the end of
+the first cycle from n on in which the last entry of the active bank is used,
+or at the end of cycle n if the active bank is empty then. At that edge the
+active-bank bit flips and entry 0 of the new bank becomes current. The switch
+pending flag is 1 from cycle n + 1 until that edge, and stays 0 when the switch
+takes effect at the end of cycle n.
+
+A CAL_ENTRY or CAL_LENGTH write goes to the bank that is inactive in its own
+cycle. When that cycle is the switch cycle, the write lands in the bank that
+becomes active, and a write of entry 0 is forwarded into the entry register as
+well. A length above ``CAL_DEPTH`` is stored as ``CAL_DEPTH``.
 
 Scheduler
 ~~~~~~~~~
 
-The scheduler keeps, for each client, its ENABLE, BASE and SIZE, the queue head
-and tail, the free count (SIZE less the words queued) and registered empty and
-full flags. The state of each client is behind a clock gate opened by a
-restart, a push from I1 or a pop by S0, and its head a second one, opened only
-by a restart or a pop. Both outcomes of a pop are prepared and the late pop
-selects between them.
+The scheduler runs on ``clk_root`` and holds the queue state of each client in
+registers.
 
-In S0 the owner is the entry's client if the entry is dedicated and the queue
-is not empty. Otherwise it is the least-free choice among the clients with a
-non-empty queue, formed by a matrix of 190 pairwise comparisons of the 8-bit
-free counts, the lower client number winning a tie. The owner selects the
-context read address (the client number) and the buffer read address (its
-head). The back-to-back flag is set when the owner equals the owner of the
-slot issued in the previous cycle. Since the queue flags are registers updated
-by each pop, an emptied queue is not chosen.
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - width
+     - after a core reset
+     - after a CLIENT_CONFIG write
+   * - enable
+     - 1
+     - 0
+     - ENABLE
+   * - base
+     - 7
+     - 0
+     - BASE
+   * - size
+     - 8
+     - 0
+     - SIZE
+   * - head, tail
+     - 7
+     - 0
+     - BASE
+   * - free count
+     - 8
+     - 0
+     - SIZE
+   * - not empty
+     - 1
+     - 0
+     - 0
+   * - full
+     - 1
+     - 1
+     - 1 if SIZE is 0
+
+A push from I1 decreases the free count and advances the tail, and a pop by S0
+increases the free count and advances the head. Both can happen to one client
+in the same cycle. The restart cycle loads the new values at its end. The state
+of each client is behind a clock gate opened by a restart, a push or a pop, and
+its head behind a second one, opened only by a restart or a pop. Both outcomes
+of a pop are prepared and the late pop selects between them.
+
+In cycle t, S0 decides from registers alone. A client is eligible when its
+queue is not empty and it is not restarted in cycle t. The slot goes to the
+entry's client if the current entry is dedicated and that client is eligible.
+Otherwise it goes to the eligible client with the lowest free count, the lower
+client number winning a tie, which a matrix of 190 pairwise comparisons of the
+8-bit free counts decides. A slot is issued when the active bank is not empty,
+the credit count is not zero, some client is eligible and the core is not in
+reset. The issue terms do not depend on the comparisons, so the winner reaches
+the queue state through one AND-OR gate and a final select. Since the queue
+flags are registers updated by each pop, an emptied queue is not chosen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - meaning in cycle t
+   * - ``s0_valid``
+     - a slot is issued
+   * - ``s0_client``
+     - the owner, which also addresses the nine context macros
+   * - ``s0_back_to_back``
+     - a slot was also issued to the owner in cycle t - 1
+   * - buffer read enable and address
+     - ``s0_valid`` and the owner's head, sampled by the macros at the end of
+       cycle t
+
+The owner's head and free count change at the end of cycle t.
 
 Capacity
 ~~~~~~~~
@@ -446,10 +536,31 @@ Capacity
 One slot per cycle with four blocks gives 4.0 G blocks/s at any
 ``CAL_DEPTH``. A 64B/66B stream of 10 Gb/s carries 156.25 M blocks/s, so
 240 Gb/s of clients with 100 ppm need 3.7504 G blocks/s. One entry is worth
-4000 / ``CAL_DEPTH`` M blocks/s. ``CAL_DEPTH`` therefore changes only the
-granularity of dedicated rates, not the capacity.
+4000 / ``CAL_DEPTH`` M blocks/s, which is 25 M blocks/s at ``CAL_DEPTH`` 160.
+``CAL_DEPTH`` therefore changes only the granularity of dedicated rates, not
+the capacity.
 
-.. list-table:: Entries at ``CAL_DEPTH`` 80
+.. list-table:: Entries per client at ``CAL_DEPTH`` 160
+   :header-rows: 1
+
+   * - client rate
+     - M blocks/s with 100 ppm
+     - whole entries
+     - entries to carry the rate alone
+   * - 10G
+     - 156.27
+     - 6
+     - 7
+   * - 40G
+     - 625.06
+     - 25
+     - 26
+   * - 100G
+     - 1,562.66
+     - 62
+     - 63
+
+.. list-table:: Mixes of 240 Gb/s at ``CAL_DEPTH`` 160
    :header-rows: 1
 
    * - client mix
@@ -457,26 +568,34 @@ granularity of dedicated rates, not the capacity.
      - shared entries
      - entries for a dedicated-only calendar
    * - 2 x 40G and 16 x 10G
-     - 2 x 12 + 16 x 3 = 72
-     - 8
-     - 2 x 13 + 16 x 4 = 90
+     - 2 x 25 + 16 x 6 = 146
+     - 14
+     - 2 x 26 + 16 x 7 = 164
    * - 1 x 100G and 14 x 10G
-     - 31 + 14 x 3 = 73
-     - 7
-     - 32 + 14 x 4 = 88
+     - 62 + 14 x 6 = 146
+     - 14
+     - 63 + 14 x 7 = 161
 
-A dedicated-only calendar cannot hold either mix. Shared entries and idle
-dedicated entries go to the backlogged client with the least free space. The
-share of partial words that the spare slots carry is given in the Interface
-specification (section Throughput).
+A dedicated-only calendar would need 164 or 161 entries and cannot hold either
+mix in 160. The calendar is work-conserving instead, and shared entries and
+dedicated entries whose client has no word go to the backlogged client with the
+least free space. Each mix needs 3,750.4 M blocks/s, of which the 146 dedicated
+entries carry 3,650 M. The remaining 100 M blocks/s fit in the 350 M blocks/s of
+the 14 shared entries. The 250 M blocks/s left over, about 62 M slots/s, are
+the spare slots that the Interface specification (section Throughput) gives to
+partial words.
 
 Counters
 --------
 
-Counter events come from the I1 stage (received blocks, header and type
-errors, dropped words, lane errors) and from the egress register (sent
-blocks). Each client has small accumulators, and a rotation visits one client
-per cycle on the root-gated clock.
+Counter events come from the counter event register of ingest (received
+blocks, header and type errors, dropped words, lane errors, unprovisioned
+words) and from the egress register (sent blocks). The events of a word
+captured at the end of cycle p are held in cycle p + 3, and a sent block in the
+cycle of its ``egr_valid``. Header and type errors are taken from accepted words
+only, because only their blocks are stored and replaced. Each client has small
+accumulators, which take the events at the end of the cycle in which they are
+held.
 
 .. list-table::
    :header-rows: 1
@@ -503,53 +622,167 @@ per cycle on the root-gated clock.
      - 5
      - 20
 
-At a client's turn the counter macros are read only if the client has events,
-a pending clear or a pending snapshot. The accumulators move into a fetch
-register in the same cycle. In the next cycle the read data is registered
-beside them, which keeps the macro outputs off the carry paths, and the cycle
-after adds them to the stored values and writes the result back. The low
-byte is added directly and the upper 24 bits are chosen between the stored and
-the incremented value, which keeps the adder short. A counter that would pass
-0xFFFFFFFF stays there. A pending clear
-replaces the stored values by the accumulated ones. A snapshot takes the
-written values into the snapshot register, and it therefore includes the update
-of its turn. UNPROVISIONED_WORDS is a 16-bit saturating register.
+A rotation on ``clk_root`` visits one client per cycle, from 0 to 19. When the
+client visited in cycle r has events, a pending clear or a pending snapshot
+request, its counters are read and its accumulators move to the fetch register
+at the end of cycle r. The events held in cycle r stay in the accumulators for
+the next turn. The read data is registered beside the fetch register at the
+end of cycle r + 1, which keeps the macro outputs off the carry paths. In cycle
+r + 2 the sums are formed and written at its end. The low byte is added
+directly and the upper 24 bits are chosen between the stored and the
+incremented value, which keeps the adder short. A sum above 0xFFFFFFFF is
+stored as 0xFFFFFFFF. An event is written to the counter memory at most 23
+cycles after its event register holds it (up to 20 cycles to the client's turn
+and three to the write), well within the latency of the Interface
+specification (section Counters).
 
-An event is written to the counter memory at most 23 cycles after the event
-register holds it (up to 20 cycles to the client's turn and three to the
-write), well within the latency of the Interface specification (section
-Counters).
+A read of counter word 0 of client c that the core takes in cycle a (see
+Register access across the clocks) raises the client's snapshot request in
+cycle a + 2. The counters are read at the client's next turn, in cycle a + 21
+at the latest, even without events. The snapshot register takes the six values
+written at the end of that turn's cycle r + 2, the update of the turn included,
+so at the end of cycle a + 23 at the latest. Reads of words 1 to 5 are answered
+from the snapshot register in the cycle of the access, with an error flag when
+the snapshot belongs to another client or none has been taken since the core
+reset. The collect frame reports that flag as ADDRESS_ERROR.
+
+A restart of client c clears its accumulators at the end of the restart cycle
+and sets a pending clear. At the client's next turn the accumulated values are
+written in place of the sums. A core reset clears the accumulators, the pending
+clears, the snapshot requests and the snapshot's valid flag, and leaves the
+counter memory as it is. UNPROVISIONED_WORDS is a 16-bit saturating register on
+``clk_root``, cleared by the core reset.
 
 Control ring
 ------------
 
+Framing
+~~~~~~~
+
 The ring side runs on ``ring_clk``. Input and output port registers give the
-two-cycle pass. Between them the framing logic counts the bytes of a frame,
-recognises the frame addressed to the engine by a hop byte of 0, decrements
-the hop byte and stores operation, address and the data bits that some
-register uses. The register map is
-checked in the frame itself, and an address error is reported in the status
-byte without the core. A write or posted read with status OK starts the
-access after the status byte. The posted read has five states (nothing,
-pending, ready, failed, lost), from which a collect frame takes its status and
-data.
+two-cycle pass, so a byte sampled at edge k leaves at edge k + 1 and is sampled
+by the next engine at edge k + 2. Between the two registers the framing logic
+counts the bytes of each frame and recognises the frame addressed to the engine
+by a hop byte of 0. It changes only the bytes below, and every other byte
+passes unchanged.
 
-One access at a time crosses to the core (``tcx_ring_cdc``). The ring side
-raises a request level and holds the write flag, address and data stable
-until the core acknowledges or is seen not ready. The core side takes the
-request through a two-flop synchronizer, captures the held word, runs the
-access in ``tcx_regs`` and raises an acknowledge with the read data held,
-which returns through another two-flop synchronizer. The captured word and the
-returned data are not synchronized bit by bit, because they are stable while
-the request or acknowledge crosses, and their paths are bounded instead (see
-Timing exceptions). Further accesses get BUSY until the acknowledge falls.
+.. list-table::
+   :header-rows: 1
 
-The core side reports ready 8 cycles after its reset ends. After a ring reset
-the ring side raises no request for 15 ``ring_clk`` cycles, because the core
-may still be working on the access that the reset cut off. The register unit
-runs on ``clk`` outside the root gate and produces one-cycle strobes for
-switch, length, entry and credit writes, restarts and snapshot requests. A
-read of counter word 0 completes when the snapshot has been taken.
+   * - byte
+     - frame
+     - out
+   * - 0
+     - every frame
+     - hop byte less 1
+   * - 4 to 7
+     - addressed collect with status OK
+     - held read data, bits 31 to 24 first
+   * - 8
+     - addressed write, read or collect
+     - status
+
+The operation, the address and the data bits 23 to 16 and 14 to 0 of an
+addressed frame are stored as they pass, because no register uses the other
+data bits. The register map is checked in the frame itself. The status of a
+write or read is decided as byte 8 passes, in this order of priority.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - status
+   * - no such register, a write to a read-only one or a read of a write-only
+       one
+     - ADDRESS_ERROR
+   * - core ready low, as seen in ``ring_clk``
+     - NOT_READY
+   * - an access in flight, or the crossing recovering from a ring reset
+     - BUSY
+   * - none of the above, and the access starts at the end of that cycle
+     - OK
+
+The posted read has five states. A collect frame takes its status from the
+state as it is when byte 3 passes, and the state changes as byte 8 passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - entered when
+     - collect status
+     - after the collect
+   * - nothing
+     - ring reset, collect of a completed or lost read
+     - NOTHING
+     - nothing
+   * - pending
+     - a read starts
+     - PENDING
+     - pending
+   * - ready
+     - the read completes without error
+     - OK, with the data in bytes 4 to 7
+     - nothing
+   * - failed
+     - the read completes with an error
+     - ADDRESS_ERROR
+     - nothing
+   * - lost
+     - core ready is seen low before the read completes
+     - NOT_READY
+     - nothing
+
+Register access across the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One access at a time crosses between ``ring_clk`` and ``clk`` in
+``tcx_ring_cdc`` by a four-phase handshake. Each level crosses through a
+``tcx_sync``. The words cross without synchronizers, because each is held
+stable in its source register while the level that qualifies it crosses, and
+their paths are bounded instead (see Timing exceptions).
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - taken by
+   * - request
+     - ring
+     - core
+     - ``tcx_sync``
+   * - write flag, address, write data
+     - ring
+     - core
+     - core capture register, loaded when the synchronized request is taken
+   * - acknowledge, core ready
+     - core
+     - ring
+     - ``tcx_sync``
+   * - read data, error flag
+     - core
+     - ring
+     - ring result register, loaded when the synchronized acknowledge is seen
+
+The ring side raises the request at the end of the byte 8 cycle. The core side
+takes it in the first cycle in which its synchronized request is seen while the
+core is ready and no access is in progress (cycle a), captures the word at the
+end of cycle a, and ``tcx_regs`` performs the access in cycle a + 1. A write
+lands in cycle a + 2, where its strobe is high for that cycle only. Reads other
+than counter word 0 complete in cycle a + 2, and the acknowledge rises at the
+end of cycle a + 2 with the read data already held. A read of counter word 0
+completes two cycles after its snapshot is written, in cycle a + 25 at the
+latest. The ring side drops the request when it sees the acknowledge, and the
+core side drops the acknowledge when it sees the request low. A new request
+waits until the acknowledge is seen low, and frames that would start one get
+BUSY until then.
+
+The register unit runs on ``clk`` outside the root gate. Its strobes for
+switch, length, entry and credit writes last one cycle. A CLIENT_CONFIG write
+drives ``restart_valid`` with the client number and a 20-bit one-hot strobe, and
+a read of counter word 0 drives a 20-bit one-hot snapshot request.
 
 Clocks, resets and modes
 ------------------------
@@ -579,10 +812,9 @@ Clocks, resets and modes
      - 8 ps
      - ring, ring side of the crossing, scan chain 7
 
-The periods are those of the Interface specification (section Clocks,
-resets and modes). Timing
-holds at SS (0.63 V, 100 C) with 5% OCV on cells and nets and with extracted
-parasitics, and hold is also met at FF. The macros have typical Liberty only,
+The periods are those of the Interface specification (section Clocks, resets
+and modes). Timing holds at SS (0.63 V, 100 C) with 5% OCV on cells and nets
+and with extracted parasitics, and hold is also met at FF. The macros have typical Liberty only,
 so their cell delays are derated by 10% instead of 5%. Figures that depend on
 the macro timing are estimates.
 
@@ -597,11 +829,33 @@ flops can be mux-D scan flops (the PDK has no scan flop with an asynchronous
 reset). Only control state is reset. Block data, CRC terms and the other data
 registers have no reset.
 
-Each clock gate enable includes the reset of its domain, so that reset
-reaches the flops behind closed gates. The root gate's enable flop adds one
-cycle before the gates below it open, which the minimum reset length of the
-Interface specification (section Clocks, resets and modes) covers with
-margin.
+Every clock gate enable includes the reset of its domain, and the root gate
+takes the internal reset directly as well as through its enable flop. Every
+register therefore sees the reset within two edges of its clock after the
+reset asserts, including one behind the root gate and a second gate.
+
+The state of each domain during its reset and from T0 or R0 is given in the
+Interface specification (section Reset behaviour). The port registers of
+``ing_*`` and ``ring_in_*`` and the credit return register have no reset, so
+the word, the frame byte or the credit sampled at T0 or R0 is processed. Core ready is 1
+from the eighth ``clk`` edge after T0. After R0 the ring side raises no request
+for 15 ``ring_clk`` cycles and until it sees the acknowledge low.
+
+The minimum reset lengths of the Interface specification (section Clocks,
+resets and modes) come from the crossing. On a core reset the core side
+clears its access state and the acknowledge. The ring side, seeing core ready
+low while its request is up and not acknowledged, abandons the request, and a
+posted read becomes lost. Core ready stays low for the reset and 8 cycles after
+it, at least 24 ns at the minimum length of 16 ``clk`` cycles. The ring side
+therefore sees it low in several ``ring_clk`` samples and has dropped its
+request before the core can take a request again.
+
+On a ring reset the core side finishes the access it has taken. The reset of
+at least 4 ``ring_clk`` cycles and the wait of 15 after R0 last at least 76 ns
+together. That covers the longest core access, a read of counter word 0 with
+26 ``clk`` cycles from its take to the acknowledge, and the return of the
+acknowledge, so the core side has dropped the acknowledge before the ring side
+holds a new word.
 
 Modes
 ~~~~~
@@ -654,86 +908,163 @@ Timing exceptions
 Clock gating and idle power
 ---------------------------
 
-The root gate drives ``clk_root``. Its enable comes from a flop on ``clk``
-placed beside the gate, so the gate's early clock does not cut the enable's
-cycle. The flop is set by reset, a non-empty active bank, a requested or
-pending switch, a busy ingest, a busy pipeline, busy counters or a pending
-ring access. Each of these is known a cycle before ``clk_root`` is needed, for
-example a word in the ingest port register opens the gate in time for its
-buffer write in I1, and a switch request opens it before the first issue from
-the new bank.
+The root gate drives ``clk_root``. Its enable is the internal reset ORed with a
+flop on ``clk`` placed beside the gate, so the gate's early clock does not cut
+the enable's cycle. The flop is set by reset, a non-empty active bank, a
+requested or pending switch, a busy ingest, a busy pipeline, busy counters or a
+pending ring access. Each of these is known a cycle before ``clk_root`` is
+needed. A word in the ingest port register, for example, opens the gate in time
+for its buffer write in I1, and a switch request opens it before the first
+issue from the new bank.
 
-Each register group with a load condition sits behind a
-``tcx_clock_gate`` (an ICG with SE on ``scan_en``), whose enable is the
-condition below ORed with the domain's reset.
+Each register group with a load condition sits behind a ``tcx_clock_gate`` (an
+ICG with SE on ``scan_en``), whose enable is the condition below ORed with the
+reset of its domain.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 10 32 28
 
-   * - unit
+   * - instance
      - clock
-     - gate opened by
+     - opened by
      - registers
-   * - ingest
+   * - ``u_root_gate``
      - ``clk``
-     - a valid lane at the port, a busy port register, a busy I1
-     - port registers, I1 registers, counter event register
-   * - calendar
+     - the root enable flop
+     - all registers on ``clk_root``
+   * - ``u_ingest/u_input_gate``
      - ``clk``
-     - a ring write into the bank, an advance, a switch request, a length
-       write
-     - each bank's entries, pointer, bank select, lengths, entry register
-   * - scheduler
+     - a valid lane at the port, a valid word in the port register
+     - port registers
+   * - ``u_ingest/u_i1_gate``
+     - ``clk``
+     - a valid word in the port register or in I1
+     - I1 register
+   * - ``u_ingest/u_event_gate``
+     - ``clk``
+     - a valid word in I1 or in the event register
+     - counter event register
+   * - ``u_calendar/g_bank_gate[b].u_gate``
+     - ``clk``
+     - a CAL_ENTRY write into bank b
+     - entries of bank b
+   * - ``u_calendar/u_control_gate``
+     - ``clk``
+     - an advance, a requested or pending switch, a CAL_LENGTH write
+     - active-bank bit, switch pending flag, lengths, following index, entry
+       register
+   * - ``u_scheduler/g_client[c].u_gate``
      - ``clk_root``
-     - a restart, push or pop of the client, a restart or pop for the head
-     - one client's queue state, its head
-   * - context
+     - a restart, push or pop of client c
+     - configuration, tail, free count and flags of client c
+   * - ``u_scheduler/g_client[c].u_head_gate``
      - ``clk_root``
-     - a slot in S1, a valid slot in the S2 output register
-     - S2 input register, W
-   * - transcoder
+     - a restart or pop of client c
+     - head of client c
+   * - ``u_context/u_s2_gate``
      - ``clk_root``
-     - a valid slot in S2, an emitting slot in S2, an emitting slot in the S2
-       output register
-     - S2 output register, emitted records, S3 register
-   * - CRC
+     - a slot in S1
+     - S2 input register
+   * - ``u_context/u_writeback_gate``
+     - ``clk_root``
+     - a valid slot in the S2 output register
+     - W
+   * - ``u_transcoder/u_s3_gate``
+     - ``clk_root``
+     - a valid slot in S2
+     - S2 output register
+   * - ``u_transcoder/u_s3_block_gate``
+     - ``clk_root``
+     - an emitting slot in S2
+     - emitted records, their group position, CRC state read from memory
+   * - ``u_transcoder/u_s4_gate``
+     - ``clk_root``
+     - an emitting slot in the S2 output register
+     - S3 register
+   * - ``u_crc/u_s5_gate``
      - ``clk_root``
      - a valid S3 register
      - S4 register
-   * - egress
+   * - ``u_egress/u_egress_gate``
      - ``clk_root``
      - an emitting slot in S5
      - ``egr_block``, ``egr_crc``, ``egr_client``
-   * - credits
+   * - ``u_egress/u_credit_gate``
      - ``clk``
      - ``egr_credit``, an issue, a release, a CREDIT_COUNT write, a set return
        register
      - return register, credit count, nonzero flag
-   * - counters
+   * - ``u_counters/g_client[c].u_gate``
      - ``clk_root``
-     - an event, restart or flush of the client, a read at the turn, a
-       snapshot, an unprovisioned word
-     - one client's accumulators, fetch and modify registers, snapshot
-       register, UNPROVISIONED_WORDS
-   * - registers and crossing
+     - an event, restart or read turn of client c
+     - accumulators, pending clear and event flag of client c
+   * - ``u_counters/u_fetch_gate``
+     - ``clk_root``
+     - a counter read
+     - fetch register
+   * - ``u_counters/u_modify_gate``
+     - ``clk_root``
+     - a valid fetch register
+     - modify register with the read data
+   * - ``u_counters/u_snapshot_gate``
+     - ``clk_root``
+     - a snapshot written
+     - snapshot register
+   * - ``u_counters/u_unprovisioned_gate``
+     - ``clk_root``
+     - an unprovisioned word
+     - UNPROVISIONED_WORDS
+   * - ``u_regs/u_register_gate``
      - ``clk``
-     - an access start, a strobe, a wait for a snapshot, the request, the
-       ready count
-     - strobes, access word, handshake state, ready count
-   * - ring
+     - an access start, a strobe or completion, a wait for a snapshot
+     - strobes, write fields, read data
+   * - ``u_ring_cdc/u_core_gate``
+     - ``clk``
+     - a request taken, an access in progress or acknowledged
+     - core access state, acknowledge
+   * - ``u_ring_cdc/u_capture_gate``
+     - ``clk``
+     - a request taken
+     - captured word
+   * - ``u_ring_cdc/u_ready_gate``
+     - ``clk``
+     - core not ready
+     - ready count, core ready
+   * - ``u_ring_cdc/u_ring_state_gate``
      - ``ring_clk``
-     - a frame in progress, a field byte, a read event, the request
-     - framing state, operation, address, data, read state, request word
+     - an access starting, in flight or recovering
+     - request state, recovery count
+   * - ``u_ring_cdc/u_ring_load_gate``
+     - ``ring_clk``
+     - an access starting
+     - held word
+   * - ``u_ring_cdc/u_ring_result_gate``
+     - ``ring_clk``
+     - an acknowledge seen
+     - result register
+   * - ``u_ring/u_frame_gate``
+     - ``ring_clk``
+     - a frame in progress
+     - framing state, collect status
+   * - ``u_ring/u_field_gate``
+     - ``ring_clk``
+     - a stored byte of an addressed frame
+     - operation, address, data
+   * - ``u_ring/u_read_gate``
+     - ``ring_clk``
+     - a change of the posted read
+     - posted read state and data
 
 The valid and reserved bits of all stages, the S1 slot register, the
-context-valid flags, the valid bit of W, the CRC history, ``egr_valid``,
-``egr_last`` and the counter rotation are clocked by each edge of ``clk_root``.
-The pipeline stays busy while a slot is issued or sits in any stage, reserved
-slots included, or ``egr_valid`` is high. This keeps ``clk_root`` running until
-all stages are empty, the credit of a cancelled slot has been released and
-``egr_valid`` has returned to 0. The only flops outside all gates are the reset
-synchronizers, the other synchronizers, the root enable flop and the ring port
-registers.
+scheduler's record of the previous owner, the context-valid flags, the valid
+bit of W, the CRC history, ``egr_valid``, ``egr_last`` and the counter rotation
+are clocked by each edge of ``clk_root``. The pipeline stays busy while a slot
+is issued or sits in any stage, reserved slots included, or ``egr_valid`` is
+high. This keeps ``clk_root`` running until all stages are empty, the credit of
+a cancelled slot has been released and ``egr_valid`` has returned to 0. Only the
+reset synchronizers, the ``tcx_sync`` stages, the root enable flop and the ring
+port registers load on every edge of ``clk`` or ``ring_clk``, 29 flops in all.
 
 At least 90% of the flops must be behind clock gates. With the calendar empty
 and no traffic the root gate closes within a few cycles of the last activity,
@@ -763,8 +1094,8 @@ inverted output, a chain inverts at each stage. ``scan_en`` also opens
 all clock gates so that whole chains shift, and it is distributed by a buffer
 tree.
 
-With about 9,000 flops, each ``clk`` chain holds about 1,250 and chain 7 about
-200 (estimates). The lengths are reported by the stitching step (see runs/).
+The stitching step reports the chain lengths. In R002 chains 0 to 6 hold 1,264
+or 1,265 flops each and chain 7 holds 190.
 
 Floorplan
 ---------
@@ -774,7 +1105,7 @@ Outline
 
 The outline is set from the synthesized netlist at 46% utilization and a
 width-to-height ratio of 1.6, wide from west to east, and is frozen at RTL
-freeze. Flops are counted at the area of their scan twins, the core height is
+freeze, which has not been reached. Flops are counted at the area of their scan twins, the core height is
 rounded up to whole rows (0.27 um) and the width to whole sites (0.054 um),
 and the core sits 2.16 um inside the die.
 
@@ -796,9 +1127,28 @@ and the core sits 2.16 um inside the die.
    * - core at 46%
      - about 24,300 um2, 197 x 123 um
 
+.. list-table:: Outline derived by the flow
+   :header-rows: 1
+
+   * - run
+     - ``CAL_DEPTH``
+     - core (um)
+     - die (um)
+     - utilization at floorplan
+   * - R001
+     - 80
+     - 186.7 x 116.9
+     - not recorded
+     - 46.0%
+   * - R002
+     - 160
+     - 193.374 x 121.230 (1.595:1)
+     - 197.694 x 125.550
+     - 46.0%
+
 The regions are planned on a core 196 um wide and 122 um high, and the scripts
-scale the x coordinates with the real core width. The frozen outline is
-recorded in runs/.
+scale the x coordinates with the real core width, by 0.9866 on the core of
+R002.
 
 Regions
 ~~~~~~~
@@ -835,8 +1185,8 @@ along the south and north core edges, so no west-to-east bus crosses a macro.
      - east band, x 164 to 196, full height
      - CRC state update and history, egress registers, credits
 
-At the planned height the central band is 122 - (28 + 2) - (33.6 + 2) =
-56.4 um tall. M4 gives it about 1,170 west-to-east tracks and M6 about 880, of
+On the core of R002 the central band is 121.23 - (28 + 2) - (33.6 + 2) =
+55.6 um tall. M4 gives it about 1,160 west-to-east tracks and M6 about 870, of
 which the M6 straps leave about three quarters, against 536 bits for the
 widest bus.
 
@@ -853,37 +1203,37 @@ placement script stops if a channel falls under 8 um.
    :header-rows: 1
 
    * - row
-     - span (um)
+     - planned span (um)
      - macros, west to east
      - channels
-     - channel width at 196 um
+     - channel width on the core of R002
    * - context
      - 22 to 138
      - R0, then four pairs MY and R0 across a channel
      - 4
-     - (116 - 9 x 8.36) / 4 = 10.19 um
+     - (116 x 0.9866 - 9 x 8.36) / 4 = 9.80 um
    * - ingress buffer
      - 22 to 90
      - MY and R0 across a channel, twice, then MY
      - 2
-     - (68 - 5 x 8.36) / 2 = 13.10 um
+     - (68 x 0.9866 - 5 x 8.36) / 2 = 12.64 um
    * - counters
      - 100 to 142
      - R0, then MY and R0 across a channel
      - 1
-     - 42 - 3 x 8.36 = 16.92 um
+     - 42 x 0.9866 - 3 x 8.36 = 16.36 um
 
 Context macro 0 faces west towards the ingest band, and macro 8, which holds
 the CRC state, is the easternmost, nearest the S5 logic. The last buffer macro
-and the first counter macro face each other across the 10 um gap between
-their rows, which is a channel as well.
+and the first counter macro face each other across the gap between their rows
+(10 um planned, 9.87 um on the core of R002), which is a channel as well.
 
 Channels are placement blockages over the macro height and halo. Rows in a
 channel would be shorter than 14 um, and such rows beside a macro get no tap
 cells, while cells there would also block the pins' escape. The registers that
 drive and capture the macro pins are placed at the channel mouths, where the
 channels open onto the central band. Wires leave the pins on M4 and run along
-the channel on M3 and M5. A 10.19 um channel offers about 280 M3 and 210 M5
+the channel on M3 and M5. A 9.80 um channel offers about 270 M3 and 200 M5
 tracks, and its two macros need about 290 wires (144 signal pins each, the
 write masks of a macro tied by one net), about 60% before the supply straps
 (estimate).
@@ -899,13 +1249,13 @@ Pins
      - pins
      - layers
      - span
-     - pitch
+     - pitch on the core of R002
    * - west
      - ``ing_*``
      - 273
      - M4 and M6, alternating
      - whole core height
-     - 0.45 um
+     - 0.44 um
    * - east
      - ``egr_*``, ``egr_credit``
      - 537
@@ -917,7 +1267,7 @@ Pins
      - 40
      - M5
      - over the control region
-     - 0.65 um
+     - 0.64 um
 
 The pin orders are generated files of the flow and are described in the
 Integration notes.
@@ -993,8 +1343,8 @@ rather than the default arrays, which put them closer.
 
 Package bumps are on a 40 um pitch, centred on the die, with VDD and VSS
 alternating in both directions. Each bump gives one feed point, on the M7
-strap of its net nearest to it. On a die of about 200 x 126 um that is 5 x 3
-bumps, 8 for VDD and 7 for VSS.
+strap of its net nearest to it. On the die of R002, 197.694 x 125.550 um, that
+is 5 x 3 bumps, 8 for VDD and 7 for VSS.
 
 Static drop
 ~~~~~~~~~~~
@@ -1039,7 +1389,8 @@ Timing budgets
 --------------
 
 All figures in this section are estimates at SS and are replaced by the
-placed and routed timing in runs/.
+placed and routed timing in runs/. So far R002 shows no setup violation after
+placement with ideal clocks, with a worst slack of +72.6 ps.
 
 A stage has 1,000 ps less 30 ps of uncertainty and about 40 ps of setup, that
 is 930 ps for the launch path. With the 5% derate and an ``SDFH`` clock-to-QN
@@ -1103,14 +1454,41 @@ The hold-buffer count of the routed block is recorded in runs/.
 Cell count and CAL_DEPTH
 ------------------------
 
-The planned size is about 50,000 placed cells, of which about 9,000 are flops.
-Each calendar entry costs about 22 cells over both banks (12 flops, write
-decode and the two read multiplexers), about 1,760 cells at ``CAL_DEPTH`` 80.
-Over the accepted range of 40 to 160 the count moves by about -880 cells
-(-1.8%) to +1,760 cells (+3.5%), and the outline by less than that. If the
-first synthesis at 80 lands outside that reach of 50,000, the planned size is
-corrected, and the design is neither padded nor cut. The synthesized count is
-recorded in runs/.
+The requirements give about 50,000 placed cells. The plan estimated a calendar
+entry at about 22 cells over both banks (12 flops, write decode and the two
+read multiplexers), so that ``CAL_DEPTH`` would move the count by only about
+-880 cells (-1.8%) to +1,760 cells (+3.5%) over the accepted range of 40 to
+160. It also fixed that if the first synthesis at 80 landed outside that reach
+of 50,000, the planned size would be corrected, and the design neither padded
+nor cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R001, ``CAL_DEPTH`` 80
+     - R002, ``CAL_DEPTH`` 160
+   * - synthesized cells
+     - 36,494
+     - 41,205
+   * - flops
+     - 8,099
+     - 9,051
+   * - ``u_calendar`` cells
+     - 4,125
+     - 8,193
+   * - placed cells (no taps or macros)
+     - 40,878
+     - 46,301
+
+R001 measures the calendar at about 52 cells an entry, not 22. ``CAL_DEPTH``
+alone therefore moves the placed count by about -2,100 cells at 40 to +4,100
+cells at 160, against its count at 80. R001's 40,878 placed cells lie 18% under
+50,000, outside the reach that the plan gave. The planned size was therefore
+corrected to the measured count, and ``CAL_DEPTH`` was set to 160, which comes
+nearest 50,000 within the accepted range. R002 at 160 gives 41,205 synthesized
+and 46,301 placed cells, which is now the planned size.
 
 Synthesis may use all threshold flavours of the PDK, but SLVT cells must
-stay at most 32% of all cells. The share is measured on the routed netlist.
+stay at most 32% of all cells. The share is measured on the routed netlist. It
+is 4.8% after placement in R002.
