@@ -55,14 +55,9 @@ set_output_delay {*}$ring -max 1800 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # scan chains
-# the tester holds scan_in and ignores scan_out in normal operation, so both
-# are timed from the clock edge alone
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core 0 $core_scan_in
-set_output_delay {*}$core 0 $core_scan_out
-set_input_delay {*}$ring 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$ring 0 [get_ports {scan_out[7]}]
+# the tester ties scan_in low in normal operation
+set_case_analysis 0 [get_ports {scan_in[*]}]
+# scan_out is held low by scan_en outside shift, so it needs no output delay here
 
 # resets
 set_input_delay {*}$core 0 [get_ports rst_n]

@@ -112,6 +112,12 @@ for { set chain 0 } { $chain < $clk_chains } { incr chain } {
 }
 lappend chains [tcx_strip_order $ring_items $band_height]
 
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_en_net [[$block findBTerm scan_en] getNet]
+if { $gate_master == "NULL" || $scan_en_net == "NULL" } {
+  error "no AND2x2_ASAP7_75t_R master or no scan_en net for the scan-out gates"
+}
+
 set report [open [file join $::env(WORK_HOME) scan_chains.txt] w]
 set chain 0
 foreach order $chains {
@@ -146,9 +152,19 @@ foreach order $chains {
     puts $report [$inst getName]
   }
 
+  # The last flop reaches scan_out through an AND with scan_en, so that the
+  # output stays low outside shift and no functional net toggles a pin.
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set last_box [[lindex $previous 0] getBBox]
+  $gate setLocation [$last_box xMin] [$last_box yMin]
+  $gate setPlacementStatus PLACED
   set placeholder [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $net
+  set out_net [odb::dbNet_create $block "scan_out_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_en_net
+  [$gate findITerm Y] connect $out_net
+  $scan_out connect $out_net
   if { $placeholder != "NULL" } {
     tcx_sweep $placeholder
   }
@@ -157,3 +173,4 @@ foreach order $chains {
   incr chain
 }
 close $report
+global_connect

@@ -448,6 +448,9 @@ def check_scan(design, lef, report):
         outputs = [p for p, d in master["pins"].items() if d["direction"] == "OUTPUT"]
         if len(inputs) == 1 and len(outputs) == 1 and re.match(r"^(BUF|INV|HB|CKINV)", master["name"]):
             return outputs[0]
+        # the AND with scan_en in front of each scan_out
+        if owner.startswith("scan_out_gate_") and re.match(r"^AND2", master["name"]) and len(outputs) == 1:
+            return outputs[0]
         return None
 
     def scan_loads(net):
