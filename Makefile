@@ -1,0 +1,55 @@
+SHELL := /bin/bash
+CONFIG := signoff/tcx.toml
+SIGNOFF := signoff
+SIGNOFF_CORES ?= 8
+
+.DEFAULT_GOAL := all
+
+include tools/synth.mk
+include tools/flow.mk
+
+# the flow starts from the synthesized netlist on the derived platform
+$(FLOW_NETLIST): $(SYNTH_DIR)/tcx.v ;
+$(FLOW_RESULTS)/1_2_yosys.v: $(STACK_DONE)
+
+PLACED_DEF := build/flow/tcx_3_place.def
+PLACED_NETLIST := $(FLOW_WORK)/tcx_3_place.v
+
+.PHONY: picture all bench function early placed-eqcheck floorplan-check floorplan-cases ci signoff clean
+
+# the whole implementation through placement
+all: stack synth flow-place flow-def flow-picture
+
+# the README's picture, a palette copy of the placed layout
+picture: flow-picture
+	convert build/flow/tcx_place.png -colors 8 doc/images/tcx_place.png
+
+# testbench and coverage
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_CORES)
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+
+# constraints and taps on the placed layout
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(SIGNOFF_CORES)
+
+# the last netlist of the placement flow against the RTL
+placed-eqcheck: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(PLACED_NETLIST) EQCHECK_DIR=build/eqcheck_placed
+
+floorplan-check: flow-check
+
+floorplan-cases: stack
+	python3 tests/cases/floorplan/run_cases.py --platform $(STACK_PLATFORM)
+
+ci:
+	scripts/ci.sh stack stack-cases bench synth flow-place flow-def flow-check flow-check-cases floorplan-cases \
+		placed-eqcheck early
+
+signoff: all
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
+
+clean:
+	rm -rf build/synth build/flow build/signoff build/eqcheck_placed build/floorplan_cases
