@@ -165,7 +165,12 @@ foreach order $chains {
   [$gate findITerm B] connect $scan_en_net
   [$gate findITerm Y] connect $out_net
   $scan_out connect $out_net
+  # the tie net that held the port low keeps the port's name and other loads,
+  # and a netlist written later would join the two under that name
   if { $placeholder != "NULL" } {
+    if { [$placeholder getName] == [$scan_out getName] } {
+      $placeholder rename "scan_tie_$chain"
+    }
     tcx_sweep $placeholder
   }
   puts [format "tcx scan: chain %d on %s, %d flops, %.0f um from scan_in" \

@@ -1,10 +1,14 @@
 include = "signoff/tcx.limits.toml"
 design = "design.json"
 
+# the layout under judgement; -D layout=... names an earlier stage's DEF
+[vars]
+layout = "build/flow/final/tcx"
+
 [files]
 synth = "build/synth/tcx.v"
-def = "build/flow/final/tcx.def"
-gds = "build/flow/final/tcx.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -48,3 +52,33 @@ sources.VSS = [["M7", 79.160, 22.775], ["M7", 158.660, 22.775], ["M7", 38.660, 6
 [[fault]]
 patch = "tests/cases/bench/model_crc_polynomial.patch"
 fails = "bench"
+
+# clock-domain crossings between clk and ring_clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stages"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stages"]
+modes = ["func"]
+reason = "ring reset, asserted asynchronously and released through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cdc.request", "u_ring_cdc.acknowledge", "u_ring_cdc.core_ready"]
+reason = "four-phase request and acknowledge, and the core-ready flag, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.request_write", "u_ring_cdc.request_address", "u_ring_cdc.request_data"]
+reason = "held stable while the request is up, and taken by the core when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_error", "u_regs.access_read_data"]
+reason = "held until the request falls, and taken by the ring when its synchronized acknowledge rises"
