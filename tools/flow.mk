@@ -35,10 +35,20 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) FORCE
 	mkdir -p $(FLOW_RESULTS)
 	cmp -s $< $@ || { cp $< $@ && rm -f $(FLOW_RESULTS)/1_synth.odb; }
 
+# The stock flow does not follow its hooks and settings, so a change of
+# their content starts it again from the floorplan.
+FLOW_INPUTS = $(sort $(wildcard $(FLOW_ROOT)/flow/*.tcl $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/pins/*.txt))
+
+$(FLOW_RESULTS)/flow_inputs.md5: FORCE
+	mkdir -p $(FLOW_RESULTS)
+	cat $(FLOW_INPUTS) | md5sum > $@.new
+	cmp -s $@.new $@ || { mv $@.new $@ && rm -f $(FLOW_RESULTS)/1_synth.odb; }
+	rm -f $@.new
+
 FORCE:
 
 # stages
-flow-synth: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+flow-synth: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/flow_inputs.md5
 	$(FLOW_MAKE) synth
 
 flow-floorplan: flow-synth
