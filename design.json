@@ -65,7 +65,8 @@
       "+test=errors",
       "+test=ring",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=clients"
     ]
   },
   "spec": "doc/spec.rst",
