@@ -82,3 +82,8 @@ reason = "held stable while the request is up, and taken by the core when its sy
 scheme = "qualified"
 from = ["u_regs.access_error", "u_regs.access_read_data"]
 reason = "held until the request falls, and taken by the ring when its synchronized acknowledge rises"
+
+# the bench must see the credit count keep its reset value when its clock gate stays closed
+[[fault]]
+patch = "tests/cases/bench/mutants/m07_credit_gate_reset.patch"
+fails = "bench"
