@@ -8,7 +8,7 @@ SYNTH_DIR ?= build/synth
 SYNTH_THREADS ?= 8
 SYNTH_SDC ?= constraints/tcx_func.sdc
 NETLIST ?= $(SYNTH_DIR)/tcx.v
-EQCHECK_DIR ?= $(SYNTH_DIR)/eqcheck
+EQUIVALENCE_DIR ?= $(SYNTH_DIR)/eqcheck
 EQCHECK_WALL_SECONDS ?= 3600
 STACK_GDS ?=
 
@@ -26,7 +26,7 @@ LIBERTY := $(foreach flavour,LVT RVT SLVT,\
 	$(LIBRARY_DIR)/fakeregfile_64x64.lib $(LIBRARY_DIR)/fakeregfile_128x64.lib
 MACROS := fakeregfile_64x64 fakeregfile_128x64
 
-.PHONY: stack stack-check stack-cases synth eqcheck
+.PHONY: stack stack-check stack-cases synth eqcheck equivalence
 
 # derived stack
 STACK_DONE := $(STACK_PLATFORM).ok
@@ -89,21 +89,23 @@ synth: $(SYNTH_DIR)/tcx.v
 # eqcheck refuses a path through a link and inputs in its own folder, so it
 # runs in the real folder with every input one level below. scan_out is taken
 # off both sides because the chains drive it only after stitching.
-EQCHECK_JOB := $(EQCHECK_DIR)/job.yaml
+EQCHECK_JOB := $(EQUIVALENCE_DIR)/job.yaml
 comma := ,
 quote = '$(1)'
+
+equivalence: eqcheck
 
 eqcheck: $(NETLIST) $(SYNTH_DIR)/tcx.v
 	@for file in $(FILES); do cmp -s $$file $(SYNTH_SOURCES)/$$file \
 		|| { echo "eqcheck: $$file changed since synthesis; run make synth first"; exit 1; }; done
-	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	gatesyn ref --top tcx $(addprefix --lib ,$(LIBERTY)) $(addprefix --blackbox ,$(MACROS)) --remove-port scan_out \
-		--threads $(SYNTH_THREADS) --findings $(EQCHECK_DIR)/in/ref.found -o $(EQCHECK_DIR)/in/ref.v $(addprefix $(SYNTH_SOURCES)/,$(FILES)) \
-		> $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+		--threads $(SYNTH_THREADS) --findings $(EQUIVALENCE_DIR)/in/ref.found -o $(EQUIVALENCE_DIR)/in/ref.v $(addprefix $(SYNTH_SOURCES)/,$(FILES)) \
+		> $(EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
 	perl -0pe 's/^(module\s+tcx\s*\([^;]*?),\s*scan_out\b/$$1/m or s/^(module\s+tcx\s*\([^;]*?)\bscan_out\s*,\s*/$$1/m or die "no scan_out port\n"; \
 		s/^(\s*)output\s+\[7:0\]\s+scan_out\s*;/$${1}wire [7:0] scan_out;/m or die "no scan_out declaration\n"' \
-		$(NETLIST) > $(EQCHECK_DIR)/in/netlist.v
-	cp -R $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+		$(NETLIST) > $(EQUIVALENCE_DIR)/in/netlist.v
+	cp -R $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -112,7 +114,7 @@ eqcheck: $(NETLIST) $(SYNTH_DIR)/tcx.v
 		"verilog_design2_top: 'tcx'" \
 		"liberty_files: [$(subst $() ,$(comma) ,$(foreach file,$(LIBERTY),$(call quote,$(or $(realpath $(file)),$(error missing $(file))))))]" \
 		"mode: replace" \
-		"golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/in/ref.found && echo dont_care || echo free)" \
+		"golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIVALENCE_DIR)/in/ref.found && echo dont_care || echo free)" \
 		"coarse_cells: true" \
 		"clock: ['clk', 'ring_clk']" \
 		"control_rule: off" \
@@ -122,5 +124,5 @@ eqcheck: $(NETLIST) $(SYNTH_DIR)/tcx.v
 		"threads: $(SYNTH_THREADS)" \
 		"report_json: 'report.json'" \
 		"log_file: 'eqcheck.log'" > $(EQCHECK_JOB)
-	cd $$(realpath $(EQCHECK_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	cd $$(realpath $(EQUIVALENCE_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 		grep 'Verdict' run.log || tail -5 run.log; exit $$status; }
