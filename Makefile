@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 8
 
 include tools/synth.mk
 include tools/flow.mk
+include tools/checks.mk
 
 # the flow starts from the synthesized netlist on the derived platform
 $(FLOW_NETLIST): $(SYNTH_DIR)/tcx.v ;
@@ -15,7 +16,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(STACK_DONE)
 PLACED_DEF := build/flow/tcx_3_place.def
 PLACED_NETLIST := $(FLOW_WORK)/tcx_3_place.v
 
-.PHONY: picture all bench function early placed-eqcheck floorplan-check floorplan-cases ci signoff clean
+.PHONY: picture all bench function early placed-equivalence floorplan-check floorplan-cases ci signoff clean
 
 # the whole implementation through placement
 all: stack synth flow-place flow-def flow-picture
@@ -36,8 +37,8 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(SIGNOFF_CORES)
 
 # the last netlist of the placement flow against the RTL
-placed-eqcheck: $(PLACED_NETLIST)
-	$(MAKE) --no-print-directory eqcheck NETLIST=$(PLACED_NETLIST) EQCHECK_DIR=build/eqcheck_placed
+placed-equivalence: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equivalence NETLIST=$(PLACED_NETLIST) EQUIVALENCE_DIR=build/equivalence_placed
 
 floorplan-check: flow-check
 
@@ -46,10 +47,10 @@ floorplan-cases: stack
 
 ci:
 	scripts/ci.sh stack stack-cases bench synth flow-place flow-def flow-check flow-check-cases floorplan-cases \
-		placed-eqcheck early
+		placed-equivalence early
 
 signoff: all
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/eqcheck_placed build/floorplan_cases
+	rm -rf build/synth build/flow build/signoff build/equivalence_placed build/floorplan_cases

@@ -1,0 +1,162 @@
+Own checks
+==========
+
+The sign-off command leaves six properties of ``tcx`` unmeasured: reset from
+an unknown state, scan shift, the share of gated flops, the threshold-voltage
+mix, the clock tree's figures and the idle power. The project measures them
+with its own scripts, run from ``make``. Each check prints one line that
+starts with its name and PASS or FAIL and gives the figure, and it exits
+non-zero on failure. A check that cannot run, because a file is missing, an
+input does not parse, a tool fails or a run times out, fails as well.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - target
+     - measures
+     - input
+     - limit
+   * - ``check-reset``
+     - Every register and the register files start unknown, the clock-gate
+       latches start closed, and both resets are held for their minimum
+       length with both clocks running. After release ``egr_valid``,
+       ``egr_last``, ``ring_out_data``, ``ring_out_frame`` and ``scan_out``
+       must never be unknown, and the ring must answer a read of
+       ENGINE_STATUS and its collect with known status and data.
+     - RTL of ``design.json`` and the synthesized netlist
+     - no unknown sample
+   * - ``check-scan``
+     - With ``scan_en`` and ``scan_mode`` at 1 and both clocks at 10 ns, a
+       pseudo-random pattern is shifted into all eight chains at once. Each
+       chain must return 256 bits, bit for bit, exactly its length in cycles
+       later, inverted once for each stage.
+     - netlist with stitched chains and the chain report of the stitching
+       step
+     - no wrong bit
+   * - ``check-gating``
+     - Traces the clock pin of every flop back through buffers and inverters
+       to a clock gate or a clock port, and lists the ungated flops by unit.
+     - netlist
+     - at least 90% gated
+   * - ``check-vt``
+     - Share of SLVT cells among the standard cells of the layout, without
+       taps, fill and decap cells.
+     - DEF
+     - at most 32%
+   * - ``check-clocks``
+     - For each clock, the insertion delay (minimum, mean and maximum) and
+       skew at the register clock pins, the insertion delay at the register
+       files' clock pins, and the spread of the port registers around the
+       mean arrival.
+     - DEF, and SPEF when given
+     - none, a report
+   * - ``check-power``
+     - Standard-cell power in the ``idle`` run of the testbench over that in
+       the ``workload`` run, each in the window between its FIGURE lines,
+       register files excluded.
+     - netlist, and SPEF when given
+     - at most 15%
+
+``make checks`` runs all six. On the placed layout the power check takes
+about 9 minutes from scratch, most of it in the power analysis of the
+workload, the clock report about 75 seconds and the others a few seconds
+each. The limits are those of the Design
+specification (sections Clock gating and idle power, and Cell count and
+CAL_DEPTH). The specification sets no limit on skew or insertion delay, so
+``check-clocks`` fails only when a figure cannot be measured.
+
+Inputs
+------
+
+The layout checks take the final layout once ``build/flow/final/`` holds it,
+and the placed layout until then. The placed DEF and the chain report are
+copied into ``build/checks/placed/`` first, because the flow may rewrite them,
+and the netlist is written from that copy. Each check names the netlist or
+DEF it read, and the power and clock figures say whether parasitics were
+read. Without a SPEF the clock report estimates wire parasitics from the
+placement, and the power uses pin capacitance alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+   * - ``NETLIST``
+     - the final netlist, else the one written from the placed DEF
+   * - ``CHECK_DEF``
+     - the final DEF, else the placed one
+   * - ``SCAN_CHAINS``
+     - the chain report that belongs to that layout
+   * - ``SPEF``
+     - none
+   * - ``RESET_NETLIST``
+     - the synthesized netlist
+   * - ``IDLE_LIMIT``
+     - 15 (percent)
+   * - ``CHECK_THREADS``
+     - 4
+   * - ``CHECK_SIM_SECONDS``, ``CHECK_STA_SECONDS``
+     - 900, 1800
+
+Gate-level runs
+---------------
+
+The netlist benches use the kit's behavioural cell models, which cover the
+RVT cells only. The LVT and SLVT models are derived from them at build time
+under ``build/checks/cells/``, since the flavours behave the same. Timing
+checks in the models are switched off, and the register files use the
+project's models.
+
+In the reset bench the kit's clock gate is replaced by a model whose latch
+starts at 0. A gate whose enable missed the reset of its domain would then
+stay closed, or turn unknown, and leave the registers behind it unknown.
+
+The power check runs each test of the testbench twice on the netlist. The
+first run must pass and gives the window from its FIGURE lines
+(``idle_start_ns`` to ``idle_end_ns``, ``load_start_ns`` to
+``load_end_ns``). The second run dumps the activity of every pin from the
+window start and ends at the window end, and its output must repeat that of
+the first run up to there. OpenSTA then reads the SS Liberty of all three
+flavours, the netlist, the ``func`` constraints and the activity. Every pin
+must be annotated from the simulation.
+
+Bad cases
+---------
+
+Each check has a target that runs it on a faulty input and passes only when
+the check fails with the fault named. ``make checks-cases`` runs all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - target
+     - faulty input
+     - expected failure
+   * - ``check-reset-case``
+     - a copy of the RTL with the reset of ``egr_valid`` removed
+     - ``egr_valid`` unknown after release
+   * - ``check-scan-case``
+     - a copy of the netlist in which two flops of chain 3 have their scan
+       inputs swapped, which shortens the chain and closes a loop
+     - wrong bits on chain 3
+   * - ``check-gating-case``
+     - a copy of the netlist with every clock gate replaced by a buffer
+     - 0% gated
+   * - ``check-vt-case``
+     - a copy of the DEF with every second RVT or LVT cell made SLVT
+     - SLVT share over 32%
+   * - ``check-clocks-case``
+     - a copy of the DEF in which no net reaches the register files' clock
+       pins
+     - clock pins reached by no clock
+   * - ``check-power-case``
+     - the workload's activity given as the idle activity
+     - ratio of 100%
+
+The faulty inputs are generated into ``build/checks/`` by the scripts under
+``tests/cases/``. The RTL fault is a patch.
