@@ -27,7 +27,7 @@ picture: flow-picture
 
 # testbench and coverage
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(SIGNOFF_CORES)
 
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
