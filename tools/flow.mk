@@ -22,8 +22,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(FLOW_SDC) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-def flow-picture \
-	flow-ir flow-check flow-check-cases flow-clean FORCE
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-export \
+	flow-def flow-stage-def flow-picture flow-route-picture flow-ir flow-check flow-check-cases flow-clock-cases flow-clean FORCE
 
 # Copied when their content differs, so that pointing FLOW_NETLIST or
 # FLOW_SDC at an older file still starts the flow again.
@@ -37,7 +37,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) FORCE
 
 # The stock flow does not follow its hooks and settings, so a change of
 # their content starts it again from the floorplan.
-FLOW_INPUTS = $(sort $(wildcard $(FLOW_ROOT)/flow/*.tcl $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/pins/*.txt))
+FLOW_INPUTS = $(sort $(wildcard $(FLOW_ROOT)/flow/*.tcl $(FLOW_ROOT)/flow/*.sdc $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/pins/*.txt))
 
 $(FLOW_RESULTS)/flow_inputs.md5: FORCE
 	mkdir -p $(FLOW_RESULTS)
@@ -60,8 +60,26 @@ flow-place: flow-floorplan
 flow-cts: flow-place
 	$(FLOW_MAKE) cts
 
-flow-route: flow-cts
+flow-grt: flow-cts
+	$(FLOW_MAKE) grt
+
+# detailed route and fill
+flow-route: flow-grt
 	$(FLOW_MAKE) route
+
+# extraction, final report and the GDS merge
+flow-final: flow-route
+	$(FLOW_MAKE) finish
+
+# the layout as the sign-off configuration reads it
+FLOW_FINAL := $(FLOW_WORK)/final
+
+flow-export: flow-final
+	mkdir -p $(FLOW_FINAL)
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_FINAL)/tcx.def
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_FINAL)/tcx.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_FINAL)/tcx.v
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_FINAL)/tcx.spef
 
 # The open tools cannot read laypnr's databases, so they get DEF copies.
 $(FLOW_WORK)/tcx_%.def: $(FLOW_RESULTS)/%.odb $(FLOW_ROOT)/flow/write_def.tcl
@@ -70,12 +88,19 @@ $(FLOW_WORK)/tcx_%.def: $(FLOW_RESULTS)/%.odb $(FLOW_ROOT)/flow/write_def.tcl
 
 flow-def: $(FLOW_WORK)/tcx_2_floorplan.def $(FLOW_WORK)/tcx_3_place.def
 
+flow-stage-def: $(FLOW_WORK)/tcx_4_cts.def $(FLOW_WORK)/tcx_5_1_grt.def $(FLOW_WORK)/tcx_5_route.def
+
 $(FLOW_WORK)/tcx_%.v: $(FLOW_RESULTS)/%.odb $(FLOW_ROOT)/flow/write_netlist.tcl
 	DB_IN=$< NETLIST_OUT=$@ $(FLOW_PNR) -exit -no_init $(FLOW_ROOT)/flow/write_netlist.tcl \
 		> $(FLOW_LOGS)/write_netlist_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/write_netlist_$*.log; exit 1; }
 
 flow-picture: $(FLOW_WORK)/tcx_3_place.def
 	QT_QPA_PLATFORM=offscreen DEF_IN=$< PNG_OUT=$(FLOW_WORK)/tcx_place.png \
+		PLATFORM_DIR=$(FLOW_PLATFORM) \
+		$(FLOW_VIEWER) -exit -no_init $(FLOW_ROOT)/flow/picture.tcl
+
+flow-route-picture: flow-export
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(FLOW_FINAL)/tcx.def PNG_OUT=$(FLOW_WORK)/tcx_route.png \
 		PLATFORM_DIR=$(FLOW_PLATFORM) \
 		$(FLOW_VIEWER) -exit -no_init $(FLOW_ROOT)/flow/picture.tcl
 
@@ -93,6 +118,14 @@ flow-check-cases: flow-place
 	TCX_ROOT=$(FLOW_ROOT) $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/tests/cases/floorplan/place_checks_cases.tcl \
 		RUN_LOG_NAME_STEM=place_checks_cases
 	python3 $(FLOW_ROOT)/tests/cases/floorplan/run_cases.py --platform $(FLOW_PLATFORM)
+
+# The stock flow's run target reports the status of its log copy, not of
+# the router, so the verdict is read from the log.
+flow-clock-cases: flow-cts
+	TCX_ROOT=$(FLOW_ROOT) $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/tests/cases/clocks/macro_lead_cases.tcl \
+		RUN_LOG_NAME_STEM=macro_lead_cases > /dev/null
+	grep -E '^(ok|MISS) ' $(FLOW_LOGS)/macro_lead_cases.log
+	grep -q '^tcx clock cases: 0 mismatches' $(FLOW_LOGS)/macro_lead_cases.log
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
