@@ -13,6 +13,12 @@ export SDC_FILE ?= $(TCX_ROOT)/constraints/tcx_func.sdc
 # the block is signed off at SS, 0.63 V and 100 C, and the platform's default corner is the fast one
 export CORNER = WC
 
+# Setup is repaired at SS and hold at both corners. The register files have a
+# typical view only, which stands in at each corner.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Synthesis maps to all three flavours. RVT comes first, since the flops,
 # taps, ties and fillers take the first one.
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -49,8 +55,39 @@ export POST_PDN_TCL = $(TCX_FLOW)/pdn_feeds.tcl
 # density of 0.55 keeps related logic close and leaves ten points for the
 # clock tree and timing repair.
 export PLACE_DENSITY = 0.55
+# At the default routing aim of the placer, global routing overflowed by 46
+# tracks around the transcoder logic under the context macros (R004). A
+# lower aim swells the cells there before they are legalized.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export POST_GLOBAL_PLACE_TCL = $(TCX_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TCX_FLOW)/detail_place.tcl
 
-# Every port is registered next to its edge, so port buffers would only add delay.
+# Every port is registered next to its edge, so port buffers would only add
+# delay. The few ports that also reach other logic get one before global
+# routing (R005).
 export DONT_BUFFER_PORTS = 1
+
+# clock tree
+# The stage reads the constraints again once the tree is built, so that the
+# port budgets follow the mean register arrival. The flow drops SDC_FILE
+# before this stage, so the path goes under a name of its own.
+export TCX_CONSTRAINTS = $(SDC_FILE)
+export PRE_CTS_TCL = $(TCX_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL = $(TCX_FLOW)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Hold is repaired to 10 ps on estimated wires, of which extraction leaves
+# about 5 ps at FF (R004).
+export HOLD_SLACK_MARGIN = 10
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(TCX_FLOW)/global_route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TCX_FLOW)/global_route.tcl
+
+# detailed route and finishing
+# Fill is plain filler cells, one and two sites wide, of each flavour, since
+# a gap takes the implant of its neighbours. The platform's list would add
+# its decap cells.
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
+                             FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                             FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+export POST_FINAL_REPORT_TCL = $(TCX_FLOW)/final_report.tcl

@@ -1,0 +1,216 @@
+source [file join [file dirname [info script]] clock_arrival.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# constraints again, with port budgets from the built tree
+set ::clock_tree_built 1
+source $::env(TCX_CONSTRAINTS)
+source [file join [file dirname [info script]] shift_hold.sdc]
+estimate_parasitics -placement
+
+# register file clocks
+# The macros need 50 ps of hold at every corner, so their clock pins are
+# set about 50 ps ahead of the mean register arrival at FF, where hold
+# binds. Reads gain that lead and writes lose it, about twice as much at SS.
+set lead 50.0
+set ::tcx_macro_lead $lead
+set ::tcx_macro_tolerance 20.0
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set stage_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set row_height [expr { double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu }]
+set core [$block getCoreArea]
+set core_mid_y [expr { ([$core yMin] + [$core yMax]) / 2 }]
+
+# tree nets, those behind an even number of inverters only
+set roots {}
+foreach entry $::tcx_macro_clocks {
+  dict set roots [lindex $entry 2] 1
+}
+set tree {}
+set queue {}
+foreach name [dict keys $roots] {
+  lappend queue [list [$block findNet $name] 0]
+}
+while { [llength $queue] > 0 } {
+  set queue [lassign $queue entry]
+  lassign $entry net inverted
+  set driver [$net getFirstOutput]
+  if { !$inverted && $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    lassign [[$driver getInst] getLocation] x y
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set arrival [tcx_clock_arrival $pin clk fast]
+    if { $arrival != "" } {
+      lappend tree [list $net $arrival $x $y]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if { [regexp {^(BUF|INV)} $master] } {
+      set output [[$iterm getInst] getFirstOutput]
+      lappend queue [list [$output getNet] [expr { $inverted ^ [string match INV* $master] }]]
+    }
+  }
+}
+puts "tcx clock: [llength $tree] buffered nets of the register tree"
+
+# Each clock pin gets a buffer of its own at the mouth of its channel, since
+# the pins of a north macro sit 26 um into the channel. The buffers stand
+# 2 um clear of the macro's corner, where its pin wires turn. A third buffer
+# per macro can go in front of the two, because the tree's levels lie about
+# 25 ps apart at FF.
+set macros {}
+foreach entry $::tcx_macro_clocks {
+  lassign $entry inst_name pin
+  dict lappend macros $inst_name $pin
+}
+set index 0
+set buffers {}
+set stages {}
+dict for {inst_name pins} $macros {
+  set inst [$block findInst $inst_name]
+  set box [$inst getBBox]
+  foreach pin $pins {
+    set pin_box [[$inst findITerm $pin] getBBox]
+    set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+    if { $x < ([$box xMin] + [$box xMax]) / 2 } {
+      set x [expr { $x - round(2.0 * $dbu) }]
+    } else {
+      set x [expr { $x + round(2.0 * $dbu) }]
+    }
+    if { [$box yMin] > $core_mid_y } {
+      set y [expr { [$box yMin] - round((2.0 + $row_height) * $dbu) }]
+    } else {
+      set y [expr { [$box yMax] + round(2.0 * $dbu) }]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "macro_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm $pin] connect $net
+    dict lappend buffers $inst_name $buffer
+    incr index
+  }
+  set stage [odb::dbInst_create $block $stage_master "macro_clock_stage_$index"]
+  $stage setLocation $x $y
+  $stage setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "macro_clock_stage_$index"]
+  $net setSigType CLOCK
+  [$stage findITerm Y] connect $net
+  dict set stages $inst_name $stage
+}
+global_connect
+detailed_placement
+
+proc tcx_connect_feed { buffers stage net depth } {
+  set stage_input [$stage findITerm A]
+  if { [$stage_input getNet] != "NULL" } {
+    $stage_input disconnect
+  }
+  if { $depth == 2 } {
+    $stage_input connect $net
+    set net [[$stage findITerm Y] getNet]
+  }
+  foreach buffer $buffers {
+    set input [$buffer findITerm A]
+    if { [$input getNet] != "NULL" } {
+      $input disconnect
+    }
+    $input connect $net
+  }
+}
+
+proc tcx_macro_ahead { inst_name mean scene } {
+  set rclk [tcx_clock_arrival [get_pins $inst_name/rclk] clk $scene]
+  set wclk [tcx_clock_arrival [get_pins $inst_name/wclk] clk $scene]
+  return [expr { $mean - ($rclk + $wclk) / 2.0 }]
+}
+
+# Feeds within 60 um of a macro's buffers are tried, or the three nearest,
+# because a long feed wire slows its whole branch. Each macro in turn keeps
+# the feed that comes nearest the lead. Macros share feeds, so two more
+# passes revisit those that have drifted by over 5 ps.
+set reach 60.0
+set feeds {}
+for { set pass 1 } { $pass <= 3 } { incr pass } {
+  set mean [tcx_mean_arrival clk fast]
+  set target [expr { $mean - $lead }]
+  dict for {inst_name inst_buffers} $buffers {
+    if { $pass > 1 && abs([tcx_macro_ahead $inst_name $mean fast] - $lead) <= 5.0 } {
+      continue
+    }
+    set stage [dict get $stages $inst_name]
+    lassign [[lindex $inst_buffers 0] getLocation] bx by
+    set near {}
+    foreach candidate $tree {
+      lassign $candidate net arrival x y
+      set distance [expr { (abs($x - $bx) + abs($y - $by)) / double($dbu) }]
+      if { $arrival >= $target - 90.0 && $arrival <= $target - 10.0 } {
+        lappend near [list $net 1 $distance]
+      }
+      if { $arrival >= $target - 120.0 && $arrival <= $target - 35.0 } {
+        lappend near [list $net 2 $distance]
+      }
+    }
+    set trials {}
+    foreach candidate [lsort -real -index 2 $near] {
+      if { [lindex $candidate 2] <= $reach || [llength $trials] < 3 } {
+        lappend trials [lrange $candidate 0 1]
+      }
+    }
+    set best ""
+    foreach trial $trials {
+      tcx_connect_feed $inst_buffers $stage {*}$trial
+      estimate_parasitics -placement
+      set miss [expr { abs([tcx_macro_ahead $inst_name $mean fast] - $lead) }]
+      if { $best == "" || $miss < [lindex $best 2] } {
+        set best [concat $trial $miss]
+      }
+    }
+    if { $best == "" } {
+      error "$inst_name: no tree net to feed its clock buffers"
+    }
+    tcx_connect_feed $inst_buffers $stage {*}[lrange $best 0 1]
+    estimate_parasitics -placement
+    dict set feeds $inst_name [lrange $best 0 1]
+  }
+}
+
+# stages left out are removed, and what stays is kept from later repair
+dict for {inst_name inst_buffers} $buffers {
+  set stage [dict get $stages $inst_name]
+  if { [lindex [dict get $feeds $inst_name] 1] == 1 } {
+    set net [[$stage findITerm Y] getNet]
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $net
+  } else {
+    set_dont_touch [$stage getName]
+  }
+  foreach buffer $inst_buffers {
+    set_dont_touch [$buffer getName]
+  }
+}
+estimate_parasitics -placement
+
+dict for {inst_name feed} $feeds {
+  lassign $feed net depth
+  puts [format "tcx clock: %-44s %d stage(s) from %s" $inst_name $depth [$net getName]]
+}
+source [file join [file dirname [info script]] macro_clock_check.tcl]
+
+# setup and hold repair behind the tree
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set ::tcx_stage cts
+source [file join [file dirname [info script]] timing_summary.tcl]
+
+# the stage's report and metrics again, now after repair
+report_metrics 4 "cts final"
