@@ -18,12 +18,13 @@ PLACED_NETLIST := $(FLOW_WORK)/tcx_3_place.v
 
 .PHONY: picture all bench function early placed-equivalence floorplan-check floorplan-cases ci signoff clean
 
-# the whole implementation through placement
-all: stack synth flow-place flow-def flow-picture
+# the whole implementation, to the final DEF, GDS, netlist and parasitics
+all: stack synth flow-place flow-def flow-export
 
-# the README's picture, a palette copy of the placed layout
-picture: flow-picture
+# the README's pictures, palette copies of the placed and the routed layout
+picture: flow-picture flow-route-picture
 	convert build/flow/tcx_place.png -colors 8 doc/images/tcx_place.png
+	convert build/flow/tcx_route.png -colors 8 doc/images/tcx_route.png
 
 # testbench and coverage
 bench:
@@ -49,8 +50,11 @@ ci:
 	scripts/ci.sh stack stack-cases bench synth flow-place flow-def flow-check flow-check-cases floorplan-cases \
 		placed-equivalence early
 
+# the sign-off run, then the own checks on the final layout
 signoff: all
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory checks SPEF=build/flow/final/tcx.spef
+	$(MAKE) --no-print-directory stack-check STACK_GDS=build/flow/final/tcx.gds
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/equivalence_placed build/floorplan_cases

@@ -40,9 +40,42 @@ each run that decided something.
      - not routed
      - 46,301 placed, 41,205 synthesized
      - 23,443 core
+   * - R003
+     - after c3290f6
+     - clock tree
+     - 0 (worst +30.2)
+     - 0
+     - met, worst +10.0 at FF
+     - not routed
+     - not routed
+     - 48,436 placed
+     - 23,443 core
+   * - R004
+     - after c3290f6
+     - detailed route, GDS
+     - 0 (worst +35.3 extracted)
+     - 0
+     - met, worst +8.1 at FF
+     - 0 after repair
+     - 0
+     - 49,479 placed
+     - 23,443 core
+   * - R005
+     - after c3290f6
+     - sign-off timing
+     - 0 (worst +48.7)
+     - 0
+     - met, worst +4.6 at FF in ``shift``
+     - 0 after repair
+     - 0 (router)
+     - 49,479 placed
+     - 23,443 core
 
 Records
 -------
 
 - `R001 first synthesis and placement at CAL_DEPTH 80 <r001-first-synthesis.rst>`_
 - `R002 CAL_DEPTH 160 <r002-depth-160.rst>`_
+- `R003 register file clocks and the clock tree <r003-register-file-clocks.rst>`_
+- `R004 global and detailed routing <r004-routing.rst>`_
+- `R005 sign-off timing of the routed layout <r005-signoff-timing.rst>`_

@@ -12,15 +12,15 @@ brings the pins nearest the planned lead over the mean register arrival.
 The first tree set that lead to 50 ps at SS. Since the tree's delay at FF is
 about 0.55 of that at SS, and the wire from a channel mouth to a north
 macro's pins does not scale with the corner, the lead at FF came out between
-6 and 30 ps. Hold into the macros, which ask 50 ps at every corner, then
-failed on about 280 macro inputs after the tree, and the hold buffers in
-front of them crowded the channel mouths of context macros 0, 5 and 6 and
-ingress buffer macros 1 and 2.
+6 and 30 ps. The macros ask 50 ps of hold at every corner, and after global
+route about 280 macro inputs sat behind hold buffers, which crowded the
+channel mouths of context macros 0, 5 and 6 and ingress buffer macros 1
+and 2.
 
 The lead is now set to 50 ps at FF, where hold binds, within 20 ps. No macro
-input misses hold before repair, and the SS lead of 79 to 105 ps is paid by
-the write paths, of which the worst keeps 30.2 ps of setup slack after the
-tree.
+input misses hold before repair, 87 macro inputs share a net with hold
+buffers after global route, and the SS lead of 79 to 105 ps is paid by the
+write paths, of which the worst keeps 30.2 ps of setup slack after the tree.
 
 .. list-table:: Register file leads over the mean register arrival
    :header-rows: 1
@@ -34,9 +34,9 @@ tree.
    * - lead at SS (ps)
      - 33.9 to 60.0
      - 79.1 to 104.6
-   * - macro inputs missing hold before repair
+   * - macro inputs behind hold buffers after global route
      - about 280
-     - 0
+     - 87
    * - worst setup slack after the tree, SS (ps)
      - +42.7
      - +30.2

@@ -10,19 +10,20 @@ with wide select fanout), the pins of macro 6, and one tie net for each of
 its tied pins. The router's own estimate put the tightest 2.3 um square at
 107% of what detailed routing can fill.
 
-Three changes cleared it, each judged at global route before the next.
+Two changes cleared it, each judged at global route.
 
 - The tie cells of each register file are merged into one per value before
   the clock tree, and kept from repair, which had split them again into one
   cell and one wire per pin (R003).
 - The placer aims its routing estimate at 0.8 of capacity instead of 1.0,
   so that it swells the cells in crowded places before legalization. At
-  0.9 the overflow was 51 tracks, at 0.7 the wire grew by 13% and the
+  0.9 the overflow was 51 tracks, and at 0.7 the wire grew by 13% and the
   overflow rose again.
-- Cutting the adjustment on M4 to M7 instead lowered the reported overflow
-  while raising the tightest spot to 110 to 116% of what detailed routing
-  can fill, so it was dropped. Padding the cells around the crowded gcells
-  left 57 tracks, because the spot is a macro corner with no cells in it.
+
+Two others were dropped. Cutting the adjustment on M4 to M7 lowered the
+reported overflow but raised the tightest spot to 110 to 116% of what
+detailed routing can fill. Padding the cells around the crowded gcells left
+57 tracks, because the worst spot is a macro corner with no cells in it.
 
 .. list-table:: Global route after repair, 25% adjustment
    :header-rows: 1
