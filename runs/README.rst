@@ -71,6 +71,17 @@ each run that decided something.
      - 49,479 placed
      - 23,443 core
 
+   * - R006
+     - ef54e95
+     - whole sign-off run
+     - +48.7
+     - 0
+     - +4.6 (shift, FF)
+     - 0
+     - 0
+     - 49,479 placed
+     - 23,443 core
+
 Records
 -------
 
@@ -79,3 +90,4 @@ Records
 - `R003 register file clocks and the clock tree <r003-register-file-clocks.rst>`_
 - `R004 global and detailed routing <r004-routing.rst>`_
 - `R005 sign-off timing of the routed layout <r005-signoff-timing.rst>`_
+- `R006 first whole sign-off run <r006-signoff.rst>`_

@@ -38,7 +38,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 # scan flops, chains and their ports are added after placement
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in after the floorplan and stitched after global placement"
