@@ -239,3 +239,20 @@ check-power-case:
 
 checks-clean:
 	rm -rf $(CHECKS_DIR)
+
+# a bench run on the final netlist with the kit's own cell models; it stands
+# in where the sign-off's gate-level run of the same bench disagrees
+NETLIST_RUN ?= +test=clients
+check-netlist-run: $(POWER_DIR)/power.f
+	timeout $(CHECK_SIM_SECONDS) poppy sim -f $(POWER_DIR)/power.f --top tcx_tb --seed $(CHECK_SEED) \
+		--threads $(CHECK_THREADS) -nospecify $(NETLIST_RUN) +period_ns=1 > $(CHECKS_DIR)/netlist_run.log 2>&1; \
+	status=$$?; tail -1 $(CHECKS_DIR)/netlist_run.log; \
+	if [ $$status -ne 0 ] || [ "$$(tail -1 $(CHECKS_DIR)/netlist_run.log)" != "BENCH PASS" ]; then \
+		echo "NETLIST RUN FAIL: $(NETLIST_RUN) on $(CHECK_NETLIST), exit $$status"; exit 1; fi; \
+	echo "NETLIST RUN PASS: $(NETLIST_RUN) on $(CHECK_NETLIST)"
+
+check-netlist-run-case: $(POWER_DIR)/power.f
+	! $(MAKE) --no-print-directory check-netlist-run NETLIST_RUN=+test=no_such_run CHECKS_DIR=$(CHECKS_DIR)/netlist_case \
+		POWER_DIR=$(POWER_DIR) > $(CHECKS_DIR)/netlist_run_case.log 2>&1
+	grep -q 'NETLIST RUN FAIL' $(CHECKS_DIR)/netlist_run_case.log
+	@echo "case netlist run: failed as required"
