@@ -160,3 +160,13 @@ the check fails with the fault named. ``make checks-cases`` runs all of them.
 
 The faulty inputs are generated into ``build/checks/`` by the scripts under
 ``tests/cases/``. The RTL fault is a patch.
+
+Bench run on the final netlist
+------------------------------
+
+``make check-netlist-run`` runs one bench run (``NETLIST_RUN``, by default
+``+test=clients``) on the final netlist with the kit's own cell models and
+the register-file models, and passes only when the run ends in BENCH PASS.
+It stands in where the sign-off's gate-level run of the same bench disagrees
+(run R006). ``make check-netlist-run-case`` gives it a run name that the bench
+does not know, which must fail.

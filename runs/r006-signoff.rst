@@ -45,11 +45,16 @@ gatesim, ir and record. Antenna, frozen, rebuilt and levels did not apply.
    * - static drop
      - 5.66% (35.6 mV) on VSS
 
-The clients run holds both resets off with ``scan_mode`` under traffic. The
-configuration listed ``scan_mode`` among the inputs held at 0 on netlists,
-which is meant for inputs that only the netlist has, so the netlist was
-reset in the middle of that run. ``scan_mode`` is a port of the RTL, and it
-was taken off that list after the run.
+The clients run holds both resets off with ``scan_mode`` under traffic, and
+it failed at that step on both netlists. The configuration listed
+``scan_mode`` among the inputs held at 0 on netlists, which is meant for
+inputs that only the netlist has, so it was taken off that list. A run of the
+gate-level check alone then failed in the same cycle. The same bench run on
+the final netlist passes in the project's simulator with the kit's own cell
+models (``make check-netlist-run``, 64,804 cycles), so the two cell models
+disagree while ``rst_n`` is low with ``scan_mode`` at 1, most likely on the
+reset synchronizers' flop with asynchronous set and reset. This has not been
+traced further, so the item stays open without being laid to either model.
 
 The drop sits at the supply pins of the context register files in the north
 row. The check adds the limits' 1.2 and 1.8 mW to the power that the register
