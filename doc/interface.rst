@@ -31,13 +31,18 @@ The two clocks are asynchronous to each other. Every register samples on the
 rising edge.
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
-active low, asserted asynchronously and released through a two-flop
-synchronizer in their own domain. The internal reset of a domain ends at the
-second rising edge of its clock after the reset input rises (the third if the
-first edge falls inside the synchronizer's setup window). That edge is called
-T0 (core) or R0 (ring) below. A reset must stay asserted for at least 16
-cycles of ``clk`` (core) or 4 cycles of ``ring_clk`` (ring), with the clock
-running, so that reset reaches every register behind a clock gate.
+active low and asynchronous to the clocks. Each passes through a two-flop
+synchronizer in its own domain on both edges, so that the domain's internal
+reset rises and falls only at rising edges of its clock. The internal reset
+rises at the second rising edge of the clock after the reset input falls and
+falls at the second rising edge after the input rises (in either case the
+third if the first edge falls inside the synchronizer's setup window). The
+edge at which it rises is called TA (core) or RA (ring), and the edge at which
+it falls T0 (core) or R0 (ring). Up to TA the domain works as usual. A reset
+must stay asserted for at least 16 cycles of ``clk`` (core) or 4 cycles of
+``ring_clk`` (ring), with the clock running. These lengths include the up to
+three edges before TA or RA, so that reset reaches every register behind a
+clock gate.
 
 ``scan_mode`` holds both internal resets inactive and is 0 in normal
 operation. ``scan_en`` switches every scan flop to shift and opens every clock
@@ -298,7 +303,19 @@ A switch request (register CAL_SWITCH) takes effect at the next wrap of the
 active bank: the cycle after the last entry is used, entry 0 of the other bank
 is used. If the active bank is empty the switch takes effect in the next
 cycle. The switch pending flag in ENGINE_STATUS is set from the write until
-the switch has taken effect.
+the switch has taken effect. A CAL_SWITCH write while a switch is pending has
+no further effect.
+
+While a switch is pending the inactive bank is the one about to become active,
+so the ring does not write it: a write of CAL_ENTRY or CAL_LENGTH then gets
+SWITCH_PENDING and is not executed. Software waits until bit 1 of
+ENGINE_STATUS is 0, or repeats the write until it gets OK, and the write then
+goes to the new inactive bank, the one that was active before the switch.
+Reads of CAL_ENTRY and CAL_LENGTH while a switch is pending return the bank
+about to become active. The ring sees the flag fall up to three ``ring_clk``
+cycles after the core, so a write just after the switch has taken effect may
+still get SWITCH_PENDING; a write that gets OK never finds a switch pending in
+the core.
 
 Software gives each client the whole entries that its rate with 100 ppm fills
 (one entry is worth 4000 / ``CAL_DEPTH`` million blocks per second, 25 at 160
@@ -364,6 +381,17 @@ CREDIT_COUNT. The scheduler sees in cycle n + 1 the count of cycle n:
 A ring write of CREDIT_COUNT sets the count instead, and the changes of that
 cycle are lost, so software loads the count only while the engine is idle. The
 count is 8 bits wide, and the mapper never holds more than 255 credits.
+
+After a core reset the mapper may still hold blocks of this engine and owe
+credits for them, and the engine cannot tell such a late credit from a new
+one. Software therefore loads CREDIT_COUNT after a core reset only once the
+mapper has emptied its buffer of the blocks that this engine sent before the
+reset and has returned or discarded every credit for them; the value loaded
+is the mapper's whole free space for this engine. Credits that arrive between
+T0 and the load are overwritten by the load. A credit for an old block that
+arrives after the load would stay in the count for good, and a load while the
+mapper still holds old blocks would let the engine send more blocks than the
+mapper can take.
 
 A slot issued in cycle t presents its block on ``egr_valid`` in cycle t + 6. If
 the mapper returns the credit L cycles after it sees ``egr_valid`` (L is 0 or
@@ -454,6 +482,13 @@ it or a later read replaces it.
    * - 0x06
      - NOTHING
      - collect: no read has been posted since the last collect
+   * - 0x07
+     - SWITCH_PENDING
+     - a write of CAL_ENTRY or CAL_LENGTH while a bank switch is pending; the
+       frame is not executed
+
+The status of a write or read is the first of ADDRESS_ERROR, NOT_READY, BUSY
+and SWITCH_PENDING that applies, and OK otherwise.
 
 The core is initialising for 8 ``clk`` cycles after T0. Accesses that need the
 core get NOT_READY while it is in reset or initialising. A collect does not
@@ -566,11 +601,14 @@ A core reset alone empties the pipeline and every queue, sets the credit count
 to 0, disables every client, sets both calendar banks to length 0 with bank 0
 active and no switch pending, and clears UNPROVISIONED_WORDS. Blocks held for
 clients are discarded and counters are not cleared (a later CLIENT_CONFIG write
-clears them). While the core is in reset ``egr_valid`` and ``egr_last`` are 0,
-ingress words are neither accepted nor counted, and ``egr_credit`` is ignored.
-The ring keeps running, and accesses that need the core get NOT_READY. An
-access in flight when the core reset starts is lost: a posted read then
-returns NOT_READY on collect, and a write may or may not have taken effect.
+clears them). The core is in reset from TA to T0. Up to TA it works as usual;
+a word or credit sampled at TA or later, up to the edge before T0, is ignored:
+the word is neither accepted nor counted. ``egr_valid`` and ``egr_last`` are 0
+from the first edge after TA on. Events of the words and blocks that crossed
+the ports in the 48 cycles before TA may be missing from the counters. The
+ring keeps running, and accesses that need the core get NOT_READY. An access
+in flight at TA is lost: a posted read then returns NOT_READY on collect, and
+a write may or may not have taken effect.
 
 From T0 on the core samples ``ing_valid`` and ``egr_credit``. A word sampled at
 T0 is checked as usual and, since every client is disabled, counted in
@@ -578,11 +616,13 @@ UNPROVISIONED_WORDS. A credit sampled at T0 adds to the count. Ring accesses
 get OK from about 8 ``clk`` cycles plus two ``ring_clk`` cycles after T0.
 
 A ring reset alone clears the ring's framing state and any access in
-progress. The core keeps its configuration and traffic keeps flowing. While
-the ring is in reset ``ring_out_data`` and ``ring_out_frame`` are 0 and the
-ring inputs are ignored. A frame whose byte 0 is sampled at R0 is received.
-A write in flight when the ring reset starts may or may not take effect, and a
-posted read's data is lost. The first access after a ring reset waits for the
+progress. The core keeps its configuration and traffic keeps flowing. The ring
+is in reset from RA to R0. Up to RA it works as usual; from the first edge
+after RA on ``ring_out_data`` and ``ring_out_frame`` are 0 and the ring
+inputs sampled from RA on are ignored. A frame whose byte 0 is sampled at R0
+is received. A write in flight at RA either takes effect with the address and
+data of its frame or does not take effect at all, and a posted read's data is
+lost. The first access after a ring reset waits for the
 core to finish the access in flight, so it may get BUSY.
 
 Colliding requests
@@ -598,9 +638,9 @@ Colliding requests
        engine forwards the newer state instead
    * - ring write of CAL_ENTRY or CAL_LENGTH against issue
      - no conflict, the ring writes only the inactive bank
-   * - ring write of CAL_ENTRY or CAL_LENGTH in the cycle a switch takes
-       effect
-     - the write lands in the bank that becomes active
+   * - ring write of CAL_ENTRY or CAL_LENGTH while a switch is pending
+     - SWITCH_PENDING, nothing is executed; such a write therefore never
+       meets the cycle in which a switch takes effect
    * - CAL_SWITCH against issue
      - the switch waits for the wrap, so every entry of the active bank is used
    * - CLIENT_CONFIG against the client's own traffic
