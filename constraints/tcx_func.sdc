@@ -62,10 +62,9 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 # resets
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
-# rst_n and ring_rst_n assert asynchronously and release through two-flop
-# synchronizers, so only their delay to the synchronizers is bounded
+# rst_n and ring_rst_n are asynchronous and reach only the first stage of
+# their two-flop synchronizers, so only that delay is bounded
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# the synchronizers time the release, so the clear pins need no removal check
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # clock crossings

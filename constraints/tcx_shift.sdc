@@ -55,10 +55,9 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # resets
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
-# rst_n and ring_rst_n still reach the synchronizer flops while scan_mode
-# holds the internal resets, so their delay to the synchronizers is bounded
+# rst_n and ring_rst_n still reach the synchronizers' first stages while
+# scan_mode holds the internal resets, so only that delay is bounded
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# the synchronizers time the release, so the clear pins need no removal check
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # clock crossings

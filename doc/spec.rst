@@ -449,9 +449,11 @@ pending flag is 1 from cycle n + 1 until that edge, and stays 0 when the switch
 takes effect at the end of cycle n.
 
 A CAL_ENTRY or CAL_LENGTH write goes to the bank that is inactive in its own
-cycle. When that cycle is the switch cycle, the write lands in the bank that
-becomes active, and a write of entry 0 is forwarded into the entry register as
-well. A length above ``CAL_DEPTH`` is stored as ``CAL_DEPTH``.
+cycle. A length above ``CAL_DEPTH`` is stored as ``CAL_DEPTH``. The ring
+refuses these writes with SWITCH_PENDING while a switch is pending (see
+Ring). A switch takes effect either in the cycle of its own CAL_SWITCH write
+or while the flag is set, so no entry or length write lands in a switch
+cycle, and the new bank's entry 0 and length are taken from its registers.
 
 Scheduler
 ~~~~~~~~~
@@ -699,6 +701,9 @@ write or read is decided as byte 8 passes, in this order of priority.
      - NOT_READY
    * - an access in flight, or the crossing recovering from a ring reset
      - BUSY
+   * - a CAL_ENTRY or CAL_LENGTH write while the switch pending flag, as seen
+       in ``ring_clk``, is set
+     - SWITCH_PENDING
    * - none of the above, and the access starts at the end of that cycle
      - OK
 
@@ -757,7 +762,7 @@ their paths are bounded instead (see Timing exceptions).
      - ring
      - core
      - core capture register, loaded when the synchronized request is taken
-   * - acknowledge, core ready
+   * - acknowledge, core ready, switch pending flag
      - core
      - ring
      - ``tcx_sync``
@@ -778,6 +783,17 @@ latest. The ring side drops the request when it sees the acknowledge, and the
 core side drops the acknowledge when it sees the request low. A new request
 waits until the acknowledge is seen low, and frames that would start one get
 BUSY until then.
+
+The ring's copy of the switch pending flag decides SWITCH_PENDING. The flag
+is set at the same ``clk`` edge as the acknowledge of the CAL_SWITCH write
+that sets it, and both cross through one three-bit ``tcx_sync``, so the ring
+sees the flag at most one ``ring_clk`` cycle after the acknowledge. The link
+becomes idle at least two cycles after the acknowledge is seen (the request
+falls, the done flag clears and the acknowledge must be seen low), so the
+copy is current whenever a new access can start. Only a CAL_SWITCH write sets
+the flag, and it comes through the same link. The copy lags the flag by up
+to three ``ring_clk`` cycles when the switch takes effect, which only delays
+the next calendar write.
 
 The register unit runs on ``clk`` outside the root gate. Its strobes for
 switch, length, entry and credit writes last one cycle. A CLIENT_CONFIG write
@@ -821,18 +837,29 @@ the macro timing are estimates.
 Resets
 ~~~~~~
 
-Each reset input clears the two flops of its ``tcx_reset_sync`` asynchronously,
-and the second flop releases the internal reset at a clock edge. ``scan_mode``
-masks the synchronizer output, and test mode thereby holds both internal resets
+Each reset input passes through the two flops of a ``tcx_sync`` in its
+``tcx_reset_sync``, which have no reset of their own, so that both the
+assertion and the release of the internal reset fall on clock edges. The
+internal reset drives synchronous resets and clock gate enables across the
+whole domain, and an asynchronous assertion would reach their D and enable
+pins at any time, inside their setup windows too. Static timing now covers
+every path from the synchronizer's second flop, and only the path from the
+port to the first flop is bounded as asynchronous. ``scan_mode`` masks the
+synchronizer output, and test mode thereby holds both internal resets
 inactive. Inside the domain the reset acts synchronously, so that all other
 flops can be mux-D scan flops (the PDK has no scan flop with an asynchronous
-reset). Only control state is reset. Block data, CRC terms and the other data
-registers have no reset.
+reset), and no flop of the design has an asynchronous set or clear. Only
+control state is reset. Block data, CRC terms and the other data registers
+have no reset.
 
-Every clock gate enable includes the reset of its domain, and the root gate
-takes the internal reset directly as well as through its enable flop. Every
-register therefore sees the reset within two edges of its clock after the
-reset asserts, including one behind the root gate and a second gate.
+The internal reset rises two edges after the reset input falls (TA or RA) and
+falls two edges after it rises (T0 or R0), or three when the first edge meets
+the input inside the setup window. Every clock gate enable includes the reset
+of its domain, and the root gate takes the internal reset directly as well as
+through its enable flop. Every register therefore sees the reset at the first
+edge of its clock after TA or RA, including one behind the root gate and a
+second gate. The minimum lengths of 16 ``clk`` and 4 ``ring_clk`` cycles
+include the three edges up to TA or RA.
 
 The state of each domain during its reset and from T0 or R0 is given in the
 Interface specification (section Reset behaviour). The port registers of
@@ -850,9 +877,18 @@ it, at least 24 ns at the minimum length of 16 ``clk`` cycles. The ring side
 therefore sees it low in several ``ring_clk`` samples and has dropped its
 request before the core can take a request again.
 
-On a ring reset the core side finishes the access it has taken. The reset of
-at least 4 ``ring_clk`` cycles and the wait of 15 after R0 last at least 76 ns
-together. That covers the longest core access, a read of counter word 0 with
+On a ring reset the core side finishes the access it has taken. The request
+word cannot change under the core side while it may still take it. The word
+is held in registers that load from the frame's stored fields when an access
+starts, and their gate also opens in a ring reset. The fields load on bytes 1
+to 3 and 5 to 7 of an addressed frame, and of any frame while the ring is in
+reset. After the status byte that raised the request, the first such byte is
+byte 1 of the next frame, which is processed two ``ring_clk`` edges later at
+the earliest, so a reset can reload the word with other values no earlier than
+the third edge after the request rose, 12 ns later. The core side takes a
+request within four ``clk`` cycles. A write in flight at RA is therefore
+performed with its own word or not at all. The reset of at least 4 ``ring_clk`` cycles and the wait
+of 15 after R0 last at least 76 ns together. That covers the longest core access, a read of counter word 0 with
 26 ``clk`` cycles from its take to the acknowledge, and the return of the
 acknowledge, so the core side has dropped the acknowledge before the ring side
 holds a new word.
@@ -898,8 +934,8 @@ Timing exceptions
    * - ``set_max_delay`` 1.0 ns from ``rst_n`` and ``ring_rst_n``, no hold
        check
      - both
-     - the resets assert asynchronously and are released by the
-       synchronizers, so only the delay to the synchronizer is bounded
+     - the reset inputs are asynchronous and reach only the first flop of
+       their synchronizers, so only that delay is bounded
    * - false path from ``scan_in`` and to ``scan_out``
      - ``func``
      - with ``scan_en`` at 0 no scan input is captured, and the tester reads
@@ -1063,8 +1099,9 @@ are clocked by each edge of ``clk_root``. The pipeline stays busy while a slot
 is issued or sits in any stage, reserved slots included, or ``egr_valid`` is
 high. This keeps ``clk_root`` running until all stages are empty, the credit of
 a cancelled slot has been released and ``egr_valid`` has returned to 0. Only the
-reset synchronizers, the ``tcx_sync`` stages, the root enable flop and the ring
-port registers load on every edge of ``clk`` or ``ring_clk``, 29 flops in all.
+``tcx_sync`` stages (those of the reset synchronizers included), the root
+enable flop and the ring port registers load on every edge of ``clk`` or
+``ring_clk``, 31 flops in all.
 
 At least 90% of the flops must be behind clock gates. With the calendar empty
 and no traffic the root gate closes within a few cycles of the last activity,
@@ -1079,10 +1116,9 @@ Scan
 
 Synthesis maps the registers to plain ``DFFHQN`` flops. After the floorplan
 each one is replaced by the ``SDFH`` flop of the same drive, with SE on
-``scan_en``. Flops with an asynchronous reset (the reset synchronizers) have
-no scan twin and stay out of the chains, and so do the flops of the two-flop
-synchronizers, because a scan multiplexer in front of the first stage adds
-delay to its settling window.
+``scan_en``. The flops of the two-flop synchronizers, the reset synchronizers
+included, stay out of the chains, because a scan multiplexer in front of the
+first stage adds delay to its settling window.
 
 There are eight chains, stitched by location after the first global
 placement. Chains 0 to 6 take the ``clk`` flops (root-gated or not), sorted

@@ -151,6 +151,7 @@ module tcx #(
   logic                    ring_done_error;
   logic [31:0]             ring_done_data;
   logic                    ring_abandoned;
+  logic                    ring_switch_pending;
   logic                    ring_start;
   logic                    ring_start_write;
   logic [15:0]             ring_start_address;
@@ -473,6 +474,7 @@ module tcx #(
     .ring_done_error    (ring_done_error),
     .ring_done_data     (ring_done_data),
     .ring_abandoned     (ring_abandoned),
+    .ring_switch_pending (ring_switch_pending),
     .clk                (clk),
     .rst                (rst),
     .scan_en            (scan_en),
@@ -483,7 +485,8 @@ module tcx #(
     .access_data        (access_data),
     .access_done        (access_done),
     .access_error       (access_error),
-    .access_read_data   (access_read_data)
+    .access_read_data   (access_read_data),
+    .switch_pending     (switch_pending)
   );
 
   tcx_ring #(
@@ -502,6 +505,7 @@ module tcx #(
     .done_error     (ring_done_error),
     .done_data      (ring_done_data),
     .abandoned      (ring_abandoned),
+    .switch_pending (ring_switch_pending),
     .start          (ring_start),
     .start_write    (ring_start_write),
     .start_address  (ring_start_address),

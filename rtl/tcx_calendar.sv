@@ -43,7 +43,6 @@ module tcx_calendar #(
   logic [INDEX_WIDTH-1:0]  following;
   logic [INDEX_WIDTH-1:0]  following_advanced;
   logic [INDEX_WIDTH-1:0]  following_next;
-  logic [LENGTH_WIDTH-1:0] length_after_flip;
   logic                    last_entry;
   logic [5:0]              entry_following;
   logic [5:0]              entry_other_first;
@@ -111,7 +110,6 @@ module tcx_calendar #(
   assign switch_request = switch_pending | switch_write;
   assign flip = switch_request & (~active_nonempty | (advance & last_entry)) & ~rst;
   assign following_advanced = LENGTH_WIDTH'(following) + 1'b1 == active_length ? '0 : following + 1'b1;
-  assign length_after_flip = length_write ? length_clamped : inactive_length;
 
   always_comb begin
     entry_following = 6'd0;
@@ -122,21 +120,13 @@ module tcx_calendar #(
     end
   end
 
-  // a write to entry 0 in the switch cycle lands in the bank that becomes
-  // active, so it is forwarded into the entry register
-  always_comb begin
-    if (entry_write && entry_index == '0) begin
-      entry_other_first = write_entry;
-    end else if (active_bank) begin
-      entry_other_first = bank0[0];
-    end else begin
-      entry_other_first = bank1[0];
-    end
-  end
+  // the ring refuses entry and length writes while a switch is pending, so
+  // none lands in the switch cycle and the new bank is read as stored
+  assign entry_other_first = active_bank ? bank0[0] : bank1[0];
 
   always_comb begin
     if (flip) begin
-      following_next = length_after_flip > LENGTH_WIDTH'(1) ? INDEX_WIDTH'(1) : '0;
+      following_next = inactive_length > LENGTH_WIDTH'(1) ? INDEX_WIDTH'(1) : '0;
       entry_next = entry_other_first;
     end else if (advance) begin
       following_next = following_advanced;

@@ -59,9 +59,10 @@ module tcx_egress (
     .gated_clk (egress_clk)
   );
 
-  // the gate also opens in reset, so the block fields hold unless a block leaves
+  // The fields load only with egr_valid, also at the first reset edge, where
+  // a block in S5 is dropped, so that they keep the last block's values.
   always_ff @(posedge egress_clk) begin
-    if (s5_valid) begin
+    if (s5_valid && !rst) begin
       egr_block <= s5_block;
       egr_crc <= s5_crc;
       egr_client <= s5_client;

@@ -5,16 +5,17 @@ module tcx_reset_sync (
   output logic reset
 );
 
-  logic [1:0] stages;
+  logic released;
 
-  always_ff @(posedge clk or negedge reset_in_n) begin
-    if (!reset_in_n) begin
-      stages <= 2'b00;
-    end else begin
-      stages <= {stages[0], 1'b1};
-    end
-  end
+  // Both edges of the reset input pass through the two flops, which have no
+  // reset of their own, so the internal reset rises and falls only at clock
+  // edges and reaches synchronous resets and clock gate enables in time.
+  tcx_sync u_sync (
+    .clk (clk),
+    .d   (reset_in_n),
+    .q   (released)
+  );
 
-  assign reset = ~stages[1] & ~scan_mode;
+  assign reset = ~released & ~scan_mode;
 
 endmodule

@@ -16,6 +16,7 @@ module tcx_ring #(
   input  logic        done_error,
   input  logic [31:0] done_data,
   input  logic        abandoned,
+  input  logic        switch_pending,
   output logic        start,
   output logic        start_write,
   output logic [15:0] start_address,
@@ -32,6 +33,7 @@ module tcx_ring #(
   localparam logic [7:0] STATUS_PENDING = 8'h04;
   localparam logic [7:0] STATUS_ADDRESS_ERROR = 8'h05;
   localparam logic [7:0] STATUS_NOTHING = 8'h06;
+  localparam logic [7:0] STATUS_SWITCH_PENDING = 8'h07;
 
   typedef enum logic [2:0] {
     READ_NOTHING,
@@ -63,6 +65,7 @@ module tcx_ring #(
   logic        access_operation;
   logic        readable;
   logic        writable;
+  logic        calendar_write;
   logic [7:0]  access_status;
   logic        collect_ok;
   logic [2:0]  collect_status;
@@ -170,6 +173,11 @@ module tcx_ring #(
 
   assign access_operation = operation == OPERATION_WRITE || operation == OPERATION_READ;
 
+  // CAL_LENGTH and CAL_ENTRY writes address the inactive bank, which a pending
+  // switch is about to make active
+  assign calendar_write = operation == OPERATION_WRITE
+                        && (address == 16'h0002 || address[15:12] == 4'h1);
+
   always_comb begin
     if (operation == OPERATION_WRITE ? !writable : !readable) begin
       access_status = STATUS_ADDRESS_ERROR;
@@ -177,6 +185,8 @@ module tcx_ring #(
       access_status = STATUS_NOT_READY;
     end else if (!link_idle) begin
       access_status = STATUS_BUSY;
+    end else if (calendar_write && switch_pending) begin
+      access_status = STATUS_SWITCH_PENDING;
     end else begin
       access_status = STATUS_OK;
     end

@@ -11,6 +11,7 @@ module tcx_ring_cdc (
   output logic        ring_done_error,
   output logic [31:0] ring_done_data,
   output logic        ring_abandoned,
+  output logic        ring_switch_pending,
 
   input  logic        clk,
   input  logic        rst,
@@ -22,7 +23,8 @@ module tcx_ring_cdc (
   output logic [22:0] access_data,
   input  logic        access_done,
   input  logic        access_error,
-  input  logic [31:0] access_read_data
+  input  logic [31:0] access_read_data,
+  input  logic        switch_pending
 );
 
   // ring side
@@ -54,10 +56,14 @@ module tcx_ring_cdc (
   logic        ready_clk;
 
   // ring side request, held until acknowledged or abandoned
-  tcx_sync #(.WIDTH(2)) u_to_ring (
+  // The switch pending flag rises no later than the acknowledge of the
+  // CAL_SWITCH write that sets it, and the link is idle only two ring_clk
+  // cycles after the acknowledge is seen, so the ring's copy of the flag is
+  // current whenever a new access can start.
+  tcx_sync #(.WIDTH(3)) u_to_ring (
     .clk (ring_clk),
-    .d   ({core_ready, acknowledge}),
-    .q   ({ring_core_ready, acknowledge_ring})
+    .d   ({switch_pending, core_ready, acknowledge}),
+    .q   ({ring_switch_pending, ring_core_ready, acknowledge_ring})
   );
 
   assign ring_enable = ring_rst | ring_start | request | ring_done | ring_abandoned | (recovery != 4'd0);

@@ -57,21 +57,21 @@ fails = "bench"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stages"]
+to = ["u_core_reset.u_sync.first_stage"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through two flops"
+reason = "core reset, asserted and released through two flops without a reset of their own"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset.stages"]
+to = ["u_ring_reset.u_sync.first_stage"]
 modes = ["func"]
-reason = "ring reset, asserted asynchronously and released through two flops"
+reason = "ring reset, asserted and released through two flops without a reset of their own"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_cdc.request", "u_ring_cdc.acknowledge", "u_ring_cdc.core_ready"]
-reason = "four-phase request and acknowledge, and the core-ready flag, each through two flops"
+from = ["u_ring_cdc.request", "u_ring_cdc.acknowledge", "u_ring_cdc.core_ready", "u_calendar.switch_pending"]
+reason = "four-phase request and acknowledge, the core-ready flag and the switch pending flag, each through two flops"
 
 [[crossing]]
 scheme = "qualified"
@@ -87,3 +87,20 @@ reason = "held until the request falls, and taken by the ring when its synchroni
 [[fault]]
 patch = "tests/cases/bench/mutants/m07_credit_gate_reset.patch"
 fails = "bench"
+
+# directed tests of the second plan review, each against its bad input
+[[fault]]
+patch = "tests/cases/bench/review/idle_root_gate.patch"
+fails = "bench:test=idle"
+
+[[fault]]
+patch = "tests/cases/bench/review/early_credit_load.patch"
+fails = "bench:test=core_reset"
+
+[[fault]]
+patch = "tests/cases/bench/review/second_switch.patch"
+fails = "bench:test=switch"
+
+[[fault]]
+patch = "tests/cases/bench/review/ring_reset_ignored.patch"
+fails = "bench:test=ring_reset"
