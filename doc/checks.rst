@@ -29,6 +29,14 @@ Checks
        ENGINE_STATUS and its collect with known status and data.
      - RTL of ``design.json`` and the synthesized netlist
      - no unknown sample
+   * - ``check-reset-ports``
+     - Traces ``rst_n`` and ``ring_rst_n`` through buffers to every pin they
+       reach, and looks for flops with an asynchronous set or clear pin.
+       Each reset input must reach exactly one pin, the D pin of the first
+       flop of its own synchronizer, so that the internal resets rise and
+       fall at clock edges only.
+     - synthesized and final netlists
+     - no other pin, no asynchronous pin
    * - ``check-scan``
      - With ``scan_en`` and ``scan_mode`` at 1 and both clocks at 10 ns, a
        pseudo-random pattern is shifted into all eight chains at once. Each
@@ -61,7 +69,8 @@ Checks
      - netlist, and SPEF when given
      - at most 15%
 
-``make checks`` runs all six. On the placed layout the power check takes
+``make checks`` runs all of them (``check-reset`` includes
+``check-reset-ports``). On the placed layout the power check takes
 about 9 minutes from scratch, most of it in the power analysis of the
 workload, the clock report about 75 seconds and the others a few seconds
 each. The limits are those of the Design
@@ -140,6 +149,12 @@ the check fails with the fault named. ``make checks-cases`` runs all of them.
    * - ``check-reset-case``
      - a copy of the RTL with the reset of ``egr_valid`` removed
      - ``egr_valid`` unknown after release
+   * - ``check-reset-ports-case``
+     - a copy of the synthesized netlist with one more flop whose
+       asynchronous clear is on ``rst_n``, as a reset synchronizer with an
+       asynchronous clear would have
+     - an asynchronous pin, and ``rst_n`` reaching a pin other than the
+       synchronizer's D pin
    * - ``check-scan-case``
      - a copy of the netlist in which two flops of chain 3 have their scan
        inputs swapped, which shortens the chain and closes a loop
