@@ -27,13 +27,14 @@ else
 CHECK_NETLIST := $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_COPY)/tcx.v)
 endif
 
-.PHONY: checks checks-cases check-reset check-reset-rtl check-reset-netlist check-reset-case check-scan \
+.PHONY: checks checks-cases check-reset check-reset-rtl check-reset-netlist check-reset-case check-reset-ports \
+	check-reset-ports-case check-scan \
 	check-scan-case check-gating check-gating-case check-vt check-vt-case check-clocks check-clocks-case \
 	check-power check-power-case checks-clean
 
 checks: check-reset check-scan check-gating check-vt check-clocks check-power
 
-checks-cases: check-reset-case check-scan-case check-gating-case check-vt-case check-clocks-case check-power-case
+checks-cases: check-reset-case check-reset-ports-case check-scan-case check-gating-case check-vt-case check-clocks-case check-power-case
 
 $(PLACED_COPY)/tcx.def: build/flow/tcx_3_place.def build/flow/scan_chains.txt
 	mkdir -p $(@D)
@@ -88,7 +89,7 @@ endef
 RESET_BENCH := tests/reset/closed_clock_gates.sv tests/reset/reset_check_tb.sv
 RESET_NETLIST ?= $(SYNTH_DIR)/tcx.v
 
-check-reset: check-reset-rtl check-reset-netlist
+check-reset: check-reset-rtl check-reset-netlist check-reset-ports
 
 check-reset-rtl: $(FILES) $(MACRO_MODELS) $(RESET_BENCH)
 	mkdir -p $(CHECKS_DIR)/reset
@@ -111,6 +112,16 @@ check-reset-case: $(FILES) $(MACRO_MODELS) $(RESET_BENCH) tests/cases/reset/egr_
 	patch -s -p1 -d $(RESET_CASE) < tests/cases/reset/egr_valid_reset.patch
 	printf '%s\n' $(addprefix $(RESET_CASE)/,$(FILES)) $(MACRO_MODELS) $(RESET_BENCH) > $(CHECKS_DIR)/reset_case.f
 	$(call bad_case,reset,$(MAKE) --no-print-directory check-reset-run RUN=reset_case,RESET CHECK,$(reset_fault))
+
+# reset inputs reach only their synchronizers
+check-reset-ports: $(RESET_NETLIST) $(CHECK_NETLIST) scripts/check_reset_ports.py scripts/netlist.py
+	$(PYTHON_EXE) scripts/check_reset_ports.py $(RESET_NETLIST) --lef $(LAYOUT_LEFS)
+	$(PYTHON_EXE) scripts/check_reset_ports.py $(CHECK_NETLIST) --lef $(LAYOUT_LEFS)
+
+check-reset-ports-case: $(RESET_NETLIST) scripts/check_reset_ports.py scripts/netlist.py tests/cases/reset/async_clear.py
+	mkdir -p $(CHECKS_DIR)/reset_ports_case
+	$(PYTHON_EXE) tests/cases/reset/async_clear.py $(RESET_NETLIST) $(CHECKS_DIR)/reset_ports_case/tcx.v
+	$(call bad_case,reset_ports,$(PYTHON_EXE) scripts/check_reset_ports.py $(CHECKS_DIR)/reset_ports_case/tcx.v --lef $(LAYOUT_LEFS),RESET PORT CHECK,has the asynchronous pin RESETN)
 
 .PHONY: check-reset-run
 check-reset-run:

@@ -23,7 +23,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-export \
-	flow-def flow-stage-def flow-picture flow-route-picture flow-ir flow-check flow-check-cases flow-clock-cases flow-clean FORCE
+	flow-handoff flow-def flow-stage-def flow-picture flow-route-picture flow-ir flow-check flow-check-cases flow-clock-cases flow-clean FORCE
 
 # Copied when their content differs, so that pointing FLOW_NETLIST or
 # FLOW_SDC at an older file still starts the flow again.
@@ -80,6 +80,23 @@ flow-export: flow-final
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_FINAL)/tcx.gds
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_FINAL)/tcx.v
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_FINAL)/tcx.spef
+
+# hand-off views, one timing view a corner in sessions of their own
+HANDOFF := $(FLOW_ROOT)/build/handoff
+
+flow-handoff: flow-export
+	mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell ' $(FLOW_SDC) > $(HANDOFF)/views.sdc
+	test $$(grep -c '^set_driving_cell ' $(FLOW_SDC)) -eq 1
+	for corner in slow fast; do \
+		HANDOFF_DIR=$(HANDOFF) $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/handoff_views.tcl CORNERS=$$corner \
+			RUN_LOG_NAME_STEM=handoff_$$corner > /dev/null || exit 1; \
+		test -s $(HANDOFF)/tcx_$$corner.lib || { tail -20 $(FLOW_LOGS)/handoff_$$corner.log; exit 1; }; \
+	done
+	test -s $(HANDOFF)/tcx.lef
+	cp $(FLOW_FINAL)/tcx.gds $(FLOW_FINAL)/tcx.v $(FLOW_FINAL)/tcx.spef $(FLOW_FINAL)/tcx.def $(HANDOFF)/
+	cp $(FLOW_ROOT)/constraints/tcx_func.sdc $(FLOW_ROOT)/constraints/tcx_shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 # The open tools cannot read laypnr's databases, so they get DEF copies.
 $(FLOW_WORK)/tcx_%.def: $(FLOW_RESULTS)/%.odb $(FLOW_ROOT)/flow/write_def.tcl

@@ -72,14 +72,13 @@ if {[llength $gates]} { set_dont_touch $gates }
 synthesize -stages $out/stages
 
 # register masters
-# every flop needs an SDFH twin, but for the reset synchronizers, which stay
-# DFFASRHQNx1 and out of the chains
+# every flop needs an SDFH twin; the design has no flop with an asynchronous
+# clear or set
 set wrong {}
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     set name [get_full_name $cell]
     if {[regexp {^DFFHQNx[123]_} $master]} continue
-    if {[regexp {^DFFASRHQNx1_} $master] && [regexp {^u_(core|ring)_reset[./]} $name]} continue
     if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master]} { lappend wrong "$name ($master)" }
 }
 if {[llength $wrong]} {
