@@ -16,25 +16,39 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(STACK_DONE)
 PLACED_DEF := build/flow/tcx_3_place.def
 PLACED_NETLIST := $(FLOW_WORK)/tcx_3_place.v
 
-.PHONY: picture all bench function early placed-equivalence floorplan-check floorplan-cases ci signoff clean
+.PHONY: picture all handoff bench function early placed-equivalence floorplan-check floorplan-cases ci signoff clean \
+	macro-views
 
-# the whole implementation, to the final DEF, GDS, netlist and parasitics
-all: stack synth flow-place flow-def flow-export
+# the whole implementation, to the final layout and the hand-off views
+all: stack synth flow-place flow-def flow-export handoff
+
+# GDS, abstract LEF, slow and fast timing views, netlist, parasitics and
+# constraints of the final layout, in build/handoff
+handoff: flow-handoff
 
 # the README's pictures, palette copies of the placed and the routed layout
 picture: flow-picture flow-route-picture
 	convert build/flow/tcx_place.png -colors 8 doc/images/tcx_place.png
 	convert build/flow/tcx_route.png -colors 8 doc/images/tcx_route.png
 
+# register file views for sign-off, without the power that the requirements replace
+MACRO_VIEWS := $(addprefix build/macro_views/,fakeregfile_64x64.lib fakeregfile_128x64.lib)
+
+build/macro_views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_power_view.py
+	mkdir -p $(@D)
+	python3 scripts/macro_power_view.py $< $@
+
+macro-views: $(MACRO_VIEWS)
+
 # testbench and coverage
-bench:
+bench: $(MACRO_VIEWS)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(SIGNOFF_CORES)
 
-function:
+function: $(MACRO_VIEWS)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
 # constraints and taps on the placed layout
-early: $(PLACED_DEF)
+early: $(PLACED_DEF) $(MACRO_VIEWS)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(SIGNOFF_CORES)
 
 # the last netlist of the placement flow against the RTL
@@ -51,10 +65,10 @@ ci:
 		placed-equivalence early
 
 # the sign-off run, then the own checks on the final layout
-signoff: all
+signoff: all $(MACRO_VIEWS)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory checks SPEF=build/flow/final/tcx.spef
 	$(MAKE) --no-print-directory stack-check STACK_GDS=build/flow/final/tcx.gds
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/equivalence_placed build/floorplan_cases
+	rm -rf build/synth build/flow build/signoff build/equivalence_placed build/floorplan_cases build/macro_views

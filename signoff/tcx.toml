@@ -24,16 +24,20 @@ lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
        "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
        "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
 
+# The requirements fix the register files' power for IR analysis at 1.2 and
+# 1.8 mW, which [power] macro_mw adds to each instance. Their Liberty views are
+# read with the power groups removed (make macro-views), so that this power is
+# not counted twice; the timing arcs are the kit's.
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+lib = { typical = "build/macro_views/fakeregfile_64x64.lib" }
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+lib = { typical = "build/macro_views/fakeregfile_128x64.lib" }
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 # scan flops, chains and their ports are added after placement
