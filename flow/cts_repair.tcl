@@ -99,7 +99,7 @@ dict for {inst_name pins} $macros {
   set stage [odb::dbInst_create $block $stage_master "macro_clock_stage_$index"]
   $stage setLocation $x $y
   $stage setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "macro_clock_stage_$index"]
+  set net [odb::dbNet_create $block "macro_clock_stage_net_$index"]
   $net setSigType CLOCK
   [$stage findITerm Y] connect $net
   dict set stages $inst_name $stage
@@ -134,14 +134,24 @@ proc tcx_macro_ahead { inst_name mean scene } {
 # Feeds within 60 um of a macro's buffers are tried, or the three nearest,
 # because a long feed wire slows its whole branch. Each macro in turn keeps
 # the feed that comes nearest the lead. Macros share feeds, so two more
-# passes revisit those that have drifted by over 5 ps.
-set reach 60.0
+# passes revisit those that have drifted by over 5 ps. A macro still 15 ps
+# or more off after that tries the eight nearest feeds at any distance,
+# since the loads of a shared feed can leave no good one within reach.
 set feeds {}
-for { set pass 1 } { $pass <= 3 } { incr pass } {
+for { set pass 1 } { $pass <= 5 } { incr pass } {
+  if { $pass <= 3 } {
+    set reach 60.0
+    set nearest 3
+    set off 5.0
+  } else {
+    set reach 0.0
+    set nearest 8
+    set off 15.0
+  }
   set mean [tcx_mean_arrival clk fast]
   set target [expr { $mean - $lead }]
   dict for {inst_name inst_buffers} $buffers {
-    if { $pass > 1 && abs([tcx_macro_ahead $inst_name $mean fast] - $lead) <= 5.0 } {
+    if { $pass > 1 && abs([tcx_macro_ahead $inst_name $mean fast] - $lead) < $off } {
       continue
     }
     set stage [dict get $stages $inst_name]
@@ -159,7 +169,7 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
     }
     set trials {}
     foreach candidate [lsort -real -index 2 $near] {
-      if { [lindex $candidate 2] <= $reach || [llength $trials] < 3 } {
+      if { [lindex $candidate 2] <= $reach || [llength $trials] < $nearest } {
         lappend trials [lrange $candidate 0 1]
       }
     }

@@ -4,10 +4,13 @@
 # operation and never see the paths from the scan inputs. Here scan_en is
 # left free, so that hold on every SI pin is repaired by the worse of its
 # arcs, and the scan inputs get the shift mode's minimum input delay of 0 ns
-# from the mean clock arrival. Their setup is left to the shift mode's own
-# timing at 10 ns.
+# from the mean clock arrival, less 25 ps. Their setup is left to the shift
+# mode's own timing at 10 ns.
+# The first flop of a chain can sit on a gated branch whose routed clock
+# came out 26 ps later than its estimate (R008), which the repair margin of
+# the other paths does not cover, hence the 25 ps.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports {scan_in[*]}]
 set scan_core [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_core
-set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports {scan_in[7]}]
+set_input_delay {*}[at_mean_arrival clk] -min -25 $scan_core
+set_input_delay {*}[at_mean_arrival ring_clk] -min -25 [get_ports {scan_in[7]}]
