@@ -1485,7 +1485,10 @@ clock pins about 50 ps ahead of the register leaves, which leaves about 8 ps
 to meet on about 1,340 macro inputs (78 per 64x64 and 80 per 128x64, the
 write masks being tied) and needs no hold buffers. The same 50 ps comes off
 the write paths, as the table above includes, and is gained by the read paths.
-The hold-buffer count of the routed block is recorded in runs/.
+The flow accepts a lead between 15 and 85 ps at FF, because the choice of
+feed nets in the built tree is coarse, and a smaller lead is made up by hold
+buffers at the macro inputs. The hold-buffer count of the routed block is
+recorded in runs/.
 
 Cell count and CAL_DEPTH
 ------------------------

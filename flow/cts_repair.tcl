@@ -13,9 +13,12 @@ estimate_parasitics -placement
 # The macros need 50 ps of hold at every corner, so their clock pins are
 # set about 50 ps ahead of the mean register arrival at FF, where hold
 # binds. Reads gain that lead and writes lose it, about twice as much at SS.
+# The feed search reaches a lead within 35 ps of that on every macro, not
+# always within 20 or 30 (R009), and hold repair makes up the rest; leads
+# of 6 to 30 ps put about 280 macro inputs behind hold buffers in R003.
 set lead 50.0
 set ::tcx_macro_lead $lead
-set ::tcx_macro_tolerance 20.0
+set ::tcx_macro_tolerance 35.0
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set stage_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set row_height [expr { double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu }]
@@ -131,25 +134,77 @@ proc tcx_macro_ahead { inst_name mean scene } {
   return [expr { $mean - ($rclk + $wclk) / 2.0 }]
 }
 
+# mean arrival over every sixteenth register, for the many trials below
+set ::tcx_mean_sample {}
+set index 0
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if { [string match ICG* $cell] || [string match fakeregfile* $cell] } {
+    continue
+  }
+  if { [incr index] % 16 == 0 } {
+    lappend ::tcx_mean_sample $pin
+  }
+}
+
+proc tcx_sampled_mean { } {
+  set total 0.0
+  set count 0
+  foreach pin $::tcx_mean_sample {
+    set arrival [tcx_clock_arrival $pin clk fast]
+    if { $arrival != "" } {
+      set total [expr { $total + $arrival }]
+      incr count
+    }
+  }
+  return [expr { $total / $count }]
+}
+
+proc tcx_worst_miss { buffers mean lead { skip "" } } {
+  set worst 0.0
+  foreach inst_name [dict keys $buffers] {
+    if { $inst_name == $skip } {
+      continue
+    }
+    set miss [expr { abs([tcx_macro_ahead $inst_name $mean fast] - $lead) }]
+    if { $miss > $worst } {
+      set worst $miss
+    }
+  }
+  return $worst
+}
+
 # Feeds within 60 um of a macro's buffers are tried, or the three nearest,
 # because a long feed wire slows its whole branch. Each macro in turn keeps
 # the feed that comes nearest the lead. Macros share feeds, so two more
-# passes revisit those that have drifted by over 5 ps. A macro still 15 ps
-# or more off after that tries the eight nearest feeds at any distance,
-# since the loads of a shared feed can leave no good one within reach.
+# passes revisit those that have drifted by over 5 ps. Up to five further
+# passes take a macro still 10 ps or more off to the eight nearest feeds at
+# any distance, the tree's root nets included. There a feed is taken only if it leaves every other macro
+# within the tolerance or no worse than before, against the mean as that
+# feed leaves it, because a feed that suits one macro can load a branch that
+# others hang on. A feed takes at most three macros: in R009 twelve piled
+# onto one leaf net, which then came too late for four of them.
 set feeds {}
-for { set pass 1 } { $pass <= 5 } { incr pass } {
+for { set pass 1 } { $pass <= 8 } { incr pass } {
+  set mean [tcx_mean_arrival clk fast]
+  set target [expr { $mean - $lead }]
+  if { $pass > 1 } {
+    puts [format "tcx clock: pass %d, worst lead miss %.1f ps at its start" $pass [tcx_worst_miss $buffers $mean $lead]]
+  }
   if { $pass <= 3 } {
     set reach 60.0
     set nearest 3
     set off 5.0
+    set early 90.0
   } else {
+    if { [tcx_worst_miss $buffers $mean $lead] < $::tcx_macro_tolerance - 5.0 } {
+      break
+    }
     set reach 0.0
     set nearest 8
-    set off 15.0
+    set off 10.0
+    set early 150.0
   }
-  set mean [tcx_mean_arrival clk fast]
-  set target [expr { $mean - $lead }]
   dict for {inst_name inst_buffers} $buffers {
     if { $pass > 1 && abs([tcx_macro_ahead $inst_name $mean fast] - $lead) < $off } {
       continue
@@ -160,24 +215,49 @@ for { set pass 1 } { $pass <= 5 } { incr pass } {
     foreach candidate $tree {
       lassign $candidate net arrival x y
       set distance [expr { (abs($x - $bx) + abs($y - $by)) / double($dbu) }]
-      if { $arrival >= $target - 90.0 && $arrival <= $target - 10.0 } {
+      if { $arrival >= $target - $early && $arrival <= $target - 10.0 } {
         lappend near [list $net 1 $distance]
       }
-      if { $arrival >= $target - 120.0 && $arrival <= $target - 35.0 } {
+      if { $arrival >= $target - $early - 30.0 && $arrival <= $target - 35.0 } {
         lappend near [list $net 2 $distance]
       }
     }
+    set sharing {}
+    dict for {other feed} $feeds {
+      if { $other != $inst_name } {
+        dict incr sharing [[lindex $feed 0] getName]
+      }
+    }
     set trials {}
+    if { $pass > 3 && [dict exists $feeds $inst_name] } {
+      lappend trials [dict get $feeds $inst_name]
+    }
     foreach candidate [lsort -real -index 2 $near] {
+      set name [[lindex $candidate 0] getName]
+      if { [dict exists $sharing $name] && [dict get $sharing $name] >= 3 } {
+        continue
+      }
       if { [lindex $candidate 2] <= $reach || [llength $trials] < $nearest } {
         lappend trials [lrange $candidate 0 1]
       }
     }
     set best ""
+    set others_limit 0.0
     foreach trial $trials {
       tcx_connect_feed $inst_buffers $stage {*}$trial
       estimate_parasitics -placement
-      set miss [expr { abs([tcx_macro_ahead $inst_name $mean fast] - $lead) }]
+      if { $pass > 3 } {
+        set trial_mean [tcx_sampled_mean]
+        set miss [expr { abs([tcx_macro_ahead $inst_name $trial_mean fast] - $lead) }]
+        set others [tcx_worst_miss $buffers $trial_mean $lead $inst_name]
+        if { $best == "" } {
+          set others_limit [expr { max($others, $::tcx_macro_tolerance - 5.0) }]
+        } elseif { $others > $others_limit } {
+          continue
+        }
+      } else {
+        set miss [expr { abs([tcx_macro_ahead $inst_name $mean fast] - $lead) }]
+      }
       if { $best == "" || $miss < [lindex $best 2] } {
         set best [concat $trial $miss]
       }

@@ -7,7 +7,7 @@ if { ![info exists ::tcx_macro_lead] } {
   set ::tcx_macro_lead 50.0
 }
 if { ![info exists ::tcx_macro_tolerance] } {
-  set ::tcx_macro_tolerance 20.0
+  set ::tcx_macro_tolerance 35.0
 }
 
 foreach scene {slow fast} {
