@@ -62,7 +62,7 @@ floorplan-cases: stack
 
 ci:
 	scripts/ci.sh stack stack-cases bench synth flow-place flow-def flow-check flow-check-cases floorplan-cases \
-		placed-equivalence early
+		check-reset-ports check-reset-ports-case placed-equivalence early
 
 # the sign-off run, then the own checks on the final layout
 signoff: all $(MACRO_VIEWS)

@@ -217,6 +217,100 @@ The design departs from the reviewed plan in the points below.
 None of these changes has been through a review of its own yet. They are
 covered only by the runs named above.
 
+Second review
+-------------
+
+A second reading of the plan against the requirements gave the cases below.
+Each was turned into a directed test or a netlist check and run on the design
+as it stood (commit aa68de1) before anything was changed. Where the test
+failed, the design or the specification was fixed. Where it passed, the design
+was left as it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - case
+     - severity
+     - outcome
+     - covering test or check
+   * - DR2-1
+     - With the calendar switched to an empty bank and the pipeline drained,
+       the root gate closes. If the counters stopped with it, a counter read
+       would wait for a turn that never comes and block the one access that
+       crosses to the core, so the calendar write that could wake the engine
+       would never get through.
+     - serious
+     - Already handled. The counter rotation runs on ``clk_root``
+       independently of the calendar, and the root enable holds the gate
+       open while any accumulator or clear is pending, a snapshot is
+       requested or a ring access is in progress. The test passed before
+       any change.
+     - ``idle`` (reads, a clear and a new calendar after the drain, with
+       events in flight); bad input: root enable without those terms
+   * - DR2-2
+     - After a core reset alone the mapper may still hold blocks and owe
+       their credits. A reload of CREDIT_COUNT before it has drained lets
+       the engine overfill it, and credits that come back after the reload
+       stay in the count for good.
+     - serious
+     - Fixed in the specification. The engine cannot tell a late credit from
+       a new one, so software reloads the count only once the mapper has
+       emptied its buffer of the old blocks and settled their credits
+       (Interface specification, section Egress and credits). Credits that
+       arrive before the reload are overwritten by it.
+     - ``core_reset`` (a mapper of 16 places stalled with 11 blocks, reset,
+       slow drain, reload); bad input: reload with 6 old blocks left
+   * - DR2-3
+     - The reset synchronizers cleared asynchronously, so the internal reset
+       rose at any time and reached synchronous resets and clock gate
+       enables inside their setup windows. A register such as
+       ``egr_valid`` could go metastable, and a gate could pass a short
+       pulse. Static timing did not see the path, and RTL simulation shows a
+       clean reset.
+     - serious
+     - Fixed. Each reset input passes through two flops without a reset of
+       their own, so the internal reset rises and falls at clock edges, and
+       the minimum reset lengths include the delay. The port test of the new
+       timing also found that ``egr_block``, ``egr_crc`` and ``egr_client``
+       took the block in S5 at the first reset edge while ``egr_valid``
+       cleared, which is fixed as well.
+     - ``check-reset-ports`` (fails on the R006 netlist), ``core_reset`` and
+       ``ring_reset`` (port timing around TA and RA)
+   * - DR2-4
+     - A CAL_ENTRY or CAL_LENGTH write sent after a switch request but before
+       the wrap lands in the bank that is about to become active, since that
+       bank is still the inactive one. A write of length 0 meant to retire
+       the old calendar empties the new one, and traffic stops. The wait has
+       no bound while credits are exhausted.
+     - serious
+     - Fixed. While a switch is pending the ring answers such writes with
+       SWITCH_PENDING and does not execute them. The flag reaches the ring
+       through the acknowledge's synchronizer and is current whenever a new
+       access can start (Design specification, section Register access
+       across the clocks).
+     - ``switch`` (writes behind a switch before the wrap of a 160-entry
+       bank and during a credit stall); bad input: a second CAL_SWITCH that
+       switches at once
+   * - DR2-5
+     - The crossing's request word has no reset and is held by a clock gate
+       that a ring reset forces open. If the word reloaded with other values
+       while the core side could still take it, the core would write a wrong
+       or mixed value.
+     - moderate
+     - Already handled. The word reloads from the frame's stored fields,
+       which cannot change before the third ``ring_clk`` edge after the
+       request rose, whereas the core side takes a request within four
+       ``clk`` cycles. The test found only the old or the exact new value at
+       every offset, and the design was left as it was. The margin rests on
+       the 4:1 ratio of the clock periods, and no bad input short of one
+       that ignores the ring reset makes the test fail.
+     - ``ring_reset`` (ring reset at 16 offsets around a write, other frames
+       passing)
+
+The changes of this review have not had a review of their own.
+
 The review did not check ring framing and the hop count under a ring reset,
 the crossing handshake under a reset of one side, sync-header and block-type
 error handling, counter widths and saturation, S0 at ``CAL_DEPTH`` 160,
