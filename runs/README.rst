@@ -82,6 +82,37 @@ each run that decided something.
      - 49,479 placed
      - 23,443 core
 
+   * - R007
+     - RTL of e4c0564 without the egress change
+     - sign-off, layout checks
+     - 0
+     - 0
+     - -10.7 (``func``, FF, input ports), -24.5 (``shift``, SS)
+     - 0
+     - pass
+     - not read (netlist names clashed)
+     - not read
+   * - R008
+     - as R007, hold margin 25 ps
+     - sign-off, layout and logic checks
+     - 0
+     - 0
+     - -1.0 (``shift``, FF), one endpoint
+     - 0
+     - not run
+     - synthesized 41,025
+     - not read
+   * - R009
+     - 82cf466 (flow of a0bc2a0)
+     - whole sign-off run
+     - +48.0
+     - 0
+     - +18.1 (FF)
+     - 0
+     - 0
+     - 53,929 placed, 8,644 hold buffers, 40,634 synthesized
+     - 23,358 core
+
 Records
 -------
 
@@ -91,3 +122,7 @@ Records
 - `R004 global and detailed routing <r004-routing.rst>`_
 - `R005 sign-off timing of the routed layout <r005-signoff-timing.rst>`_
 - `R006 first whole sign-off run <r006-signoff.rst>`_
+- `R007 to R009 the revised RTL through the flow <r007-review-fixes.rst>`_
+
+``runs/signoff.csv`` holds the main figures of R009 as the sign-off command
+wrote them with ``--record``; later whole runs are held to them within 2%.

@@ -95,16 +95,16 @@ fails = "bench"
 # directed tests of the second plan review, each against its bad input
 [[fault]]
 patch = "tests/cases/bench/review/idle_root_gate.patch"
-fails = "bench:test=idle"
+fails = "bench:run/test=idle"
 
 [[fault]]
 patch = "tests/cases/bench/review/early_credit_load.patch"
-fails = "bench:test=core_reset"
+fails = "bench:run/test=core_reset"
 
 [[fault]]
 patch = "tests/cases/bench/review/second_switch.patch"
-fails = "bench:test=switch"
+fails = "bench:run/test=switch"
 
 [[fault]]
 patch = "tests/cases/bench/review/ring_reset_ignored.patch"
-fails = "bench:test=ring_reset"
+fails = "bench:run/test=ring_reset"
