@@ -182,6 +182,9 @@ Bench run on the final netlist
 ``make check-netlist-run`` runs one bench run (``NETLIST_RUN``, by default
 ``+test=clients``) on the final netlist with the kit's own cell models and
 the register-file models, and passes only when the run ends in BENCH PASS.
-It stands in where the sign-off's gate-level run of the same bench disagrees
-(run R006). ``make check-netlist-run-case`` gives it a run name that the bench
+It was written to stand in where the sign-off's gate-level run of the same
+bench disagreed (run R006, on the asynchronous-clear flops of the reset
+synchronizers, which the design no longer has). Since R009 the sign-off's
+gate-level run passes, and this run serves as a second opinion with the kit's
+models. ``make check-netlist-run-case`` gives it a run name that the bench
 does not know, which must fail.

@@ -64,6 +64,52 @@ accepts 15 to 85 ps. The scan inputs get 25 ps more for hold repair.
 
 The flow then routed with setup +35.2 ps at SS and hold +15.8 ps at FF.
 
+The first whole sign-off run of R009 (with ``--record``, which wrote
+``runs/signoff.csv``) failed only ``faults``: the four new entries named their
+bench items without the ``run/`` prefix, although each bad input failed its
+run. With the names fixed the second whole run passed, in 29 minutes on 8
+threads.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  faults       6 of 6 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS tcx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+.. list-table:: Main figures, R006 and R009
+   :header-rows: 1
+
+   * - figure
+     - R006
+     - R009
+   * - setup slack, ``func`` at SS
+     - +48.7 ps
+     - +48.0 ps
+   * - hold slack, worst
+     - +4.6 ps (``shift``, FF)
+     - +18.1 ps (FF)
+   * - placed cells, hold buffers
+     - 49,479, 3,600
+     - 53,929, 8,644
+   * - utilization
+     - 49.3%
+     - 51.2%
+   * - power of the workload
+     - 70.0 mW, 65.2 in the register files
+     - 28.7 mW, 23.6 in the register files
+   * - static drop
+     - 5.66%
+     - 2.26% (14.2 mV)
+   * - gate-level runs
+     - 22 of 24
+     - 24 of 24
+   * - port register skew
+     - 19.0 ps
+     - 29.7 ps (limit 50)
+
 Register-file power
 -------------------
 
