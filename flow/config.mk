@@ -75,9 +75,10 @@ export TCX_CONSTRAINTS = $(SDC_FILE)
 export PRE_CTS_TCL = $(TCX_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(TCX_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold is repaired to 25 ps on estimated wires. Extraction took 5 ps of a
-# 10 ps margin at FF in R004 and 21 ps in R007, where input ports missed.
-export HOLD_SLACK_MARGIN = 25
+# Hold is repaired to 15 ps on estimated wires. Extraction took 5 ps of a
+# 10 ps margin at FF in R004 and 21 ps in R007, on input ports and ring paths,
+# which get more in the repair constraints.
+export HOLD_SLACK_MARGIN = 15
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TCX_FLOW)/global_route_prepare.tcl
