@@ -112,6 +112,16 @@ each run that decided something.
      - 0
      - 53,929 placed, 8,644 hold buffers, 40,634 synthesized
      - 23,358 core
+   * - R010
+     - 5c7a608
+     - whole sign-off run
+     - +64.4
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0
+     - 50,385 placed, 5,147 hold buffers, 40,634 synthesized
+     - 23,358 core
 
 Records
 -------
@@ -122,7 +132,7 @@ Records
 - `R004 global and detailed routing <r004-routing.rst>`_
 - `R005 sign-off timing of the routed layout <r005-signoff-timing.rst>`_
 - `R006 first whole sign-off run <r006-signoff.rst>`_
-- `R007 to R009 the revised RTL through the flow <r007-review-fixes.rst>`_
+- `R007 to R010 the revised RTL through the flow <r007-review-fixes.rst>`_
 
-``runs/signoff.csv`` holds the main figures of R009 as the sign-off command
+``runs/signoff.csv`` holds the main figures of R010 as the sign-off command
 wrote them with ``--record``; later whole runs are held to them within 2%.

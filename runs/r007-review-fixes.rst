@@ -1,4 +1,4 @@
-R007 to R009 The revised RTL through the flow
+R007 to R010 The revised RTL through the flow
 =============================================
 
 The second plan review changed the RTL (commit e4c0564): the reset
@@ -64,51 +64,70 @@ accepts 15 to 85 ps. The scan inputs get 25 ps more for hold repair.
 
 The flow then routed with setup +35.2 ps at SS and hold +15.8 ps at FF.
 
-The first whole sign-off run of R009 (with ``--record``, which wrote
-``runs/signoff.csv``) failed only ``faults``: the four new entries named their
-bench items without the ``run/`` prefix, although each bad input failed its
-run. With the names fixed the second whole run passed, in 29 minutes on 8
-threads.
+The first whole sign-off run of R009 (with ``--record``) failed only
+``faults``: the four new entries named their bench items without the ``run/``
+prefix, although each bad input failed its run. With the names fixed the
+second whole run passed, in 29 minutes on 8 threads, with setup +48.0 ps at
+SS, hold +18.1 ps at FF and 53,929 placed cells, 8,644 of them hold buffers.
+
+R010: targeted hold margins
+---------------------------
+
+The 25 ps margin of R009 put 8,644 hold buffers into the block, 3,600 in R006.
+Only the ingress port registers and some ring paths had lost more than 10 ps
+to extraction in R007, so the repair constraints now give those 20 ps more
+(a minimum input delay of -20 ps on the data inputs and a hold uncertainty of
+28 ps on ``ring_clk``), over a margin of 15 ps elsewhere. The flow gives the
+same netlist at 6 and 8 threads. A whole sign-off run with ``--record``
+passed, and ``runs/signoff.csv`` holds its figures.
 
 .. code-block:: text
 
    PASS  slack        36 of 36 items passed
    PASS  gatesim      24 of 24 items passed
    PASS  ir           2 of 2 items passed
-   PASS  faults       6 of 6 items passed
-   PASS  record       21 of 21 items passed
-   SIGNOFF PASS tcx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tcx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-.. list-table:: Main figures, R006 and R009
+.. list-table:: Main figures at sign-off
    :header-rows: 1
 
    * - figure
      - R006
      - R009
+     - R010
    * - setup slack, ``func`` at SS
      - +48.7 ps
      - +48.0 ps
-   * - hold slack, worst
-     - +4.6 ps (``shift``, FF)
-     - +18.1 ps (FF)
+     - +64.4 ps
+   * - hold slack, worst (FF)
+     - +4.6 ps (``shift``)
+     - +18.1 ps
+     - +12.8 ps
    * - placed cells, hold buffers
      - 49,479, 3,600
      - 53,929, 8,644
+     - 50,385, 5,147
    * - utilization
      - 49.3%
      - 51.2%
+     - 50.0%
    * - power of the workload
      - 70.0 mW, 65.2 in the register files
      - 28.7 mW, 23.6 in the register files
+     - 28.6 mW, 23.6 in the register files
    * - static drop
      - 5.66%
      - 2.26% (14.2 mV)
+     - 2.25% (14.2 mV)
    * - gate-level runs
      - 22 of 24
      - 24 of 24
+     - 24 of 24
    * - port register skew
      - 19.0 ps
-     - 29.7 ps (limit 50)
+     - 29.7 ps
+     - 28.7 ps (limit 50)
 
 Register-file power
 -------------------
@@ -122,6 +141,7 @@ time, with the kit's timing arcs.
 Not done
 --------
 
-The last hold misses were closed by margins in the flow, not by a scripted
-ECO on the routed database; the flow has no ECO stage yet. The feed search
-does not reach the planned 50 +- 20 ps on every register file.
+The hold misses were closed by margins in the flow's repair, not by a
+scripted ECO on the routed database; the flow has no ECO stage yet. The feed
+search does not reach the planned 50 +- 20 ps on every register file (19.9
+to 72.4 ps at FF in R009 and R010).

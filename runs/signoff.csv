@@ -5,16 +5,16 @@ tcx,bench_idle_end_ns,5088
 tcx,bench_idle_start_ns,1088.4
 tcx,bench_load_end_ns,15089.5
 tcx,bench_load_start_ns,11249.5
-tcx,cell_area_um2,7669.01
+tcx,cell_area_um2,7389.98
 tcx,core_area_um2,23357.9
 tcx,die_area_um2,24733.3
 tcx,excepted_endpoints,316
 tcx,exceptions,17
-tcx,hold_slack_ns,0.018149
+tcx,hold_slack_ns,0.01282
 tcx,max_delays_ns,1
 tcx,period_ns,1
-tcx,power_mw,28.693
-tcx,setup_slack_ns,0.047952
+tcx,power_mw,28.5643
+tcx,setup_slack_ns,0.064408
 tcx,synth_cells,40634
 tcx,timed_endpoints,39766
-tcx,wire_length_um,456418
+tcx,wire_length_um,454195
