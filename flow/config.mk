@@ -37,8 +37,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # floorplan
-# DIE_AREA and CORE_AREA stay unset until RTL freeze, and the floorplan
-# hook derives the outline from the netlist at 46% utilization until then
+# the outline frozen at RTL freeze (Design specification, section Floorplan)
+export DIE_AREA = 0 0 197.694 125.550
+export CORE_AREA = 2.160 2.160 195.534 123.390
 export PRE_FLOORPLAN_TCL = $(TCX_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL = $(TCX_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TCX_FLOW)/scan_swap.tcl

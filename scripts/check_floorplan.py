@@ -11,6 +11,8 @@ UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.02
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.05
+DIE = (0.0, 0.0, 197.694, 125.550)
+CORE = (2.160, 2.160, 195.534, 123.390)
 HALO = 2.0
 MIN_CHANNEL = 8.0
 MACRO_ORIENTS = {"N": "R0", "FN": "MY"}
@@ -308,7 +310,7 @@ def check(design, lef, settings, fp_settings, pin_folder, stage):
         master = masters[component["master"]]
         if master["class"].startswith("BLOCK"):
             macros[name] = component
-        else:
+        elif not component["master"].startswith("FILLER"):
             cells[name] = component
 
     # utilization and outline
@@ -322,11 +324,18 @@ def check(design, lef, settings, fp_settings, pin_folder, stage):
                     f"{text}, target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%")
     else:
         report.note("utilization", text)
+    frozen = " ".join(f"{value:.3f}" for value in DIE + CORE)
+    drawn = " ".join(f"{value:.3f}" for value in list(die) + core)
+    report.item(all(abs(a - b) < 0.0005 for a, b in zip(list(die) + core, DIE + CORE)), "outline",
+                f"die and core {drawn}, frozen {frozen}")
+    configured = [float(value) for value in (settings.get("DIE_AREA", "") + " " + settings.get("CORE_AREA", "")).split()]
+    report.item(len(configured) == 8 and all(abs(a - b) < 0.0005 for a, b in zip(configured, DIE + CORE)),
+                "outline settings", f"DIE_AREA and CORE_AREA {' '.join(map(str, configured)) or 'unset'}, frozen {frozen}")
     aspect = core_width / core_height
     report.item(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "aspect",
                 f"{aspect:.3f}, wide west to east, target {ASPECT} +- {ASPECT_TOLERANCE}")
     report.item(fp_settings["utilization"] == UTILIZATION and fp_settings["aspect"] == ASPECT,
-                "outline settings",
+                "outline targets",
                 f"floorplan script at {fp_settings['utilization']} utilization, aspect {fp_settings['aspect']}")
 
     # macros: orientation, rows flush with the south or north core edge
@@ -348,33 +357,36 @@ def check(design, lef, settings, fp_settings, pin_folder, stage):
                     + ("" if inside else ", outside the core"))
 
     # keep-outs: halos and pin channels free of cells, channels blocked
-    placed = [(name, outline(c, masters[c["master"]])) for name, c in cells.items()
-              if c["status"] != "UNPLACED"]
-    halo = min(float(settings.get("MACRO_ROWS_HALO_X", 0)), float(settings.get("MACRO_ROWS_HALO_Y", 0)))
-    report.item(halo >= HALO, "halo setting", f"rows kept {halo} um from the macros, target {HALO} um")
-    boxes = {name: outline(c, masters[c["master"]]) for name, c in macros.items()
-             if c["status"] == "FIXED"}
-    for name, box in sorted(boxes.items()):
-        intruders = [cell for cell, cell_box in placed if overlaps(box, cell_box, HALO - 0.001)]
-        report.item(not intruders, "halo", f"{name}: {len(intruders)} cells within {HALO} um"
-                    + (f", first {intruders[0]}" if intruders else ""))
-    for name, box in sorted(boxes.items()):
-        side = pin_side(masters[macros[name]["master"]], macros[name]["orient"])
-        if side is None:
-            continue
-        facing = [(other, other_box) for other, other_box in boxes.items() if other != name
-                  and other_box[1] < box[3] and box[1] < other_box[3]
-                  and (other_box[0] >= box[2] if side == "east" else other_box[2] <= box[0])]
-        if not facing:
-            continue
-        other, other_box = min(facing, key=lambda item: abs(item[1][0] - box[0]))
-        lx, ux = (box[2], other_box[0]) if side == "east" else (other_box[2], box[0])
-        channel = [lx, max(box[1], other_box[1]), ux, min(box[3], other_box[3])]
-        intruders = [cell for cell, cell_box in placed if overlaps(channel, cell_box)]
-        blocked = any(contains(blockage, channel) for blockage in design["blockages"])
-        report.item(ux - lx >= MIN_CHANNEL and not intruders and blocked, "channel",
-                    f"{name} pins {side} to {other}: {ux - lx:.2f} um, {len(intruders)} cells, "
-                    + ("blocked" if blocked else "no placement blockage"))
+    # Fill stands in the channels of a routed layout, whose keep-outs were
+    # checked at placement.
+    if stage != "routed":
+        placed = [(name, outline(c, masters[c["master"]])) for name, c in cells.items()
+                  if c["status"] != "UNPLACED"]
+        halo = min(float(settings.get("MACRO_ROWS_HALO_X", 0)), float(settings.get("MACRO_ROWS_HALO_Y", 0)))
+        report.item(halo >= HALO, "halo setting", f"rows kept {halo} um from the macros, target {HALO} um")
+        boxes = {name: outline(c, masters[c["master"]]) for name, c in macros.items()
+                 if c["status"] == "FIXED"}
+        for name, box in sorted(boxes.items()):
+            intruders = [cell for cell, cell_box in placed if overlaps(box, cell_box, HALO - 0.001)]
+            report.item(not intruders, "halo", f"{name}: {len(intruders)} cells within {HALO} um"
+                        + (f", first {intruders[0]}" if intruders else ""))
+        for name, box in sorted(boxes.items()):
+            side = pin_side(masters[macros[name]["master"]], macros[name]["orient"])
+            if side is None:
+                continue
+            facing = [(other, other_box) for other, other_box in boxes.items() if other != name
+                      and other_box[1] < box[3] and box[1] < other_box[3]
+                      and (other_box[0] >= box[2] if side == "east" else other_box[2] <= box[0])]
+            if not facing:
+                continue
+            other, other_box = min(facing, key=lambda item: abs(item[1][0] - box[0]))
+            lx, ux = (box[2], other_box[0]) if side == "east" else (other_box[2], box[0])
+            channel = [lx, max(box[1], other_box[1]), ux, min(box[3], other_box[3])]
+            intruders = [cell for cell, cell_box in placed if overlaps(channel, cell_box)]
+            blocked = any(contains(blockage, channel) for blockage in design["blockages"])
+            report.item(ux - lx >= MIN_CHANNEL and not intruders and blocked, "channel",
+                        f"{name} pins {side} to {other}: {ux - lx:.2f} um, {len(intruders)} cells, "
+                        + ("blocked" if blocked else "no placement blockage"))
 
     # pins: edge and layer by name, order of the pin files
     signal_pins = {name: pin for name, pin in design["pins"].items()
@@ -551,7 +563,7 @@ def check_scan(design, lef, report):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--stage", choices=("floorplan", "place"), required=True)
+    parser.add_argument("--stage", choices=("floorplan", "place", "routed"), required=True)
     parser.add_argument("--platform", required=True, help="platform folder with lef/")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--pins", help="pin order folder (default: pins/ beside the config)")

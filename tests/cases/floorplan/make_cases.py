@@ -9,7 +9,7 @@ PINS = HERE.parents[2] / "flow" / "pins"
 OUT = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else HERE.parents[2] / "build" / "floorplan_cases"
 DBU = 1000
 MARGIN = 2.16
-CORE_W, CORE_H = 196.992, 123.39
+CORE_W, CORE_H = 193.374, 121.23
 DIE_W, DIE_H = CORE_W + 2 * MARGIN, CORE_H + 2 * MARGIN
 ROW_H, SITE_W = 0.27, 0.054
 
@@ -154,8 +154,13 @@ def main():
     intruder = flops + [("stray_flop", "SDFHx1_ASAP7_75t_R", (lx + ux) / 2, 110.0)]
     write("cell_in_channel", placed, channels, intruder, nets, pins())
 
-    # the good layout cut off after 4000 characters
+    # the good layout on a die one micron wider than the frozen outline
     good = (OUT / "good.def").read_text()
+    wide = f"DIEAREA ( 0 0 ) ( {um(DIE_W)} {um(DIE_H)} ) ;"
+    assert wide in good
+    (OUT / "wide_die.def").write_text(good.replace(wide, f"DIEAREA ( 0 0 ) ( {um(DIE_W + 1.0)} {um(DIE_H)} ) ;"))
+
+    # the good layout cut off after 4000 characters
     (OUT / "truncated.def").write_text(good[:4000])
 
 

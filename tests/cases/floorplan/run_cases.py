@@ -12,7 +12,8 @@ ROOT = HERE.parents[2]
 # case, stage, exit code, line the check must print
 CASES = [
     ("good", "place", 0, "floorplan check passed"),
-    ("good", "floorplan", 1, "FAIL utilization: 17.4%"),
+    ("good", "floorplan", 1, "FAIL utilization: 18.0%"),
+    ("wide_die", "place", 1, "FAIL outline: die and core 0.000 0.000 198.694 125.550"),
     ("turned_macro", "place", 1, "FAIL macro orientation: u_context.g_ram\\[3\\].u_ram.u_macro S"),
     ("pin_on_north_edge", "place", 1, "FAIL pin side: ing_block[5] on the north edge"),
     ("chain_on_wrong_clock", "place", 1, "FAIL scan chain: chain 7 on ring_clk"),
