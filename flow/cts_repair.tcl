@@ -10,15 +10,11 @@ source [file join [file dirname [info script]] shift_hold.sdc]
 estimate_parasitics -placement
 
 # register file clocks
-# The macros need 50 ps of hold at every corner, so their clock pins are
-# set about 50 ps ahead of the mean register arrival at FF, where hold
-# binds. Reads gain that lead and writes lose it, about twice as much at SS.
-# The feed search reaches a lead within 35 ps of that on every macro, not
-# always within 20 or 30 (R009), and hold repair makes up the rest; leads
-# of 6 to 30 ps put about 280 macro inputs behind hold buffers in R003.
-set lead 50.0
-set ::tcx_macro_lead $lead
-set ::tcx_macro_tolerance 35.0
+# The macros need 50 ps of hold at every corner, so their clock pins lead
+# the mean register arrival at FF, where hold binds. Reads gain the lead and
+# writes lose it, about 1.8 times as much at SS. Each macro aims at the
+# middle of its group's window.
+source [file join [file dirname [info script]] macro_windows.tcl]
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set stage_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set row_height [expr { double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu }]
@@ -62,9 +58,9 @@ puts "tcx clock: [llength $tree] buffered nets of the register tree"
 
 # Each clock pin gets a buffer of its own at the mouth of its channel, since
 # the pins of a north macro sit 26 um into the channel. The buffers stand
-# 2 um clear of the macro's corner, where its pin wires turn. A third buffer
-# per macro can go in front of the two, because the tree's levels lie about
-# 25 ps apart at FF.
+# 2 um clear of the macro's corner, where its pin wires turn. One or two
+# stage buffers per macro can go in front of the two, because the tree's
+# levels lie about 25 ps apart at FF and some windows fall between them.
 set macros {}
 foreach entry $::tcx_macro_clocks {
   lassign $entry inst_name pin
@@ -99,24 +95,30 @@ dict for {inst_name pins} $macros {
     dict lappend buffers $inst_name $buffer
     incr index
   }
-  set stage [odb::dbInst_create $block $stage_master "macro_clock_stage_$index"]
-  $stage setLocation $x $y
-  $stage setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "macro_clock_stage_net_$index"]
-  $net setSigType CLOCK
-  [$stage findITerm Y] connect $net
-  dict set stages $inst_name $stage
+  set pair {}
+  foreach suffix {a b} {
+    set stage [odb::dbInst_create $block $stage_master "macro_clock_stage_${index}_$suffix"]
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "macro_clock_stage_net_${index}_$suffix"]
+    $net setSigType CLOCK
+    [$stage findITerm Y] connect $net
+    lappend pair $stage
+  }
+  dict set stages $inst_name $pair
 }
 global_connect
 detailed_placement
 
-proc tcx_connect_feed { buffers stage net depth } {
-  set stage_input [$stage findITerm A]
-  if { [$stage_input getNet] != "NULL" } {
-    $stage_input disconnect
+proc tcx_connect_feed { buffers stages net depth } {
+  foreach stage $stages {
+    set stage_input [$stage findITerm A]
+    if { [$stage_input getNet] != "NULL" } {
+      $stage_input disconnect
+    }
   }
-  if { $depth == 2 } {
-    $stage_input connect $net
+  foreach stage [lrange [lreverse $stages] end-[expr { $depth - 2 }] end] {
+    [$stage findITerm A] connect $net
     set net [[$stage findITerm Y] getNet]
   }
   foreach buffer $buffers {
@@ -160,15 +162,15 @@ proc tcx_sampled_mean { } {
   return [expr { $total / $count }]
 }
 
-proc tcx_worst_miss { buffers mean lead { skip "" } } {
-  set worst 0.0
+proc tcx_worst_excess { buffers mean { skip "" } } {
+  set worst -1e9
   foreach inst_name [dict keys $buffers] {
     if { $inst_name == $skip } {
       continue
     }
-    set miss [expr { abs([tcx_macro_ahead $inst_name $mean fast] - $lead) }]
-    if { $miss > $worst } {
-      set worst $miss
+    set excess [tcx_macro_excess $inst_name [tcx_macro_ahead $inst_name $mean fast]]
+    if { $excess > $worst } {
+      set worst $excess
     }
   }
   return $worst
@@ -176,20 +178,34 @@ proc tcx_worst_miss { buffers mean lead { skip "" } } {
 
 # Feeds within 60 um of a macro's buffers are tried, or the three nearest,
 # because a long feed wire slows its whole branch. Each macro in turn keeps
-# the feed that comes nearest the lead. Macros share feeds, so two more
-# passes revisit those that have drifted by over 5 ps. Up to five further
-# passes take a macro still 10 ps or more off to the eight nearest feeds at
-# any distance, the tree's root nets included. There a feed is taken only if it leaves every other macro
-# within the tolerance or no worse than before, against the mean as that
+# the feed that comes nearest the middle of its window. Macros share feeds,
+# so two more passes revisit those that have drifted by over 5 ps. Up to
+# five further passes take a macro still 10 ps or more off to the eight
+# nearest feeds at any distance, the tree's root nets included, and to every
+# feed behind one or two stages, since those few early nets lie far from
+# the macros at the die's corners. There a feed
+# is taken only if it leaves every other macro 5 ps inside its window or no
+# worse than before, against the mean as that
 # feed leaves it, because a feed that suits one macro can load a branch that
-# others hang on. A feed takes at most three macros: in R009 twelve piled
-# onto one leaf net, which then came too late for four of them.
+# others hang on. A feed takes at most three macros directly: in R009
+# twelve piled onto one leaf net, which then came too late for four of them.
+# Behind a stage a macro loads the feed with one small input only, and a
+# feed takes at most six macros in all.
+# The trim below can only delay a macro's clock, by resizing its buffers,
+# so a feed that leaves the macro up to 10 ps early counts as exact.
+proc tcx_feed_miss { ahead lead } {
+  if { $ahead >= $lead } {
+    return [expr { max(0.0, $ahead - $lead - 10.0) }]
+  }
+  return [expr { $lead - $ahead }]
+}
+
 set feeds {}
 for { set pass 1 } { $pass <= 8 } { incr pass } {
   set mean [tcx_mean_arrival clk fast]
-  set target [expr { $mean - $lead }]
   if { $pass > 1 } {
-    puts [format "tcx clock: pass %d, worst lead miss %.1f ps at its start" $pass [tcx_worst_miss $buffers $mean $lead]]
+    puts [format "tcx clock: pass %d, worst lead %.1f ps outside its window at its start" $pass \
+      [tcx_worst_excess $buffers $mean]]
   }
   if { $pass <= 3 } {
     set reach 60.0
@@ -197,7 +213,7 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
     set off 5.0
     set early 90.0
   } else {
-    if { [tcx_worst_miss $buffers $mean $lead] < $::tcx_macro_tolerance - 5.0 } {
+    if { [tcx_worst_excess $buffers $mean] < -5.0 } {
       break
     }
     set reach 0.0
@@ -206,6 +222,8 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
     set early 150.0
   }
   dict for {inst_name inst_buffers} $buffers {
+    set lead [tcx_macro_target $inst_name]
+    set target [expr { $mean - $lead }]
     if { $pass > 1 && abs([tcx_macro_ahead $inst_name $mean fast] - $lead) < $off } {
       continue
     }
@@ -221,11 +239,20 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
       if { $arrival >= $target - $early - 30.0 && $arrival <= $target - 35.0 } {
         lappend near [list $net 2 $distance]
       }
+      if { $arrival >= $target - $early - 60.0 && $arrival <= $target - 60.0 } {
+        lappend near [list $net 3 $distance]
+      }
     }
     set sharing {}
+    set staged {}
     dict for {other feed} $feeds {
-      if { $other != $inst_name } {
+      if { $other == $inst_name } {
+        continue
+      }
+      if { [lindex $feed 1] == 1 } {
         dict incr sharing [[lindex $feed 0] getName]
+      } else {
+        dict incr staged [[lindex $feed 0] getName]
       }
     }
     set trials {}
@@ -234,10 +261,13 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
     }
     foreach candidate [lsort -real -index 2 $near] {
       set name [[lindex $candidate 0] getName]
-      if { [dict exists $sharing $name] && [dict get $sharing $name] >= 3 } {
+      set direct [expr { [dict exists $sharing $name] ? [dict get $sharing $name] : 0 }]
+      set behind [expr { [dict exists $staged $name] ? [dict get $staged $name] : 0 }]
+      if { ([lindex $candidate 1] == 1 && $direct >= 3) || $direct + $behind >= 6 } {
         continue
       }
-      if { [lindex $candidate 2] <= $reach || [llength $trials] < $nearest } {
+      if { [lindex $candidate 2] <= $reach || [llength $trials] < $nearest
+           || ($pass > 3 && [lindex $candidate 1] > 1) } {
         lappend trials [lrange $candidate 0 1]
       }
     }
@@ -248,15 +278,15 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
       estimate_parasitics -placement
       if { $pass > 3 } {
         set trial_mean [tcx_sampled_mean]
-        set miss [expr { abs([tcx_macro_ahead $inst_name $trial_mean fast] - $lead) }]
-        set others [tcx_worst_miss $buffers $trial_mean $lead $inst_name]
+        set miss [tcx_feed_miss [tcx_macro_ahead $inst_name $trial_mean fast] $lead]
+        set others [tcx_worst_excess $buffers $trial_mean $inst_name]
         if { $best == "" } {
-          set others_limit [expr { max($others, $::tcx_macro_tolerance - 5.0) }]
+          set others_limit [expr { max($others, -5.0) }]
         } elseif { $others > $others_limit } {
           continue
         }
       } else {
-        set miss [expr { abs([tcx_macro_ahead $inst_name $mean fast] - $lead) }]
+        set miss [tcx_feed_miss [tcx_macro_ahead $inst_name $mean fast] $lead]
       }
       if { $best == "" || $miss < [lindex $best 2] } {
         set best [concat $trial $miss]
@@ -271,20 +301,63 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
   }
 }
 
+# trim
+# Each macro's clock buffers, and its stages, are resized to the sizes
+# whose lead comes nearest the middle of its window. Smaller buffers are
+# slower, so this can only take away lead.
+set buffer_sizes {BUFx12f BUFx8 BUFx6f BUFx4f BUFx3 BUFx2}
+set stage_sizes {BUFx4f BUFx3 BUFx2}
+set mean [tcx_mean_arrival clk fast]
+dict for {inst_name inst_buffers} $buffers {
+  set lead [tcx_macro_target $inst_name]
+  if { [tcx_macro_ahead $inst_name $mean fast] < $lead + 2.0 } {
+    continue
+  }
+  set depth [lindex [dict get $feeds $inst_name] 1]
+  set inst_stages [lrange [dict get $stages $inst_name] 0 [expr { $depth - 2 }]]
+  set best ""
+  foreach stage_size [expr { [llength $inst_stages] ? $stage_sizes : {BUFx4f} }] {
+    foreach buffer_size $buffer_sizes {
+      foreach stage $inst_stages {
+        $stage swapMaster [[ord::get_db] findMaster ${stage_size}_ASAP7_75t_R]
+      }
+      foreach buffer $inst_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster ${buffer_size}_ASAP7_75t_R]
+      }
+      estimate_parasitics -placement
+      set miss [expr { abs([tcx_macro_ahead $inst_name $mean fast] - $lead) }]
+      if { $best == "" || $miss < [lindex $best 2] } {
+        set best [list $stage_size $buffer_size $miss]
+      }
+    }
+  }
+  lassign $best stage_size buffer_size
+  foreach stage $inst_stages {
+    $stage swapMaster [[ord::get_db] findMaster ${stage_size}_ASAP7_75t_R]
+  }
+  foreach buffer $inst_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster ${buffer_size}_ASAP7_75t_R]
+  }
+  puts [format "tcx clock: %-44s trimmed to %s stages and %s buffers" $inst_name $stage_size $buffer_size]
+}
+
 # stages left out are removed, and what stays is kept from later repair
 dict for {inst_name inst_buffers} $buffers {
-  set stage [dict get $stages $inst_name]
-  if { [lindex [dict get $feeds $inst_name] 1] == 1 } {
+  set depth [lindex [dict get $feeds $inst_name] 1]
+  foreach stage [dict get $stages $inst_name] used [list [expr { $depth >= 2 }] [expr { $depth == 3 }]] {
+    if { $used } {
+      set_dont_touch [$stage getName]
+      continue
+    }
     set net [[$stage findITerm Y] getNet]
     odb::dbInst_destroy $stage
     odb::dbNet_destroy $net
-  } else {
-    set_dont_touch [$stage getName]
   }
   foreach buffer $inst_buffers {
     set_dont_touch [$buffer getName]
   }
 }
+detailed_placement
 estimate_parasitics -placement
 
 dict for {inst_name feed} $feeds {

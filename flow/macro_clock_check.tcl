@@ -1,15 +1,9 @@
 source [file join [file dirname [info script]] clock_arrival.tcl]
+source [file join [file dirname [info script]] macro_windows.tcl]
 
-# register file clock lead
-# Every register file's clock pins must lead the mean register arrival at
-# FF by the lead of the clock plan, within the tolerance.
-if { ![info exists ::tcx_macro_lead] } {
-  set ::tcx_macro_lead 50.0
-}
-if { ![info exists ::tcx_macro_tolerance] } {
-  set ::tcx_macro_tolerance 35.0
-}
-
+# Every register file's clock pins must lead the mean register arrival by
+# at least the low end of its group's window at FF and at most the high end
+# at SS.
 foreach scene {slow fast} {
   set check_mean($scene) [tcx_mean_arrival clk $scene]
 }
@@ -34,14 +28,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     append line [format " %s %.1f" $scene $ahead($scene)]
   }
   puts "$line ps ahead"
-  if { $ahead(fast) != "" && abs($ahead(fast) - $::tcx_macro_lead) > $::tcx_macro_tolerance } {
-    lappend check_misses [format "%s leads by %.1f ps at FF" $name $ahead(fast)]
+  lassign [tcx_macro_window $name] low high
+  if { $ahead(fast) != "" && $ahead(fast) < $low } {
+    lappend check_misses [format "%s leads by %.1f ps at FF, under %.0f" $name $ahead(fast) $low]
+  }
+  if { $ahead(slow) != "" && $ahead(slow) > $high } {
+    lappend check_misses [format "%s leads by %.1f ps at SS, over %.0f" $name $ahead(slow) $high]
   }
 }
 foreach miss $check_misses {
   puts "tcx clock: $miss"
 }
 if { [llength $check_misses] > 0 } {
-  error [format "%d register files are clocked outside %.0f +- %.0f ps ahead at FF" \
-    [llength $check_misses] $::tcx_macro_lead $::tcx_macro_tolerance]
+  error [format "%d register files are clocked outside their windows" [llength $check_misses]]
 }

@@ -25,7 +25,7 @@ proc run_check { case_name verdict } {
 set block [ord::get_db_block]
 run_check built pass
 
-# one macro's clock buffers fed straight from the root gate, far too early
+# one macro's clock buffers fed straight from the root gate across the die
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] == "BLOCK" } {
     set macro $inst
