@@ -10,10 +10,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # With one feed point a bump, most of the drop is the spreading out of that
-# point, which the density of M7 and M5 sets. The M6 straps stay 0.288 um
-# wide, so that 20 of every 31 tracks remain for the west-east buses.
+# point. The vertical M7 straps carry it along y and the horizontal M6
+# straps along x. At full load the west quarter, where the ingest logic
+# stands 35 um from the nearest VSS feed, dropped 20.3 mV with 0.288 um M6
+# straps (R011), over the limit of 18.9 mV. At 0.416 um about half of the M6
+# tracks remain for the west-east buses, which also have M4.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 2.0 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 2.0 -offset 0.5
+add_pdn_stripe -grid core -layer M6 -width 0.416 -pitch 2.0 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 1.5 -offset 0.5
 
 add_pdn_connect -grid core -layers {M1 M2}
