@@ -214,8 +214,8 @@ The design departs from the reviewed plan in the points below.
        the root enable needs no clear-pending term.
      - ``ring`` (restart under traffic), ``errors``
 
-None of these changes has been through a review of its own yet. They are
-covered only by the runs named above.
+These changes, and those of the second review, were reviewed together in
+the third review below.
 
 Second review
 -------------
@@ -309,7 +309,7 @@ was left as it was.
      - ``ring_reset`` (ring reset at 16 offsets around a write, other frames
        passing)
 
-The changes of this review have not had a review of their own.
+The changes of this review were reviewed in the third review.
 
 The review did not check ring framing and the hop count under a ring reset,
 the crossing handshake under a reset of one side, sync-header and block-type
@@ -318,3 +318,57 @@ electromigration or chain lengths. The ``ring_reset``, ``core_reset`` and
 ``errors`` runs exercise some of these, but none was reviewed. S0 at 160 is
 now the design's own depth. R002 shows no setup violation after placement with
 ideal clocks, but the S0 path has not been reviewed.
+
+Third review
+------------
+
+The architecture changes since the plan review were reviewed against the
+requirements and the specifications by working concrete cases through them:
+the residue write-back at S2 and its forwarding, the CRC history in the ninth
+context macro, ``CAL_DEPTH`` 160, the counter write-back timing, the reset
+synchronized on both edges, SWITCH_PENDING, the egress fields held at the
+first reset edge, and the removal of the calendar's forwarding into a switch
+cycle. Unit simulations against the reference model backed the data path,
+calendar and counter cases, and each of them failed on a bad input first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - case
+     - severity
+     - outcome
+     - covering test or check
+   * - DR3-1
+     - ``rst_n`` low for the minimum 16 cycles, its fall seen at the third
+       edge and its rise at the second. Core ready falls one edge after TA
+       and rises at the eighth edge after T0, so it is low for 22 ns, not
+       the 24 ns that the specification gave, and the ring side's worst
+       time to drop a request (about 19 ns) leaves 3 ns. The ring reset
+       and its wait likewise last 72 ns, not 76 ns.
+     - minor
+     - Fixed in the specification (Design specification, section Resets),
+       which now gives 22 ns, the 19 ns that it must cover and 72 ns. The
+       design keeps its minimum reset lengths, since the margin holds.
+     - ``core_reset`` (32 minimum resets at offsets of -9 to +6 cycles
+       around a write and a posted read, the access right behind each
+       checked); bad input: core ready raised at T0 + 2, which the run
+       fails by an OK before the ring can see the core ready. The 3 ns
+       margin itself cannot be seen at the ports in a zero-delay
+       simulation.
+
+No other case failed. The cases that passed were distances 1 to 9 between a
+client's slots with restarts at random offsets (60,000 cycles, 955 restarts),
+restarts and core resets in mid-group of the CRC, calendar switches at 160
+entries with lengths of 0, 1, 160 and more, and credit stalls (400,000
+cycles), counter restarts and snapshots at each offset from the client's turn
+(200,000 cycles), the switch-pending flag against the acknowledge in their
+shared synchronizer, a ring or core reset during a switch or a counter read,
+and the egress fields at TA. The removal of the calendar's forwarding holds
+only because the ring refuses calendar writes while a switch is pending; with
+that refusal removed, the calendar run failed.
+
+The review did not check the synchronizers at gate level, the timing of the
+S0 path at 160 entries, ring clock ratios other than 4:1, or resets shorter
+than the minimum.

@@ -613,7 +613,10 @@ a write may or may not have taken effect.
 From T0 on the core samples ``ing_valid`` and ``egr_credit``. A word sampled at
 T0 is checked as usual and, since every client is disabled, counted in
 UNPROVISIONED_WORDS. A credit sampled at T0 adds to the count. Ring accesses
-get OK from about 8 ``clk`` cycles plus two ``ring_clk`` cycles after T0.
+that need the core get NOT_READY up to at least 8 ``clk`` cycles plus two
+``ring_clk`` cycles after T0, and OK from at most 8 ``clk`` cycles plus four
+``ring_clk`` cycles after T0, since the ring sees the core ready through its
+two-stage synchronizer.
 
 A ring reset alone clears the ring's framing state and any access in
 progress. The core keeps its configuration and traffic keeps flowing. The ring

@@ -872,10 +872,15 @@ The minimum reset lengths of the Interface specification (section Clocks,
 resets and modes) come from the crossing. On a core reset the core side
 clears its access state and the acknowledge. The ring side, seeing core ready
 low while its request is up and not acknowledged, abandons the request, and a
-posted read becomes lost. Core ready stays low for the reset and 8 cycles after
-it, at least 24 ns at the minimum length of 16 ``clk`` cycles. The ring side
-therefore sees it low in several ``ring_clk`` samples and has dropped its
-request before the core can take a request again.
+posted read becomes lost. Core ready falls at the first edge after TA and
+rises at the eighth edge after T0, so it stays low for T0 - TA + 7 cycles. A
+reset of the minimum 16 ``clk`` cycles can give T0 - TA = 15 when its fall is
+seen at the third edge and its rise at the second, so core ready is low for at
+least 22 ns. The ring side needs about 19 ns at most from the reset to a
+dropped request at the core side: up to two ``ring_clk`` samples to see core
+ready low through its synchronizer, the request register, and the request's
+own synchronizer into the core. It has therefore dropped its request, with
+about 3 ns to spare, before the core can take a request again.
 
 On a ring reset the core side finishes the access it has taken. The request
 word cannot change under the core side while it may still take it. The word
@@ -887,8 +892,9 @@ byte 1 of the next frame, which is processed two ``ring_clk`` edges later at
 the earliest, so a reset can reload the word with other values no earlier than
 the third edge after the request rose, 12 ns later. The core side takes a
 request within four ``clk`` cycles. A write in flight at RA is therefore
-performed with its own word or not at all. The reset of at least 4 ``ring_clk`` cycles and the wait
-of 15 after R0 last at least 76 ns together. That covers the longest core access, a read of counter word 0 with
+performed with its own word or not at all. The reset of at least 4 ``ring_clk`` cycles, of which
+3 may lie between RA and R0, and the wait of 15 after R0 last at least 72 ns
+together. That covers the longest core access, a read of counter word 0 with
 26 ``clk`` cycles from its take to the acknowledge, and the return of the
 acknowledge, so the core side has dropped the acknowledge before the ring side
 holds a new word.

@@ -47,8 +47,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in after the floorplan and stitched after global placement"
 
-# feed points under the bumps, as the grid script writes them
+# Power and drop are judged over the full-load window of the workload run,
+# which starts after two whole double rounds of the calendar at full rate.
+# The feed points lie under the bumps, as the grid script writes them.
 [power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
 sources.VDD = [["M7", 39.410, 22.775], ["M7", 118.910, 22.775], ["M7", 78.410, 62.775], ["M7", 159.410, 62.775], ["M7", 39.410, 102.775], ["M7", 118.910, 102.775]]
 sources.VSS = [["M7", 79.160, 22.775], ["M7", 158.660, 22.775], ["M7", 38.660, 62.775], ["M7", 118.160, 62.775], ["M7", 79.160, 102.775], ["M7", 158.660, 102.775]]
 
@@ -108,3 +112,7 @@ fails = "bench:run/test=switch"
 [[fault]]
 patch = "tests/cases/bench/review/ring_reset_ignored.patch"
 fails = "bench:run/test=ring_reset"
+
+[[fault]]
+patch = "tests/cases/bench/review/early_core_ready.patch"
+fails = "bench:run/test=core_reset"
