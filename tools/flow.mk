@@ -22,7 +22,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(FLOW_SDC) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-export \
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-eco flow-export \
 	flow-handoff flow-def flow-stage-def flow-picture flow-route-picture flow-ir flow-check flow-check-cases flow-clock-cases flow-clean FORCE
 
 # Copied when their content differs, so that pointing FLOW_NETLIST or
@@ -37,7 +37,8 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) FORCE
 
 # The stock flow does not follow its hooks and settings, so a change of
 # their content starts it again from the floorplan.
-FLOW_INPUTS = $(sort $(wildcard $(FLOW_ROOT)/flow/*.tcl $(FLOW_ROOT)/flow/*.sdc $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/pins/*.txt))
+FLOW_INPUTS = $(sort $(filter-out %/eco.tcl,$(wildcard $(FLOW_ROOT)/flow/*.tcl)) $(wildcard $(FLOW_ROOT)/flow/*.sdc \
+	$(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/pins/*.txt))
 
 $(FLOW_RESULTS)/flow_inputs.md5: FORCE
 	mkdir -p $(FLOW_RESULTS)
@@ -71,31 +72,75 @@ flow-route: flow-grt
 flow-final: flow-route
 	$(FLOW_MAKE) finish
 
+# ECO stage on the routed layout, as a flow variant of its own: the script
+# writes its database as the variant's fill result, from which the stock
+# final report and GDS merge make its DEF, netlist, parasitics and GDS.
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/tcx/eco
+ECO_LOGS := $(FLOW_WORK)/logs/asap7/tcx/eco
+ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco
+
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef: | flow-final ;
+
+$(ECO_RESULTS)/6_0_routed.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(FLOW_ROOT)/flow/eco.tcl
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/tcx/eco
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(FLOW_SDC) $(ECO_RESULTS)/6_0_routed.sdc
+	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_routed.spef
+	cp $(FLOW_RESULTS)/6_final.odb $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_routed.odb
+	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
+	grep '^tcx eco:' $(ECO_LOGS)/6_0_eco.log
+	test -s $@ || { tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
+	cp $(ECO_RESULTS)/6_0_routed.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_MAKE) do-6_report do-gds
+	test -s $@
+
+flow-eco: flow-final $(ECO_RESULTS)/6_final.gds
+
 # the layout as the sign-off configuration reads it
 FLOW_FINAL := $(FLOW_WORK)/final
 
-flow-export: flow-final
+flow-export: flow-eco
 	mkdir -p $(FLOW_FINAL)
-	cp $(FLOW_RESULTS)/6_final.def $(FLOW_FINAL)/tcx.def
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_FINAL)/tcx.gds
-	cp $(FLOW_RESULTS)/6_final.v $(FLOW_FINAL)/tcx.v
-	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_FINAL)/tcx.spef
+	cp $(ECO_RESULTS)/6_final.def $(FLOW_FINAL)/tcx.def
+	cp $(ECO_RESULTS)/6_final.gds $(FLOW_FINAL)/tcx.gds
+	cp $(ECO_RESULTS)/6_final.v $(FLOW_FINAL)/tcx.v
+	cp $(ECO_RESULTS)/6_final.spef $(FLOW_FINAL)/tcx.spef
 
 # hand-off views, one timing view a corner in sessions of their own
 HANDOFF := $(FLOW_ROOT)/build/handoff
+HANDOFF_STA = SLOW_LIB_FILES="$(LIBERTY)" FAST_LIB_FILES="$(subst _SS_,_FF_,$(LIBERTY))" HANDOFF_DIR=$(HANDOFF) \
+	sta -no_init -exit -threads $(FLOW_CORES)
 
 flow-handoff: flow-export
-	mkdir -p $(HANDOFF)
-	grep -v '^set_driving_cell ' $(FLOW_SDC) > $(HANDOFF)/views.sdc
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell ' $(FLOW_SDC) > $(FLOW_WORK)/handoff_views.sdc
 	test $$(grep -c '^set_driving_cell ' $(FLOW_SDC)) -eq 1
 	for corner in slow fast; do \
-		HANDOFF_DIR=$(HANDOFF) $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/handoff_views.tcl CORNERS=$$corner \
-			RUN_LOG_NAME_STEM=handoff_$$corner > /dev/null || exit 1; \
-		test -s $(HANDOFF)/tcx_$$corner.lib || { tail -20 $(FLOW_LOGS)/handoff_$$corner.log; exit 1; }; \
+		HANDOFF_DIR=$(HANDOFF) VIEWS_SDC=$(FLOW_WORK)/handoff_views.sdc $(ECO_MAKE) run \
+			RUN_SCRIPT=$(FLOW_ROOT)/scripts/handoff_views.tcl CORNERS=$$corner RUN_LOG_NAME_STEM=handoff_$$corner > /dev/null || exit 1; \
+		test -s $(HANDOFF)/tcx_$$corner.lib || { tail -20 $(ECO_LOGS)/handoff_$$corner.log; exit 1; }; \
 	done
 	test -s $(HANDOFF)/tcx.lef
 	cp $(FLOW_FINAL)/tcx.gds $(FLOW_FINAL)/tcx.v $(FLOW_FINAL)/tcx.spef $(FLOW_FINAL)/tcx.def $(HANDOFF)/
-	cp $(FLOW_ROOT)/constraints/tcx_func.sdc $(FLOW_ROOT)/constraints/tcx_shift.sdc $(HANDOFF)/
+	cp $(FLOW_ROOT)/flow/pins/*.txt $(FLOW_ROOT)/flow/stack/derive_platform.tcl $(HANDOFF)/
+	for corner in slow fast; do for mode in func shift; do for step in write check; do \
+		CORNERS=$$corner MODE=$$mode SDC_STEP=$$step SDC_IN=$(FLOW_ROOT)/constraints/tcx_$$mode.sdc \
+			SDC_RECORD=$(FLOW_LOGS)/handoff_sdc_$${mode}_$$corner.txt $(HANDOFF_STA) $(FLOW_ROOT)/scripts/handoff_sdc.tcl \
+			> $(FLOW_LOGS)/handoff_sdc_$${mode}_$${corner}_$$step.log 2>&1; status=$$?; \
+		grep -E '^(sdc |HANDOFF SDC)' $(FLOW_LOGS)/handoff_sdc_$${mode}_$${corner}_$$step.log; \
+		[ $$status -eq 0 ] || { tail -5 $(FLOW_LOGS)/handoff_sdc_$${mode}_$${corner}_$$step.log; exit 1; }; \
+	done; done; done
+	for corner in slow fast; do \
+		echo "read_liberty $(HANDOFF)/tcx_$$corner.lib" | sta -no_init -exit /dev/stdin > $(FLOW_LOGS)/handoff_liberty_$$corner.log 2>&1 \
+			&& ! grep -E '^(Warning|Error)' $(FLOW_LOGS)/handoff_liberty_$$corner.log \
+			|| { echo "HANDOFF LIBERTY FAIL: tcx_$$corner.lib"; exit 1; }; \
+		echo "HANDOFF LIBERTY PASS: tcx_$$corner.lib read back without warning"; \
+	done
+	python3 $(FLOW_ROOT)/scripts/liberty_ports.py $(HANDOFF)
 	ls -l $(HANDOFF)
 
 # The open tools cannot read laypnr's databases, so they get DEF copies.
