@@ -17,6 +17,7 @@ PLACED_DEF := build/flow/tcx_3_place.def
 PLACED_NETLIST := $(FLOW_WORK)/tcx_3_place.v
 
 .PHONY: picture all handoff bench function early placed-equivalence floorplan-check floorplan-cases ci signoff clean \
+	signoff-run floorplan-check-routed signoff-checks signoff-reset-final signoff-stack hold-classes \
 	macro-views
 
 # the whole implementation, to the final layout and the hand-off views
@@ -55,6 +56,43 @@ early: $(PLACED_DEF) $(MACRO_VIEWS)
 placed-equivalence: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PLACED_NETLIST) EQUIVALENCE_DIR=build/equivalence_placed
 
+# hold buffers of the final layout by endpoint class, with the change of
+# hold slack from the clock tree's estimate to the extractions
+HOLD_DIR := build/hold_classes
+HOLD_CLASSES = PLATFORM_DIR=$(STACK_PLATFORM) SDC_IN=constraints/tcx_func.sdc \
+	openroad -exit -no_init -threads 4 scripts/hold_classes.tcl
+FF_LIBERTY = $(subst _SS_,_FF_,$(LIBERTY))
+
+hold-classes: $(FLOW_WORK)/tcx_4_cts.def
+	mkdir -p $(HOLD_DIR)
+	LIBERTY_FILES="$(FF_LIBERTY)" DEF_IN=$(FINAL)/tcx.def SPEF_IN=$(FINAL)/tcx.spef TABLE_OUT=$(HOLD_DIR)/routed.tsv \
+		$(HOLD_CLASSES) > $(HOLD_DIR)/routed.log 2>&1 || { tail -5 $(HOLD_DIR)/routed.log; exit 1; }
+	LIBERTY_FILES="$(LIBERTY)" DEF_IN=$(FINAL)/tcx.def SPEF_IN=$(FINAL)/tcx.spef TABLE_OUT=$(HOLD_DIR)/routed_slow.tsv \
+		$(HOLD_CLASSES) > $(HOLD_DIR)/routed_slow.log 2>&1 || { tail -5 $(HOLD_DIR)/routed_slow.log; exit 1; }
+	LIBERTY_FILES="$(FF_LIBERTY)" DEF_IN=$(FLOW_WORK)/tcx_4_cts.def TABLE_OUT=$(HOLD_DIR)/estimate.tsv \
+		$(HOLD_CLASSES) > $(HOLD_DIR)/estimate.log 2>&1 || { tail -5 $(HOLD_DIR)/estimate.log; exit 1; }
+	python3 scripts/hold_classes.py --routed $(HOLD_DIR)/routed.tsv --routed-slow $(HOLD_DIR)/routed_slow.tsv \
+		--estimate $(HOLD_DIR)/estimate.tsv --log $(FLOW_LOGS)/4_1_cts.log --log $(FLOW_LOGS)/5_1_grt.log \
+		--log $(ECO_LOGS)/6_0_eco.log --report $(HOLD_DIR)/report.txt --rst $(HOLD_DIR)/table.rst
+
+# feed points of the sign-off configuration on the abstract's M7 pins
+FEED_LEF ?= build/handoff/tcx.lef
+FEED_CASE_DIR ?= build/checks/feeds_case
+
+.PHONY: check-feeds check-feeds-case
+
+check-feeds: $(FEED_LEF) scripts/check_feeds.py
+	python3 scripts/check_feeds.py $(CONFIG) $(FEED_LEF)
+
+check-feeds-case: $(FEED_LEF) scripts/check_feeds.py tests/cases/feeds/move_feed.py
+	mkdir -p $(FEED_CASE_DIR)
+	python3 tests/cases/feeds/move_feed.py $(CONFIG) $(FEED_CASE_DIR)/tcx.toml
+	python3 scripts/check_feeds.py $(FEED_CASE_DIR)/tcx.toml $(FEED_LEF) > $(FEED_CASE_DIR)/check.log 2>&1; status=$$?; \
+	cat $(FEED_CASE_DIR)/check.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^feed VDD at .*: on a VSS pin$$' $(FEED_CASE_DIR)/check.log; then \
+		echo "case feeds: the check did not fail as required (exit $$status)"; exit 1; fi
+	@echo "case feeds: failed as required, the moved VDD feed point named"
+
 floorplan-check: flow-check
 
 floorplan-cases: stack
@@ -64,11 +102,34 @@ ci:
 	scripts/ci.sh stack stack-cases bench synth flow-place flow-def flow-check flow-check-cases floorplan-cases \
 		check-reset-ports check-reset-ports-case placed-equivalence early
 
-# the sign-off run, then the own checks on the final layout
+# the whole sign-off run with its record, then the own checks on the final
+# layout; every step runs, and the chain fails if any of them failed
+FINAL := build/flow/final
+
 signoff: all $(MACRO_VIEWS)
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory checks SPEF=build/flow/final/tcx.spef
-	$(MAKE) --no-print-directory stack-check STACK_GDS=build/flow/final/tcx.gds
+	CHECK_LABEL=signoff scripts/ci.sh signoff-run flow-check floorplan-check-routed signoff-checks \
+		signoff-reset-final check-netlist-run signoff-stack check-feeds
+
+signoff-run: $(MACRO_VIEWS)
+	$(SIGNOFF) run $(CONFIG) --record -j $(SIGNOFF_CORES)
+
+floorplan-check-routed:
+	python3 scripts/check_floorplan.py --stage routed --def $(FINAL)/tcx.def --platform $(STACK_PLATFORM) \
+		--config flow/config.mk
+
+# the sign-off's extraction at SS where the whole run left one, else the flow's
+SIGNOFF_SPEF := build/signoff/tcx/parasitics/SS.spef
+
+signoff-checks:
+	@if [ -s $(SIGNOFF_SPEF) ]; then echo "checks: parasitics of the sign-off's extraction, $(SIGNOFF_SPEF)"; \
+	else echo "checks: no sign-off extraction, parasitics of the flow's, $(FINAL)/tcx.spef"; fi
+	$(MAKE) --no-print-directory checks SPEF=$(if $(wildcard $(SIGNOFF_SPEF)),$(SIGNOFF_SPEF),$(FINAL)/tcx.spef)
+
+signoff-reset-final:
+	$(MAKE) --no-print-directory check-reset-netlist RESET_NETLIST=$(FINAL)/tcx.v
+
+signoff-stack:
+	$(MAKE) --no-print-directory stack-check STACK_GDS=$(FINAL)/tcx.gds
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/equivalence_placed build/floorplan_cases build/macro_views

@@ -68,6 +68,11 @@ Checks
        register files excluded.
      - netlist, and SPEF when given
      - at most 15%
+   * - ``check-feeds``
+     - Every feed point of the sign-off configuration (net, layer, x, y)
+       lies on an M7 pin shape of its own net in the hand-off abstract.
+     - abstract LEF of the hand-off views
+     - no feed point off its pins
 
 ``make checks`` runs all of them (``check-reset`` includes
 ``check-reset-ports``). On the placed layout the power check takes
@@ -172,6 +177,10 @@ the check fails with the fault named. ``make checks-cases`` runs all of them.
    * - ``check-power-case``
      - the workload's activity given as the idle activity
      - ratio of 100%
+   * - ``check-feeds-case``
+     - a copy of the configuration with one VDD feed point moved 0.75 um
+       east, onto the neighbouring VSS strap
+     - the moved point on a VSS pin
 
 The faulty inputs are generated into ``build/checks/`` by the scripts under
 ``tests/cases/``. The RTL fault is a patch.
@@ -188,3 +197,17 @@ synchronizers, which the design no longer has). Since R009 the sign-off's
 gate-level run passes, and this run serves as a second opinion with the kit's
 models. ``make check-netlist-run-case`` gives it a run name that the bench
 does not know, which must fail.
+
+The sign-off chain
+------------------
+
+``make signoff`` builds everything from the checkout (derived technology,
+synthesis, the flow with its ECO stage, GDS and hand-off views), then runs
+each of these in turn and fails at the end if any of them failed: the whole
+sign-off run with ``--record``, the floorplan check of the floorplan and the
+placed layout, the floorplan check of the routed layout (outline and
+utilization), ``make checks`` with the sign-off's own extraction at SS
+(``build/signoff/tcx/parasitics/SS.spef``, or the flow's if that is missing,
+which the output says), the reset check on the final netlist, the bench run
+on the final netlist, the stack check of the derived technology and the
+final GDS, and the feed-point check.

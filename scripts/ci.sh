@@ -29,5 +29,5 @@ done
 if [ "${failed}" -ne 0 ]; then
   echo "failed: ${failures[*]}"
 fi
-echo "ci: ${passed} passed, ${failed} failed"
+echo "${CHECK_LABEL:-ci}: ${passed} passed, ${failed} failed"
 [ "${failed}" -eq 0 ]

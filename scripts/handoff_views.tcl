@@ -16,7 +16,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 # the constraints without the driving cell, which the timing view would
 # otherwise count into every input arc
 set ::clock_tree_built 1
-read_sdc $out/views.sdc
+read_sdc $::env(VIEWS_SDC)
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
