@@ -76,10 +76,12 @@ export TCX_CONSTRAINTS = $(SDC_FILE)
 export PRE_CTS_TCL = $(TCX_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(TCX_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold is repaired to 15 ps on estimated wires. Extraction took 5 ps of a
-# 10 ps margin at FF in R004 and 21 ps in R007, on input ports and ring paths,
-# which get more in the repair constraints.
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired to 5 ps on estimated wires, and the register file pins
+# get 10 ps more in the repair constraints. Against the sign-off extraction
+# the estimate lost at most 5 ps on 95% of the buffered scan, ring and other
+# register endpoints and 14 ps on the register file data pins (R011). The
+# ECO stage repairs what extraction takes beyond that.
+export HOLD_SLACK_MARGIN = 5
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TCX_FLOW)/global_route_prepare.tcl

@@ -23,10 +23,11 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 \
   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports {scan_in[7]}]
 
-# The sign-off extraction differs from the flow's by a few ps, so hold is
-# held to a small margin here and setup to none.
+# On the endpoints within 20 ps of a hold miss, the sign-off's extraction
+# at FF gave at most 3.0 ps less hold slack than the flow's (R013), so hold
+# is held to 3 ps here and setup to none.
 set setup_margin 0
-set hold_margin 5
+set hold_margin 3
 
 proc tcx_eco_state { } {
   set state {}
@@ -84,8 +85,10 @@ if { $electrical_miss } {
 if { $setup_miss } {
   repair_timing -setup -setup_margin $setup_margin
 }
+# Without -hold_missed_only the repair also pads ends that meet the margin,
+# 802 buffers for 3 ends in R013.
 if { $hold_miss } {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
 
 # Only new and resized cells may move, so the rest are locked around the

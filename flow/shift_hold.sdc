@@ -15,10 +15,9 @@ set scan_core [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
 set_input_delay {*}[at_mean_arrival clk] -min -25 $scan_core
 set_input_delay {*}[at_mean_arrival ring_clk] -min -25 [get_ports {scan_in[7]}]
 
-# input ports and the ring domain
-# Extraction took up to 21 ps of hold from the estimate on the port registers
-# and some ring paths (R007), more than the repair margin, so these get 20 ps
-# more for repair alone instead of a larger margin everywhere.
-set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports {ing_valid[*] ing_client[*] ing_block[*] egr_credit}]
-set_input_delay {*}[at_mean_arrival ring_clk] -min -20 [get_ports {ring_in_data[*] ring_in_frame}]
-set_clock_uncertainty -hold 28 [get_clocks ring_clk]
+# register file pins
+# Extraction took 10 to 15 ps of hold from the estimate on 5% of the register
+# file data pins, mostly in their own clock arrival (R011), so their clock
+# pins carry 10 ps more hold uncertainty in repair.
+set_clock_uncertainty -hold 18 [get_pins -of_objects [get_cells -filter "ref_name =~ fakeregfile*" *] \
+  -filter "name == rclk || name == wclk"]
