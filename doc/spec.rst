@@ -1145,52 +1145,35 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is set from the synthesized netlist at 46% utilization and a
-width-to-height ratio of 1.6, wide from west to east, and is frozen at RTL
-freeze, which has not been reached. Flops are counted at the area of their scan twins, the core height is
-rounded up to whole rows (0.27 um) and the width to whole sites (0.054 um),
-and the core sits 2.16 um inside the die.
+The outline was set from the synthesized netlist of RTL freeze (commit
+e1a8e1c, run R002) at 46% utilization and a width-to-height ratio of 1.6, wide
+from west to east, and is now frozen. Flops are counted at the area of their
+scan twins, the core height is rounded up to whole rows (0.27 um) and the width
+to whole sites (0.054 um), and the core sits 2.16 um inside the die, eight
+rows for the pin wires to turn into the core.
 
-.. list-table:: Outline estimate
+.. list-table:: Frozen outline
    :header-rows: 1
 
    * - item
-     - area
-   * - about 9,000 scan flops at 0.36 um2
-     - 3,280 um2
-   * - about 41,000 other cells at about 0.09 um2
-     - 3,700 um2
-   * - 12 ``fakeregfile_64x64`` at 8.36 x 28 um
-     - 2,809 um2
-   * - 5 ``fakeregfile_128x64`` at 8.36 x 33.6 um
-     - 1,404 um2
-   * - total
-     - about 11,200 um2
+     - value
+   * - standard cells at freeze (41,205 cells, flops as scan flops)
+     - 6,567.7 um2
+   * - 12 ``fakeregfile_64x64`` and 5 ``fakeregfile_128x64``
+     - 4,213.4 um2
    * - core at 46%
-     - about 24,300 um2, 197 x 123 um
+     - 23,437 um2 wanted, 193.374 x 121.230 um given (23,442.7 um2, 3,581
+       sites by 449 rows, 1.595:1)
+   * - die
+     - 197.694 x 125.550 um (24,820.5 um2), core at (2.160, 2.160)
 
-.. list-table:: Outline derived by the flow
-   :header-rows: 1
-
-   * - run
-     - ``CAL_DEPTH``
-     - core (um)
-     - die (um)
-     - utilization at floorplan
-   * - R001
-     - 80
-     - 186.7 x 116.9
-     - not recorded
-     - 46.0%
-   * - R002
-     - 160
-     - 193.374 x 121.230 (1.595:1)
-     - 197.694 x 125.550
-     - 46.0%
+``DIE_AREA`` and ``CORE_AREA`` in the flow settings hold this outline, and the
+floorplan check fails a layout or a setting that differs from it by more than
+half a nanometre. Later netlists change the utilization, never the outline.
 
 The regions are planned on a core 196 um wide and 122 um high, and the scripts
-scale the x coordinates with the real core width, by 0.9866 on the core of
-R002.
+scale the x coordinates with the real core width, by 0.9866 on the frozen
+core.
 
 Regions
 ~~~~~~~
@@ -1365,28 +1348,29 @@ Power grid
      - cell rails
    * - M5
      - 0.12 um
-     - 5.4 um
+     - 2 um
      - joins the rails to M6
    * - M5 over macros
      - 0.12 um
      - 2 um
      - picks up the macros' M4 supply bars
    * - M6
-     - 0.16 um
+     - 0.416 um
      - 2 um
      - horizontal straps
    * - M7
      - 0.544 um
-     - 2 um
+     - 1.5 um
      - vertical straps, the block's supply pins
 
 Cuts between M6 and M7 are placed at the rule deck's spacing (0.078 um pitch)
 rather than the default arrays, which put them closer.
 
-Package bumps are on a 40 um pitch, centred on the die, with VDD and VSS
-alternating in both directions. Each bump gives one feed point, on the M7
-strap of its net nearest to it. On the die of R002, 197.694 x 125.550 um, that
-is 5 x 3 bumps, 8 for VDD and 7 for VSS.
+Package bumps are on a 40 um pitch with VDD and VSS alternating in both
+directions. Each bump gives one feed point, on the M7 strap of its net
+nearest to it. On the frozen die, 197.694 x 125.550 um, that is 4 x 3 bumps,
+6 for each net, at x of about 39, 79, 119 and 159 um and y of 22.775, 62.775
+and 102.775 um (the sign-off configuration lists them).
 
 Static drop
 ~~~~~~~~~~~
@@ -1422,10 +1406,12 @@ pitch it depends mostly on the width of the M6 straps.
      - 11 to 17 mV
 
 With 0.16 um M6 straps the estimate is above the limit over the whole power
-range, and VSS, with one feed point fewer, is the worse rail. The static drop
-at the workload's power is measured at placement and in sign-off (see runs/).
-If it is over the limit, the M6 straps are widened, because M4 alone offers
-the central band about twice the tracks of its widest bus.
+range. The static drop is measured in sign-off over the full-load window of
+the workload run (see runs/). With 0.288 um straps it was 3.22% on VSS
+(20.3 mV at 39.8 mW, R011), worst in the west quarter, where the ingest logic
+stands about 35 um from the nearest VSS feed point. The M6 straps were
+therefore widened to 0.416 um, because M4 alone offers the central band about
+twice the tracks of its widest bus.
 
 Timing budgets
 --------------
@@ -1438,8 +1424,8 @@ A stage has 1,000 ps less 30 ps of uncertainty and about 40 ps of setup, that
 is 930 ps for the launch path. With the 5% derate and an ``SDFH`` clock-to-QN
 of 97 to 118 ps, 770 to 790 ps remain for logic and wire. A path into a macro
 has 50 ps of macro setup instead of the flop's, and the macro clock pins are
-set about 50 ps ahead of the register leaves (see below), which leaves about
-710 ps.
+set ahead of the register leaves (see Register file clock window), which at a
+lead of 50 ps leaves about 710 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1480,21 +1466,65 @@ set about 50 ps ahead of the register leaves (see below), which leaves about
      -
      - see Timing exceptions
 
-Macro hold
-~~~~~~~~~~
+Register file clock window
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The typical-only macro model asks for 50 ps of hold on each input, and it is
-used at all corners. With 8 ps of hold uncertainty a macro input needs the
-data 58 ps after its clock, while an ``SDFH`` flop at FF changes its output
-about 36 ps after its clock. The clock tree therefore places the macro
-clock pins about 50 ps ahead of the register leaves, which leaves about 8 ps
-to meet on about 1,340 macro inputs (78 per 64x64 and 80 per 128x64, the
-write masks being tied) and needs no hold buffers. The same 50 ps comes off
-the write paths, as the table above includes, and is gained by the read paths.
-The flow accepts a lead between 15 and 85 ps at FF, because the choice of
-feed nets in the built tree is coarse, and a smaller lead is made up by hold
-buffers at the macro inputs. The hold-buffer count of the routed block is
-recorded in runs/.
+The register files' clock pins lead the mean register arrival by L. Inputs
+of a register file lose L, and its outputs gain it. Hold binds at FF and setup
+at SS, so each end of the window is given at its own corner.
+
+The low end comes from hold at the register file inputs. The typical-only
+model asks for 50 ps of hold on every input at every corner, and the hold
+uncertainty adds 8 ps. An ``SDFH`` flop at FF changes its output 34 ps after
+its clock, with the early derate. A register at the mean arrival that drives
+an input directly therefore needs L >= 50 + 8 - 34 = 24 ps at FF, and every
+input of that kind needs a hold buffer at a smaller lead.
+
+The high end comes from setup into the register files at SS. An input path
+has 1,000 - 30 - 50 = 920 ps from the launching edge to the register file's
+capturing edge, less L. D is the longest input path of a group, counted from
+the mean register arrival (the launching register's offset from it, its
+clock-to-output and the logic and wire), and 10 ps are kept for the
+difference between the flow's extraction and the sign-off's, so
+L <= 920 - D - 10 at SS. The longest paths are the S0 read addresses into the
+ingress buffer, which start on late gated branches of the scheduler.
+
+The read side bounds L from above only loosely. The register file's
+clock-to-output is 218 ps, or 196 ps with the early derate, so the S1
+registers meet hold up to about L = 196 - 8 - 17 = 171 ps at FF, where 17 ps
+is half the register skew at FF and the flop's own hold time is near zero. At
+SS the read has 218 x 1.1 = 240 ps of clock-to-output and the budget table's
+440 ps of logic, which leaves over 250 ps at any lead in the window.
+
+.. list-table:: Windows of the clock lead
+   :header-rows: 1
+
+   * - group
+     - D at SS (R011)
+     - low end at FF
+     - high end at SS
+   * - ``u_ingress_buffer``
+     - 811 ps
+     - 24 ps
+     - 920 - 811 - 10 = 99 ps
+   * - ``u_context``
+     - 787 ps
+     - 24 ps
+     - 920 - 787 - 10 = 123 ps
+   * - ``u_counters``
+     - 752 ps
+     - 24 ps
+     - 920 - 752 - 10 = 158 ps
+
+The tree's delays at SS are about 1.82 times those at FF (mean register
+arrival 384.9 against 211.6 ps in R011), so the feed search of the tree aims
+each register file at the middle of its window as seen at FF, with the high
+end divided by 1.82: 39, 46 and 55 ps. The flow stops at the clock tree stage
+if any register file leads by less than the low end at FF or by more than the
+high end at SS. The windows are set in flow/macro_windows.tcl. The earlier
+plan of 50 +- 35 ps at FF for every group allowed leads of about 155 ps at
+SS, more than the ingress buffer's read addresses can give. The hold-buffer
+count of the routed block is recorded in runs/.
 
 Cell count and CAL_DEPTH
 ------------------------
