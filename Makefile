@@ -108,7 +108,7 @@ FINAL := build/flow/final
 
 signoff: all $(MACRO_VIEWS)
 	CHECK_LABEL=signoff scripts/ci.sh signoff-run flow-check floorplan-check-routed signoff-checks \
-		signoff-reset-final check-netlist-run signoff-stack check-feeds
+		signoff-reset-final check-netlist-run signoff-stack check-feeds check-feeds-case
 
 signoff-run: $(MACRO_VIEWS)
 	$(SIGNOFF) run $(CONFIG) --record -j $(SIGNOFF_CORES)

@@ -36,7 +36,7 @@ each can be applied alone. The block acts on a reset two or three clock edges
 after the input falls. The minimum lengths include that delay and let the
 reset reach the flops behind closed clock gates.
 
-The port budgets below count from the mean clock arrival at the block's port
+The port budgets below count from the mean clock arrival at the block's
 registers. The Liberty views carry the block's clock insertion delay, and the
 chip's clock tree must balance the block's clock pins against the registers of
 its neighbours.
@@ -79,14 +79,285 @@ Port timing
 
 An input delay is the part of the cycle that the chip uses before the pin, and
 an output delay the part that it uses after the pin. The block is closed with a
-``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output. Every port
-except the clocks is driven or captured by a register next to its edge with no
-buffer in between, so the times in the Liberty views lie well inside these
-budgets. The budgets bound the block and are not a split of the path between
-two blocks. On the ring, for example, an engine's output may leave 2.2 ns
-after the clock while the next engine accepts 1.8 ns, so the hop between
-engines is timed at the chip with the Liberty views. Hold between engines is
-the chip's check at FF.
+``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output. The
+budgets bound the block and are not a split of the path between two blocks.
+On the ring, for example, an engine's output may leave 2.2 ns after the clock
+while the next engine accepts 1.8 ns, so the hop between engines is timed at
+the chip with the Liberty views. Hold between engines is the chip's check at
+FF.
+
+With a setup uncertainty of 30 ps on ``clk`` and 120 ps on ``ring_clk``, a
+hold uncertainty of 8 ps and a minimum delay of 0 ps on every port, the
+budgets leave the block the following times, counted from the clock edge at
+its registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup at most
+     - hold at most
+     - clock to output
+   * - ingress
+     - 1000 - 400 - 30 = 570 ps
+     - 0 - 8 = -8 ps
+     -
+   * - ``egr_credit``
+     - 1000 - 450 - 30 = 520 ps
+     - -8 ps
+     -
+   * - ``ring_in_data``, ``ring_in_frame``
+     - 4000 - 1800 - 120 = 2080 ps
+     - -8 ps
+     -
+   * - egress
+     -
+     -
+     - at most 1000 - 500 - 30 = 470 ps, at least 8 ps
+   * - ``ring_out_data``, ``ring_out_frame``
+     -
+     -
+     - at most 4000 - 1800 - 120 = 2080 ps, at least 8 ps
+
+A hold limit of -8 ps means that the block takes an input that changes right
+at the clock edge of its registers. Counted from the block's clock port, as the
+Liberty views and the plain constraints count, each limit moves by the clock's
+arrival at the registers: the late arrival for setup and the latest clock to
+output, the early arrival for hold and the earliest clock to output. The
+ingress setup limit at the port is therefore 570 ps less the late arrival,
+and its hold limit -8 ps plus the early arrival.
+
+Plain constraints
+~~~~~~~~~~~~~~~~~
+
+The signed-off constraints take each budget against the register whose clock
+arrival lies nearest the mean arrival of its clock, through procedures of the
+sign-off machine that a chip team does not have. The hand-off therefore adds
+plain constraints for each mode and corner (``tcx_func_slow.sdc``,
+``tcx_func_fast.sdc``, ``tcx_shift_slow.sdc`` and ``tcx_shift_fast.sdc``), in
+which every port delay is a number against the clock at the block's clock
+port. An input delay is the budget plus that register's late arrival for
+``-max`` and plus its early arrival for ``-min``. An output delay is the budget
+less the late arrival for ``-max`` and less the early arrival for ``-min``.
+A comment in each file gives both arrivals of each clock. The mean arrival
+alone would miss the sign-off by half the spread between early and late
+arrival, which the 5% derates make 10% of the insertion delay. Clocks,
+uncertainties, case analysis, driving cell, load, derates and exceptions are
+those of the signed-off constraints, and the files hold for this layout only.
+
+Each plain file is read back into the timer with the hand-off netlist, SPEF
+and the cell Liberty of its corner. It must read without a warning, add no
+warning to the timer's setup check, and give every port group the worst
+setup and hold slack of the signed-off constraints within 2 ps. ``make
+handoff`` stops otherwise.
+
+Liberty views at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the worst setup and hold time of each input group and the
+latest and earliest clock to output of each output group, as the Liberty views
+state them for 20 ps transitions on clock and data and 10 fF beyond each
+output pin. Each time stands against its limit at the clock port, taken from
+the plain ``func`` constraints of the same corner, so the limits of SS and FF
+differ by the clock arrival. The number of bits follows a bus name. ``make
+handoff`` prints the table and stops if a time misses its limit.
+
+.. list-table:: Port times of the Liberty views of run RUN in ps, each against its limit
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - corner
+     - setup
+     - hold
+     - clock to output, latest
+     - clock to output, earliest
+   * - ``ing_block`` (264)
+     - ``clk``
+     - SS
+     - -65 / 154
+     - 217 / 345
+     -
+     -
+   * - ``ing_block`` (264)
+     - ``clk``
+     - FF
+     - -61 / 341
+     - 132 / 186
+     -
+     -
+   * - ``ing_client`` (5)
+     - ``clk``
+     - SS
+     - -76 / 154
+     - 197 / 345
+     -
+     -
+   * - ``ing_client`` (5)
+     - ``clk``
+     - FF
+     - -64 / 341
+     - 123 / 186
+     -
+     -
+   * - ``ing_valid`` (4)
+     - ``clk``
+     - SS
+     - 25 / 154
+     - 205 / 345
+     -
+     -
+   * - ``ing_valid`` (4)
+     - ``clk``
+     - FF
+     - -10 / 341
+     - 129 / 186
+     -
+     -
+   * - ``egr_block`` (513)
+     - ``clk``
+     - SS
+     -
+     -
+     - 607 / 886
+     - 495 / 361
+   * - ``egr_block`` (513)
+     - ``clk``
+     - FF
+     -
+     -
+     - 313 / 699
+     - 265 / 202
+   * - ``egr_client`` (5)
+     - ``clk``
+     - SS
+     -
+     -
+     - 661 / 886
+     - 563 / 361
+   * - ``egr_client`` (5)
+     - ``clk``
+     - FF
+     -
+     -
+     - 339 / 699
+     - 304 / 202
+   * - ``egr_crc`` (16)
+     - ``clk``
+     - SS
+     -
+     -
+     - 618 / 886
+     - 537 / 361
+   * - ``egr_crc`` (16)
+     - ``clk``
+     - FF
+     -
+     -
+     - 321 / 699
+     - 287 / 202
+   * - ``egr_last``
+     - ``clk``
+     - SS
+     -
+     -
+     - 619 / 886
+     - 577 / 361
+   * - ``egr_last``
+     - ``clk``
+     - FF
+     -
+     -
+     - 326 / 699
+     - 310 / 202
+   * - ``egr_valid``
+     - ``clk``
+     - SS
+     -
+     -
+     - 637 / 886
+     - 589 / 361
+   * - ``egr_valid``
+     - ``clk``
+     - FF
+     -
+     -
+     - 337 / 699
+     - 318 / 202
+   * - ``egr_credit``
+     - ``clk``
+     - SS
+     - -116 / 104
+     - 268 / 345
+     -
+     -
+   * - ``egr_credit``
+     - ``clk``
+     - FF
+     - -68 / 291
+     - 146 / 186
+     -
+     -
+   * - ``ring_in_data`` (8)
+     - ``ring_clk``
+     - SS
+     - 53 / 1876
+     - 31 / 168
+     -
+     -
+   * - ``ring_in_data`` (8)
+     - ``ring_clk``
+     - FF
+     - 16 / 1970
+     - 26 / 85
+     -
+     -
+   * - ``ring_in_frame``
+     - ``ring_clk``
+     - SS
+     - 42 / 1876
+     - 30 / 168
+     -
+     -
+   * - ``ring_in_frame``
+     - ``ring_clk``
+     - FF
+     - 13 / 1970
+     - 23 / 85
+     -
+     -
+   * - ``ring_out_data`` (8)
+     - ``ring_clk``
+     - SS
+     -
+     -
+     - 397 / 2284
+     - 357 / 184
+   * - ``ring_out_data`` (8)
+     - ``ring_clk``
+     - FF
+     -
+     -
+     - 205 / 2190
+     - 187 / 101
+   * - ``ring_out_frame``
+     - ``ring_clk``
+     - SS
+     -
+     -
+     - 377 / 2284
+     - 356 / 184
+   * - ``ring_out_frame``
+     - ``ring_clk``
+     - FF
+     -
+     -
+     - 193 / 2190
+     - 185 / 101
+
+The views leave out the 5% derates of the sign-off. At SS their latest clock
+to output was found 5% below the timer's arrival under the same constraints,
+so the chip must derate the block's arcs as it derates its own cells.
 
 Pin orders
 ----------
@@ -97,7 +368,8 @@ west and east edges and from west to east on the north edge. The pins are
 spread evenly over the whole core height on the west and east edges, and over
 the control region on the north edge. That region is planned at x 138 to 164
 on a 196 um core and scaled to the real core width, which places it 136.2 to
-161.8 um from the west core edge on the 193.374 um core of run R002.
+161.8 um from the west core edge on the frozen core of 193.374 um. The pin
+order files are delivered with the views, and the abstract's pins follow them.
 
 .. list-table::
    :header-rows: 1
@@ -126,35 +398,94 @@ order, so that the buses between them and the block do not cross.
 Hand-off views
 --------------
 
+The views are built from the final layout under build/handoff/ by ``make
+handoff``, which runs after the flow in ``make``.
+
 .. list-table::
    :header-rows: 1
+   :widths: 14 20 22 22 22
 
    * - view
-     - content
+     - files
+     - made by
+     - checked
+     - not checked
    * - GDS
-     - the routed block with its standard cells. The SRAM macros have
-       abstract views only and appear as empty cells for the chip's merge to
-       fill.
-   * - LEF abstract
-     - outline, signal pins on M4, M5 and M6, the M7 straps as supply pins
-       with the feed points, obstructions on M1 to M7
+     - ``tcx.gds``
+     - the flow's merge of the routed layout with the PDK's cell layouts
+     - DRC with the PDK's deck, LVS by tracing every pin (the PDK has no
+       device extraction) and the stack check, in the sign-off run
+     - the register files, which the PDK gives as abstracts without layout.
+       They are empty cells in the GDS, for the chip's merge to fill, and LVS
+       takes them as black boxes.
+   * - abstract
+     - ``tcx.lef``
+     - the router's abstract writer on the final database, each used layer
+       obstructed over the whole outline
+     - feed points on their M7 pins (``make check-feeds``)
+     - antenna figures, which the abstract does not carry
    * - Liberty
-     - SS (0.63 V, 100 C) and FF, mode ``func``, with the clock insertion
-       delay
+     - ``tcx_slow.lib`` (SS, 0.63 V, 100 C), ``tcx_fast.lib`` (FF, 0.77 V,
+       0 C)
+     - the router's timing-model writer, one corner a session, from the
+       ``func`` constraints without the driving cell, with the clock
+       insertion delay
+     - read back by the timer without a warning, port times against the
+       budgets (Port timing)
+     - the ``shift`` mode, and the derates (Port timing)
    * - netlist
-     - final Verilog netlist with the scan chains
-   * - SPEF
-     - parasitics extracted from the final layout
-   * - SDC
-     - one file per mode, ``func`` and ``shift``
-   * - stack script
-     - derives the seven-layer technology from the installed PDK
+     - ``tcx.v``
+     - the flow's final netlist with the scan chains, without fill, tap and
+       decap cells
+     - the sign-off's gate-level bench and the own reset and scan checks
+     -
+   * - parasitics
+     - ``tcx.spef``
+     - the flow's extraction of the final layout
+     - read with the plain constraints' check
+     - the sign-off extracts its own parasitics and does not read this file
+   * - layout
+     - ``tcx.def``
+     - the flow's final layout
+     - the sign-off run and the own layout checks
+     -
+   * - constraints as signed off
+     - ``tcx_func.sdc``, ``tcx_shift.sdc``, and ``views.sdc`` as the Liberty
+       views were written with
+     - the project's constraints
+     - the sign-off run
+     - they take the clock arrivals from procedures of the sign-off machine,
+       so a chip team cannot read them as they are
+   * - plain constraints
+     - ``tcx_func_slow.sdc``, ``tcx_func_fast.sdc``, ``tcx_shift_slow.sdc``,
+       ``tcx_shift_fast.sdc``
+     - written from the signed-off constraints on the final layout (Port
+       timing)
+     - read back, port slacks within 2 ps of the signed-off constraints
+     -
    * - pin orders
-     - the files in flow/pins/
+     - ``west.txt``, ``east.txt``, ``north.txt``
+     - the pin order generator
+     - each port bit exactly once, by the generator
+     -
+   * - stack script
+     - ``derive_platform.tcl``
+     - derives the seven-layer technology from the installed PDK
+     - the stack check of the derived platform and of the GDS
+     -
 
-The views are built from the checkout under build/. Timing that involves the
-SRAM macros rests on their typical-only models, derated by 10%, and is an
-estimate until the macros have models at the corners.
+Timing that involves the register files rests on their typical-only models,
+derated by 10%, and is an estimate until the macros have models at the
+corners.
+
+Outline and keep-outs
+---------------------
+
+The abstract's outline is the frozen die of 197.694 x 125.550 um (Design
+specification, section Floorplan). The block obstructs every layer from M1 to M7 over the whole outline, so the chip places
+no cell and routes no net over it. The abstract also lists the PDK's
+threshold-voltage layers as obstructions. The chip connects to the signal pins
+on the die edge (Pin orders) and to VDD and VSS on the M7 straps (Power).
 
 Metal stack
 -----------
@@ -169,17 +500,80 @@ checks.
 Power
 -----
 
-VDD and VSS enter on the block's M7 straps (0.544 um wide, one per net every
-2 um). The block expects one feed point per package bump, on the 40 um bump
-pitch centred on its die, with VDD and VSS alternating in both directions.
-The chip must place the block so that its bumps fall on those points.
+VDD and VSS enter on the block's M7 straps, which run from south to north over
+the core, 0.544 um wide, with VDD and VSS alternating every 0.75 um. The
+block expects one feed point per package bump, on a 40 um bump pitch centred
+on its die, with VDD and VSS alternating in both directions. Four columns and
+three rows give six feed points per net, each on the nearest strap of its net
+under its bump. The chip must place the block so that its bumps fall on these
+points.
+
+.. list-table:: Feed points on M7, in um from the die's lower left corner
+   :header-rows: 1
+
+   * - net
+     - x
+     - y
+   * - VDD
+     - 39.410
+     - 22.775
+   * - VDD
+     - 118.910
+     - 22.775
+   * - VDD
+     - 78.410
+     - 62.775
+   * - VDD
+     - 159.410
+     - 62.775
+   * - VDD
+     - 39.410
+     - 102.775
+   * - VDD
+     - 118.910
+     - 102.775
+   * - VSS
+     - 79.160
+     - 22.775
+   * - VSS
+     - 158.660
+     - 22.775
+   * - VSS
+     - 38.660
+     - 62.775
+   * - VSS
+     - 118.160
+     - 62.775
+   * - VSS
+     - 79.160
+     - 102.775
+   * - VSS
+     - 158.660
+     - 102.775
+
+The sign-off's IR analysis feeds the grid at these points. ``make
+check-feeds`` holds each of them to a pin shape of its own net on M7 in the
+abstract and fails on a point that lies on the other net's strap.
 
 The block's static drop limit is 3% of the supply per rail, counted from its
 feed points to any cell. The drop in the package, the bumps and the chip's
 connection to the feed points adds to it, so the chip's budget must leave
-the block its 3%. For the drop analysis the block takes an estimated 30 to
-40 mW in its cells at full load and 23.4 mW in its macros. The measured power
-and drop are in runs/.
+the block its 3%. The register files are counted at the requirements' 1.2 and
+1.8 mW each, 23.4 mW in all.
+
+.. list-table:: Power and static drop of run RUN
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - static drop at full load, VDD
+     - FIGURE
+   * - static drop at full load, VSS
+     - FIGURE
+   * - power at full load
+     - FIGURE
+   * - power at idle
+     - FIGURE
 
 Credits and latency
 -------------------
@@ -232,12 +626,6 @@ Open items
 
 The README gives the status of each of these.
 
-- The outline is frozen only at RTL freeze, and the abstract follows it. Run
-  R002 at ``CAL_DEPTH`` 160 gives a die of 197.694 x 125.550 um with a core of
-  193.374 x 121.230 um.
-- The static drop with the present M6 straps is estimated above the limit,
-  and the measured drop decides the strap width.
-- The Liberty views and the abstract with its feed points come from the routed
-  block.
+- The Liberty views leave out the sign-off's derates (Port timing).
 - Capture cycles (``scan_mode`` 1, ``scan_en`` 0) are not constrained as a
   mode of their own.
