@@ -12,7 +12,7 @@ FLOW_LOGS := $(FLOW_WORK)/logs/asap7/tcx/base
 
 # The netlist and constraints are copied in as the stock flow's synthesis
 # results, and -o keeps make from running its own synthesis over them.
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW_MAKE = TCX_ROUTER_HOOKS=$(FLOW_ROOT)/tools/router_hooks.tcl $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	PLATFORM_DIR=$(FLOW_PLATFORM) \
@@ -38,7 +38,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) FORCE
 # The stock flow does not follow its hooks and settings, so a change of
 # their content starts it again from the floorplan.
 FLOW_INPUTS = $(sort $(filter-out %/eco.tcl,$(wildcard $(FLOW_ROOT)/flow/*.tcl)) $(wildcard $(FLOW_ROOT)/flow/*.sdc \
-	$(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/pins/*.txt))
+	$(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/pins/*.txt $(FLOW_ROOT)/tools/router_hooks.tcl))
 
 $(FLOW_RESULTS)/flow_inputs.md5: FORCE
 	mkdir -p $(FLOW_RESULTS)
@@ -81,7 +81,8 @@ ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco
 
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef: | flow-final ;
 
-$(ECO_RESULTS)/6_0_routed.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(FLOW_ROOT)/flow/eco.tcl
+$(ECO_RESULTS)/6_0_routed.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(FLOW_ROOT)/flow/eco.tcl \
+		$(FLOW_ROOT)/tools/router_hooks.tcl
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/tcx/eco
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(FLOW_SDC) $(ECO_RESULTS)/6_0_routed.sdc
