@@ -366,10 +366,9 @@ dict for {inst_name feed} $feeds {
 }
 source [file join [file dirname [info script]] macro_clock_check.tcl]
 
-# setup and hold repair behind the tree
-# By default the hold repair also pads ends that already meet the margin,
-# which put about 800 buffers on ends with slack to spare in R013.
-repair_timing_helper -hold_missed_only
+# setup and hold repair behind the tree, with the router's own options
+source $::env(TCX_ROUTER_HOOKS)
+repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

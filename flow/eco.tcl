@@ -8,6 +8,7 @@ source $::env(TCX_CONSTRAINTS)
 source [file join [file dirname [info script]] clock_arrival.tcl]
 
 set block [ord::get_db_block]
+source $::env(TCX_ROUTER_HOOKS)
 
 # extracted parasitics of the routed layout, read once for each corner
 foreach scene {slow fast} {
@@ -85,10 +86,8 @@ if { $electrical_miss } {
 if { $setup_miss } {
   repair_timing -setup -setup_margin $setup_margin
 }
-# Without -hold_missed_only the repair also pads ends that meet the margin,
-# 802 buffers for 3 ends in R013.
 if { $hold_miss } {
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  repair_timing -hold -hold_margin $hold_margin {*}$::tcx_hold_repair_options
 }
 
 # Only new and resized cells may move, so the rest are locked around the

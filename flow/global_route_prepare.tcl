@@ -98,13 +98,5 @@ global_connect
 detailed_placement
 puts "tcx route: $index port buffers added"
 
-# hold repair after global routing
-# The stock stage calls the repair without arguments, and by default it pads
-# ends that already meet the hold margin, so the call gets the option that
-# keeps nothing in hand there.
-if { [info commands ::tcx_stock_repair_timing_helper] == "" } {
-  rename ::repair_timing_helper ::tcx_stock_repair_timing_helper
-  proc ::repair_timing_helper { args } {
-    ::tcx_stock_repair_timing_helper -hold_missed_only {*}$args
-  }
-}
+# repair after global routing, with the router's own options
+source $::env(TCX_ROUTER_HOOKS)
