@@ -162,7 +162,7 @@ the plain ``func`` constraints of the same corner, so the limits of SS and FF
 differ by the clock arrival. The number of bits follows a bus name. ``make
 handoff`` prints the table and stops if a time misses its limit.
 
-.. list-table:: Port times of the Liberty views of run RUN in ps, each against its limit
+.. list-table:: Port times of the Liberty views of run R017 in ps, each against its limit
    :header-rows: 1
 
    * - ports
@@ -175,43 +175,43 @@ handoff`` prints the table and stops if a time misses its limit.
    * - ``ing_block`` (264)
      - ``clk``
      - SS
-     - -65 / 154
-     - 217 / 345
+     - -188 / 146
+     - 309 / 347
      -
      -
    * - ``ing_block`` (264)
      - ``clk``
      - FF
-     - -61 / 341
-     - 132 / 186
+     - -113 / 343
+     - 177 / 185
      -
      -
    * - ``ing_client`` (5)
      - ``clk``
      - SS
-     - -76 / 154
-     - 197 / 345
+     - -192 / 146
+     - 288 / 347
      -
      -
    * - ``ing_client`` (5)
      - ``clk``
      - FF
-     - -64 / 341
-     - 123 / 186
+     - -114 / 343
+     - 168 / 185
      -
      -
    * - ``ing_valid`` (4)
      - ``clk``
      - SS
-     - 25 / 154
-     - 205 / 345
+     - 23 / 146
+     - 290 / 347
      -
      -
    * - ``ing_valid`` (4)
      - ``clk``
      - FF
-     - -10 / 341
-     - 129 / 186
+     - -10 / 343
+     - 166 / 185
      -
      -
    * - ``egr_block`` (513)
@@ -219,111 +219,111 @@ handoff`` prints the table and stops if a time misses its limit.
      - SS
      -
      -
-     - 607 / 886
-     - 495 / 361
+     - 637 / 894
+     - 502 / 363
    * - ``egr_block`` (513)
      - ``clk``
      - FF
      -
      -
-     - 313 / 699
-     - 265 / 202
+     - 333 / 697
+     - 274 / 201
    * - ``egr_client`` (5)
      - ``clk``
      - SS
      -
      -
-     - 661 / 886
-     - 563 / 361
+     - 695 / 894
+     - 590 / 363
    * - ``egr_client`` (5)
      - ``clk``
      - FF
      -
      -
-     - 339 / 699
-     - 304 / 202
+     - 362 / 697
+     - 321 / 201
    * - ``egr_crc`` (16)
      - ``clk``
      - SS
      -
      -
-     - 618 / 886
-     - 537 / 361
+     - 668 / 894
+     - 537 / 363
    * - ``egr_crc`` (16)
      - ``clk``
      - FF
      -
      -
-     - 321 / 699
-     - 287 / 202
+     - 349 / 697
+     - 291 / 201
    * - ``egr_last``
      - ``clk``
      - SS
      -
      -
-     - 619 / 886
-     - 577 / 361
+     - 599 / 894
+     - 559 / 363
    * - ``egr_last``
      - ``clk``
      - FF
      -
      -
-     - 326 / 699
-     - 310 / 202
+     - 314 / 697
+     - 298 / 201
    * - ``egr_valid``
      - ``clk``
      - SS
      -
      -
-     - 637 / 886
-     - 589 / 361
+     - 618 / 894
+     - 573 / 363
    * - ``egr_valid``
      - ``clk``
      - FF
      -
      -
-     - 337 / 699
-     - 318 / 202
+     - 324 / 697
+     - 306 / 201
    * - ``egr_credit``
      - ``clk``
      - SS
-     - -116 / 104
-     - 268 / 345
+     - -117 / 96
+     - 333 / 347
      -
      -
    * - ``egr_credit``
      - ``clk``
      - FF
-     - -68 / 291
-     - 146 / 186
+     - -75 / 293
+     - 183 / 185
      -
      -
    * - ``ring_in_data`` (8)
      - ``ring_clk``
      - SS
-     - 53 / 1876
-     - 31 / 168
+     - -43 / 1900
+     - 120 / 142
      -
      -
    * - ``ring_in_data`` (8)
      - ``ring_clk``
      - FF
-     - 16 / 1970
-     - 26 / 85
+     - -20 / 1987
+     - 61 / 70
      -
      -
    * - ``ring_in_frame``
      - ``ring_clk``
      - SS
-     - 42 / 1876
-     - 30 / 168
+     - -48 / 1900
+     - 109 / 142
      -
      -
    * - ``ring_in_frame``
      - ``ring_clk``
      - FF
-     - 13 / 1970
-     - 23 / 85
+     - -22 / 1987
+     - 56 / 70
      -
      -
    * - ``ring_out_data`` (8)
@@ -331,29 +331,29 @@ handoff`` prints the table and stops if a time misses its limit.
      - SS
      -
      -
-     - 397 / 2284
-     - 357 / 184
+     - 365 / 2260
+     - 326 / 158
    * - ``ring_out_data`` (8)
      - ``ring_clk``
      - FF
      -
      -
-     - 205 / 2190
-     - 187 / 101
+     - 181 / 2173
+     - 166 / 86
    * - ``ring_out_frame``
      - ``ring_clk``
      - SS
      -
      -
-     - 377 / 2284
-     - 356 / 184
+     - 375 / 2260
+     - 353 / 158
    * - ``ring_out_frame``
      - ``ring_clk``
      - FF
      -
      -
-     - 193 / 2190
-     - 185 / 101
+     - 186 / 2173
+     - 177 / 86
 
 The views leave out the 5% derates of the sign-off. At SS their latest clock
 to output was found 5% below the timer's arrival under the same constraints,
@@ -449,20 +449,15 @@ handoff``, which runs after the flow in ``make``.
      - the flow's final layout
      - the sign-off run and the own layout checks
      -
-   * - constraints as signed off
-     - ``tcx_func.sdc``, ``tcx_shift.sdc``, and ``views.sdc`` as the Liberty
-       views were written with
-     - the project's constraints
-     - the sign-off run
-     - they take the clock arrivals from procedures of the sign-off machine,
-       so a chip team cannot read them as they are
    * - plain constraints
      - ``tcx_func_slow.sdc``, ``tcx_func_fast.sdc``, ``tcx_shift_slow.sdc``,
        ``tcx_shift_fast.sdc``
      - written from the signed-off constraints on the final layout (Port
        timing)
      - read back, port slacks within 2 ps of the signed-off constraints
-     -
+     - the ``scan_in`` ports in ``shift``, which the timer of the check
+       leaves untimed because a clock gate held open by ``scan_en`` passes no
+       edge in it; the sign-off times them
    * - pin orders
      - ``west.txt``, ``east.txt``, ``north.txt``
      - the pin order generator
@@ -561,19 +556,35 @@ connection to the feed points adds to it, so the chip's budget must leave
 the block its 3%. The register files are counted at the requirements' 1.2 and
 1.8 mW each, 23.4 mW in all.
 
-.. list-table:: Power and static drop of run RUN
+.. list-table:: Power and static drop of run R017, full-load window of the workload, SS
    :header-rows: 1
 
    * - figure
      - value
    * - static drop at full load, VDD
-     - FIGURE
+     - 2.27% (14.3 mV), worst at the context macro row
    * - static drop at full load, VSS
-     - FIGURE
-   * - power at full load
-     - FIGURE
-   * - power at idle
-     - FIGURE
+     - 2.58% (16.2 mV), worst near the ingress buffer row in the west
+   * - power at full load, sign-off
+     - 38.81 mW, of which 15.41 mW standard cells (2.72 mW clock) and
+       23.99 mW register files
+   * - standard-cell power at full load, own check
+     - 14.91 mW
+   * - standard-cell power at idle, own check
+     - 0.347 mW, 2.3% of full load
+
+Full load is the window of the ``workload`` run between its FIGURE lines
+``load_start_ns`` and ``load_end_ns`` (11,249.5 to 15,089.5 ns, twelve double
+rounds of a full calendar at four blocks a cycle), idle the window of the
+``idle`` run between ``idle_start_ns`` and ``idle_end_ns`` (1,088.4 to
+5,088.0 ns, 4,000 cycles with an empty calendar after the drain). The activity
+comes from zero-delay simulation of the final netlist, so glitches are left
+out. The own check reads the sign-off's extraction at SS and leaves the
+register files out, and the sign-off counts them at the requirements' figures.
+The idle ratio is 2.3% against the target of at most 15%, and 9,022 of 9,053
+flops (99.66%) are behind clock gates against at least 90%. The two
+measurements of the standard cells at full load differ by 3.2%: the sign-off
+gives 15.41 mW and the own check 14.91 mW.
 
 Credits and latency
 -------------------
@@ -621,11 +632,25 @@ of the final netlist. The lengths and the order of each chain are written by
 the stitching step and recorded in runs/. The synchronizer flops are not on
 the chains.
 
-Open items
-----------
+Known weaknesses
+----------------
 
-The README gives the status of each of these.
+These come from the design reviews (``doc/design_review.rst``) and from the
+sign-off of run R017. The README gives the status of each.
 
+- Hold at FF closes with 1.6 ps beyond the 8 ps hold uncertainty, on scan
+  inputs inside the block. Flat timing of the chip with the block's netlist
+  and parasitics can see a few ps less, so the chip should time the block
+  flat at FF, or the block's ECO stage can be run with a larger hold margin.
 - The Liberty views leave out the sign-off's derates (Port timing).
+- The register files have typical-only timing models, derated by 10%, and
+  abstracts without layout.
+- A ring reset relies on the 4:1 ratio of the clock periods for the request
+  word to stay stable while the core may take it (DR2-5).
+- A minimum core reset leaves about 3 ns between the ring side dropping an
+  abandoned request and the core becoming ready again (DR3-1). The testbench
+  cannot show this margin, since it simulates without delays.
+- After a core reset of the engine alone, CREDIT_COUNT may be loaded only
+  once the mapper has drained (Credits and latency).
 - Capture cycles (``scan_mode`` 1, ``scan_en`` 0) are not constrained as a
   mode of their own.

@@ -122,6 +122,76 @@ each run that decided something.
      - 0
      - 50,385 placed, 5,147 hold buffers, 40,634 synthesized
      - 23,358 core
+   * - R011
+     - 89ccf55
+     - GDS; power and drop at full load
+     - +40.5 (flow)
+     - 0
+     - +13.2 (FF, flow)
+     - 17 edges, 0 after routing
+     - 0
+     - 50,385 placed, 5,147 hold buffers
+     - 23,358 core; VSS drop 3.22% (fails)
+   * - R012
+     - after d9a0fd3
+     - GDS, ECO stage; power and drop
+     - +31.9 (flow)
+     - 0
+     - +9.4 (FF, flow)
+     - 23 edges, 0 after routing
+     - 0
+     - 50,139 placed, 4,872 hold buffers
+     - 23,443 core; drop 2.34% VDD, 2.64% VSS
+   * - R013
+     - after 15e1638
+     - GDS, ECO stage at 5 ps; sign-off timing
+     - +39.4 (flow)
+     - 0
+     - +10.8 (FF, sign-off)
+     - 17 edges, 0 after routing
+     - 0
+     - 49,200 placed, 4,009 hold buffers
+     - 23,443 core
+   * - R014
+     - after 15e1638
+     - R013 from the ECO stage at 3 ps
+     - +39.3 (flow)
+     - 0
+     - +10.6 (FF, flow)
+     - as R013
+     - 0
+     - 48,846 placed, 3,655 hold buffers
+     - 23,443 core
+   * - R015
+     - after 15e1638
+     - GDS, ECO stage
+     - +33.6 (flow)
+     - 0
+     - +10.5 (FF, flow)
+     - not recorded
+     - 0
+     - 48,900 placed, 3,671 hold buffers
+     - 23,443 core; not kept
+   * - R016
+     - 14d9c27
+     - GDS, ECO stage; sign-off timing
+     - +50.9 (sign-off)
+     - 0
+     - +1.6 (FF, sign-off)
+     - 31 edges, 0 after routing
+     - 0
+     - 46,756 placed, 1,547 hold buffers
+     - 23,443 core
+   * - R017
+     - e4fe343
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +50.9
+     - 0
+     - +1.6 (FF)
+     - 31 edges, 0 after routing
+     - 0
+     - 46,756 placed, 1,547 hold buffers, 40,634 synthesized
+     - 23,443 core, 48.5% routed
 
 Records
 -------
@@ -133,6 +203,7 @@ Records
 - `R005 sign-off timing of the routed layout <r005-signoff-timing.rst>`_
 - `R006 first whole sign-off run <r006-signoff.rst>`_
 - `R007 to R010 the revised RTL through the flow <r007-review-fixes.rst>`_
+- `R011 to R017 closure on the frozen outline <r011-closure.rst>`_
 
-``runs/signoff.csv`` holds the main figures of R010 as the sign-off command
+``runs/signoff.csv`` holds the main figures of R017 as the sign-off command
 wrote them with ``--record``; later whole runs are held to them within 2%.

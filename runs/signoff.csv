@@ -5,16 +5,17 @@ tcx,bench_idle_end_ns,5088
 tcx,bench_idle_start_ns,1088.4
 tcx,bench_load_end_ns,15089.5
 tcx,bench_load_start_ns,11249.5
-tcx,cell_area_um2,7389.98
-tcx,core_area_um2,23357.9
-tcx,die_area_um2,24733.3
+tcx,cell_area_um2,7082.76
+tcx,core_area_um2,23442.7
+tcx,core_aspect,1.5951
+tcx,die_area_um2,24820.5
 tcx,excepted_endpoints,316
 tcx,exceptions,17
-tcx,hold_slack_ns,0.01282
+tcx,hold_slack_ns,0.001595
 tcx,max_delays_ns,1
 tcx,period_ns,1
-tcx,power_mw,28.5643
-tcx,setup_slack_ns,0.064408
+tcx,power_mw,38.8063
+tcx,setup_slack_ns,0.050922
 tcx,synth_cells,40634
 tcx,timed_endpoints,39766
-tcx,wire_length_um,454195
+tcx,wire_length_um,449432
