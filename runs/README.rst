@@ -192,6 +192,16 @@ each run that decided something.
      - 0
      - 46,756 placed, 1,547 hold buffers, 40,634 synthesized
      - 23,443 core, 48.5% routed
+   * - R018
+     - fe8e46f (``v1.0``)
+     - release run of the sign-off command on R017's build, SIGNOFF PASS
+     - +50.9
+     - 0
+     - +1.6 (FF)
+     - as R017
+     - 0
+     - as R017
+     - as R017
 
 Records
 -------

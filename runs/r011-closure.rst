@@ -381,6 +381,20 @@ The idle check read the sign-off's extraction at SS. The sign-off gives
 register-file window gate, and a macro fed from the root gate across the die
 and one hung on a register leaf both fail it.
 
+R018: the release run
+---------------------
+
+``signoff run signoff/tcx.toml --release`` on commit fe8e46f, tagged
+``v1.0``, judged R017's build in the same checkout. That commit adds only
+documents and the record to e4fe343, so no build input changed. It took
+20 minutes at ``-j 8``.
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 163 s
+   SIGNOFF PASS tcx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 Not checked
 -----------
 
