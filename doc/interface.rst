@@ -558,7 +558,11 @@ active. A read of CAL_ENTRY returns the inactive bank's entry.
 Counters
 ~~~~~~~~
 
-Each client has six 32-bit counters, which stop at 0xFFFFFFFF.
+Each client has six 32-bit counters. RX_BLOCKS and TX_BLOCKS count modulo
+2^32: after 0xFFFFFFFF comes 0 and counting goes on, so software that reads
+them at least once between two wraps (about 2.75 s for RX_BLOCKS of a
+100GBASE-R client) can take differences. The four error counters stop at
+0xFFFFFFFF. In release 1.0 all six counters stop at 0xFFFFFFFF.
 
 .. list-table::
    :header-rows: 1

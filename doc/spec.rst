@@ -632,8 +632,10 @@ the next turn. The read data is registered beside the fetch register at the
 end of cycle r + 1, which keeps the macro outputs off the carry paths. In cycle
 r + 2 the sums are formed and written at its end. The low byte is added
 directly and the upper 24 bits are chosen between the stored and the
-incremented value, which keeps the adder short. A sum above 0xFFFFFFFF is
-stored as 0xFFFFFFFF. An event is written to the counter memory at most 23
+incremented value, which keeps the adder short. For RX_BLOCKS and TX_BLOCKS
+(words 0 and 1) the sum is kept modulo 2^32, and for the error counters a sum
+above 0xFFFFFFFF is stored as 0xFFFFFFFF. Release 1.0 stores 0xFFFFFFFF for
+all six words. An event is written to the counter memory at most 23
 cycles after its event register holds it (up to 20 cycles to the client's turn
 and three to the write), well within the latency of the Interface
 specification (section Counters).
