@@ -112,37 +112,44 @@ flow-export: flow-eco
 	cp $(ECO_RESULTS)/6_final.spef $(FLOW_FINAL)/tcx.spef
 
 # hand-off views, one timing view a corner in sessions of their own
+# $(1) is the views' folder, $(2) the flow's make command for the layout's
+# variant, $(3) the exported layout, $(4) the check logs' folder, $(5) a work
+# folder and $(6) the variant's log folder
 HANDOFF := $(FLOW_ROOT)/build/handoff
-HANDOFF_STA = SLOW_LIB_FILES="$(LIBERTY)" FAST_LIB_FILES="$(subst _SS_,_FF_,$(LIBERTY))" HANDOFF_DIR=$(HANDOFF) \
+HANDOFF_STA = SLOW_LIB_FILES="$(LIBERTY)" FAST_LIB_FILES="$(subst _SS_,_FF_,$(LIBERTY))" \
 	sta -no_init -exit -threads $(FLOW_CORES)
 
-flow-handoff: flow-export
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	grep -v '^set_driving_cell ' $(FLOW_SDC) > $(FLOW_WORK)/handoff_views.sdc
+define handoff_views
+	rm -rf $(1) && mkdir -p $(1)
+	grep -v '^set_driving_cell ' $(FLOW_SDC) > $(5)/handoff_views.sdc
 	test $$(grep -c '^set_driving_cell ' $(FLOW_SDC)) -eq 1
 	for corner in slow fast; do \
-		HANDOFF_DIR=$(HANDOFF) VIEWS_SDC=$(FLOW_WORK)/handoff_views.sdc $(ECO_MAKE) run \
+		HANDOFF_DIR=$(1) VIEWS_SDC=$(5)/handoff_views.sdc $(2) run \
 			RUN_SCRIPT=$(FLOW_ROOT)/scripts/handoff_views.tcl CORNERS=$$corner RUN_LOG_NAME_STEM=handoff_$$corner > /dev/null || exit 1; \
-		test -s $(HANDOFF)/tcx_$$corner.lib || { tail -20 $(ECO_LOGS)/handoff_$$corner.log; exit 1; }; \
+		test -s $(1)/tcx_$$corner.lib || { tail -20 $(6)/handoff_$$corner.log; exit 1; }; \
 	done
-	test -s $(HANDOFF)/tcx.lef
-	cp $(FLOW_FINAL)/tcx.gds $(FLOW_FINAL)/tcx.v $(FLOW_FINAL)/tcx.spef $(FLOW_FINAL)/tcx.def $(HANDOFF)/
-	cp $(FLOW_ROOT)/flow/pins/*.txt $(FLOW_ROOT)/flow/stack/derive_platform.tcl $(HANDOFF)/
+	test -s $(1)/tcx.lef
+	cp $(3)/tcx.gds $(3)/tcx.v $(3)/tcx.spef $(3)/tcx.def $(1)/
+	cp $(FLOW_ROOT)/flow/pins/*.txt $(FLOW_ROOT)/flow/stack/derive_platform.tcl $(1)/
 	for corner in slow fast; do for mode in func shift; do for step in write check; do \
 		CORNERS=$$corner MODE=$$mode SDC_STEP=$$step SDC_IN=$(FLOW_ROOT)/constraints/tcx_$$mode.sdc \
-			SDC_RECORD=$(FLOW_LOGS)/handoff_sdc_$${mode}_$$corner.txt $(HANDOFF_STA) $(FLOW_ROOT)/scripts/handoff_sdc.tcl \
-			> $(FLOW_LOGS)/handoff_sdc_$${mode}_$${corner}_$$step.log 2>&1; status=$$?; \
-		grep -E '^(sdc |HANDOFF SDC)' $(FLOW_LOGS)/handoff_sdc_$${mode}_$${corner}_$$step.log; \
-		[ $$status -eq 0 ] || { tail -5 $(FLOW_LOGS)/handoff_sdc_$${mode}_$${corner}_$$step.log; exit 1; }; \
+			SDC_RECORD=$(4)/handoff_sdc_$${mode}_$$corner.txt HANDOFF_DIR=$(1) $(HANDOFF_STA) $(FLOW_ROOT)/scripts/handoff_sdc.tcl \
+			> $(4)/handoff_sdc_$${mode}_$${corner}_$$step.log 2>&1; status=$$?; \
+		grep -E '^(sdc |HANDOFF SDC)' $(4)/handoff_sdc_$${mode}_$${corner}_$$step.log; \
+		[ $$status -eq 0 ] || { tail -5 $(4)/handoff_sdc_$${mode}_$${corner}_$$step.log; exit 1; }; \
 	done; done; done
 	for corner in slow fast; do \
-		echo "read_liberty $(HANDOFF)/tcx_$$corner.lib" | sta -no_init -exit /dev/stdin > $(FLOW_LOGS)/handoff_liberty_$$corner.log 2>&1 \
-			&& ! grep -E '^(Warning|Error)' $(FLOW_LOGS)/handoff_liberty_$$corner.log \
+		echo "read_liberty $(1)/tcx_$$corner.lib" | sta -no_init -exit /dev/stdin > $(4)/handoff_liberty_$$corner.log 2>&1 \
+			&& ! grep -E '^(Warning|Error)' $(4)/handoff_liberty_$$corner.log \
 			|| { echo "HANDOFF LIBERTY FAIL: tcx_$$corner.lib"; exit 1; }; \
 		echo "HANDOFF LIBERTY PASS: tcx_$$corner.lib read back without warning"; \
 	done
-	python3 $(FLOW_ROOT)/scripts/liberty_ports.py $(HANDOFF)
-	ls -l $(HANDOFF)
+	python3 $(FLOW_ROOT)/scripts/liberty_ports.py $(1)
+	ls -l $(1)
+endef
+
+flow-handoff: flow-export
+	$(call handoff_views,$(HANDOFF),$(ECO_MAKE),$(FLOW_FINAL),$(FLOW_LOGS),$(FLOW_WORK),$(ECO_LOGS))
 
 # The open tools cannot read laypnr's databases, so they get DEF copies.
 $(FLOW_WORK)/tcx_%.def: $(FLOW_RESULTS)/%.odb $(FLOW_ROOT)/flow/write_def.tcl
