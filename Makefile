@@ -8,6 +8,7 @@ SIGNOFF_CORES ?= 8
 include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
+include tools/eco.mk
 
 # the flow starts from the synthesized netlist on the derived platform
 $(FLOW_NETLIST): $(SYNTH_DIR)/tcx.v ;
@@ -20,8 +21,9 @@ PLACED_NETLIST := $(FLOW_WORK)/tcx_3_place.v
 	signoff-run floorplan-check-routed signoff-checks signoff-reset-final signoff-stack hold-classes \
 	macro-views
 
-# the whole implementation, to the final layout and the hand-off views
-all: stack synth flow-place flow-def flow-export handoff
+# the whole implementation, to the final layout and the hand-off views, then
+# ECO 1 on that layout with the views of release 1.1
+all: stack synth flow-place flow-def flow-export handoff eco1
 
 # GDS, abstract LEF, slow and fast timing views, netlist, parasitics and
 # constraints of the final layout, in build/handoff
@@ -99,16 +101,18 @@ floorplan-cases: stack
 	python3 tests/cases/floorplan/run_cases.py --platform $(STACK_PLATFORM)
 
 ci:
-	scripts/ci.sh stack stack-cases bench synth flow-place flow-def flow-check flow-check-cases floorplan-cases \
+	scripts/ci.sh stack stack-cases bench eco1-bench synth flow-place flow-def flow-check flow-check-cases floorplan-cases \
 		check-reset-ports check-reset-ports-case placed-equivalence early
 
 # the whole sign-off run with its record, then the own checks on the final
-# layout; every step runs, and the chain fails if any of them failed
+# layout, for release 1.0 and then for ECO 1; every step runs, and the chain
+# fails if any of them failed
 FINAL := build/flow/final
 
 signoff: all $(MACRO_VIEWS)
 	CHECK_LABEL=signoff scripts/ci.sh signoff-run flow-check floorplan-check-routed signoff-checks \
-		signoff-reset-final check-netlist-run signoff-stack check-feeds check-feeds-case
+		signoff-reset-final check-netlist-run signoff-stack check-feeds check-feeds-case \
+		eco1-signoff-run eco1-floorplan-check eco1-checks eco1-netlist-run eco1-stack eco1-feeds eco1-edits-case
 
 signoff-run: $(MACRO_VIEWS)
 	$(SIGNOFF) run $(CONFIG) --record -j $(SIGNOFF_CORES)
@@ -132,4 +136,4 @@ signoff-stack:
 	$(MAKE) --no-print-directory stack-check STACK_GDS=$(FINAL)/tcx.gds
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/equivalence_placed build/floorplan_cases build/macro_views
+	rm -rf build/synth build/flow build/signoff build/equivalence_placed build/floorplan_cases build/macro_views build/eco1
