@@ -135,5 +135,47 @@ signoff-reset-final:
 signoff-stack:
 	$(MAKE) --no-print-directory stack-check STACK_GDS=$(FINAL)/tcx.gds
 
+# hold endpoints of the final layout under the repair target, at FF in mode
+# func with the flow's extraction, and the hold buffers an ECO needs for them
+HOLD_TARGET ?= 10
+HOLD_FORECAST_DIR := build/hold_forecast
+HOLD_TABLE := $(HOLD_FORECAST_DIR)/func_FF.tsv
+
+.PHONY: hold-forecast hold-forecast-case grt-overflow
+
+$(HOLD_TABLE): $(FINAL)/tcx.def $(FINAL)/tcx.spef constraints/tcx_func.sdc scripts/hold_endpoints.tcl
+	mkdir -p $(@D)
+	LIBERTY_FILES="$(FF_LIBERTY)" PLATFORM_DIR=$(STACK_PLATFORM) DEF_IN=$(FINAL)/tcx.def SPEF_IN=$(FINAL)/tcx.spef \
+		SDC_IN=constraints/tcx_func.sdc TABLE_OUT=$@.part openroad -exit -no_init -threads 4 scripts/hold_endpoints.tcl \
+		> $(@D)/func_FF.log 2>&1 || { tail -5 $(@D)/func_FF.log; exit 1; }
+	tail -1 $(@D)/func_FF.log
+	mv $@.part $@
+
+hold-forecast: $(HOLD_TABLE) scripts/hold_forecast.py
+	python3 scripts/hold_forecast.py $(HOLD_TABLE) --target $(HOLD_TARGET) --report $(HOLD_FORECAST_DIR)/report.txt
+
+hold-forecast-case: $(HOLD_TABLE) scripts/hold_forecast.py tests/cases/hold/deep_deficit.py
+	mkdir -p $(HOLD_FORECAST_DIR)/case
+	python3 tests/cases/hold/deep_deficit.py $(HOLD_TABLE) $(HOLD_FORECAST_DIR)/case/func_FF.tsv
+	python3 scripts/hold_forecast.py $(HOLD_FORECAST_DIR)/case/func_FF.tsv --target $(HOLD_TARGET) \
+		--report $(HOLD_FORECAST_DIR)/case/report.txt > $(HOLD_FORECAST_DIR)/case/forecast.log 2>&1; status=$$?; \
+	grep -E '^HOLD FORECAST' $(HOLD_FORECAST_DIR)/case/forecast.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^HOLD FORECAST FAIL: largest deficit .* exceeds the delay' \
+		$(HOLD_FORECAST_DIR)/case/forecast.log; then \
+		echo "case hold forecast: the forecast did not fail as required (exit $$status)"; exit 1; fi
+	@echo "case hold forecast: failed as required, the deficit beyond one buffer named"
+
+# overflowing gcell edges of global routing by cluster, with the macros and
+# units around them
+GRT_OVERFLOW_DIR := build/grt_overflow
+GRT_REPORT := $(FLOW_WORK)/reports/asap7/tcx/base/congestion.rpt
+GRT_GUIDE := $(FLOW_RESULTS)/route.guide
+
+grt-overflow: $(GRT_REPORT) $(GRT_GUIDE) $(FINAL)/tcx.def scripts/congestion_edges.py
+	mkdir -p $(GRT_OVERFLOW_DIR)
+	python3 scripts/congestion_edges.py --report $(GRT_REPORT) --guide $(GRT_GUIDE) --def $(FINAL)/tcx.def \
+		--lef $(STACK_PLATFORM)/lef/fakeregfile_64x64.lef --lef $(STACK_PLATFORM)/lef/fakeregfile_128x64.lef \
+		--text $(GRT_OVERFLOW_DIR)/edges.txt --svg $(GRT_OVERFLOW_DIR)/edges.svg
+
 clean:
 	rm -rf build/synth build/flow build/signoff build/equivalence_placed build/floorplan_cases build/macro_views build/eco1
