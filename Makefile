@@ -17,7 +17,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(STACK_DONE)
 PLACED_DEF := build/flow/tcx_3_place.def
 PLACED_NETLIST := $(FLOW_WORK)/tcx_3_place.v
 
-.PHONY: picture all handoff bench function early placed-equivalence floorplan-check floorplan-cases ci signoff clean \
+.PHONY: picture eco1-picture all handoff bench function early placed-equivalence floorplan-check floorplan-cases ci signoff clean \
 	signoff-run floorplan-check-routed signoff-checks signoff-reset-final signoff-stack hold-classes \
 	macro-views
 
@@ -33,6 +33,12 @@ handoff: flow-handoff
 picture: flow-picture flow-route-picture
 	convert build/flow/tcx_place.png -colors 8 doc/images/tcx_place.png
 	convert build/flow/tcx_route.png -colors 8 doc/images/tcx_route.png
+
+# the same picture of the ECO 1 layout, release 1.1
+eco1-picture: $(ECO1_FINAL)/tcx.def
+	QT_QPA_PLATFORM=offscreen DEF_IN=$< PNG_OUT=$(ECO1)/tcx_route.png PLATFORM_DIR=$(FLOW_PLATFORM) \
+		$(FLOW_VIEWER) -exit -no_init flow/picture.tcl
+	convert $(ECO1)/tcx_route.png -colors 8 doc/images/tcx_eco1_route.png
 
 # register file views for sign-off, without the power that the requirements replace
 MACRO_VIEWS := $(addprefix build/macro_views/,fakeregfile_64x64.lib fakeregfile_128x64.lib)
