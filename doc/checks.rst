@@ -181,6 +181,13 @@ the check fails with the fault named. ``make checks-cases`` runs all of them.
      - a copy of the configuration with one VDD feed point moved 0.75 um
        east, onto the neighbouring VSS strap
      - the moved point on a VSS pin
+   * - ``eco1-edits-case``
+     - the ECO 1 netlist given to the edit search in place of the 1.0
+       netlist
+     - the netlist does not compute the 1.0 counter arithmetic
+   * - ``hold-forecast-case``
+     - a copy of the hold endpoint table with the worst endpoint at -20 ps
+     - a deficit beyond the delay of one hold buffer
 
 The faulty inputs are generated into ``build/checks/`` by the scripts under
 ``tests/cases/``. The RTL fault is a patch.
@@ -211,3 +218,12 @@ utilization), ``make checks`` with the sign-off's own extraction at SS
 which the output says), the reset check on the final netlist, the bench run
 on the final netlist, the stack check of the derived technology and the
 final GDS, and the feed-point check.
+
+After 1.0, the chain runs the sign-off of ECO 1 (``signoff/tcx_eco1.toml``,
+with ``--record``) and the same own checks on the ECO layout, with its
+netlist, its DEF, the patched RTL and bench, and the sign-off's extraction of
+that layout (``make eco1-signoff`` runs this part alone): the routed
+floorplan check, ``make checks`` (the reset check runs on the ECO netlist),
+the bench run on the ECO netlist, the stack check of the ECO's GDS, the
+feed-point check on the 1.1 abstract with its bad case, and the bad case of
+the edit search.

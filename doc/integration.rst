@@ -473,6 +473,34 @@ Timing that involves the register files rests on their typical-only models,
 derated by 10%, and is an estimate until the macros have models at the
 corners.
 
+Views of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco1-handoff`` (run by ``make``) writes the same views from the
+layout of ECO 1 into ``build/eco1/handoff/``, with the same checks. Against
+the views of 1.0 (runs R017 and R022):
+
+- Pins, pin order and outline are unchanged. The sign-off compares the ECO
+  layout's ports, pin shapes, pin order and outline with the 1.0 layout
+  (``[frozen]``), and the pin order files and the abstract ``tcx.lef`` are
+  identical to those of 1.0, byte for byte.
+- Every 1.0 cell keeps its place. The netlist adds 227 hold buffers (216
+  drive scan inputs, 10 flop data pins, and one a buffer and an inverter)
+  and one XOR gate, resizes four cells and leaves two OR4 gates without a
+  load.
+- In the Liberty views the hold time of ``ring_in_data`` falls from 120 to
+  108 ps at SS and from 61 to 55 ps at FF, and its setup time rises from
+  -43 to -32 ps and from -20 to -14 ps, since a hold buffer now sits on its
+  path. The earliest clock to output of ``egr_crc`` at FF is 1 ps earlier.
+  Every other port time is unchanged, and the limits that the table
+  compares against move by at most 1 ps with the clock arrival.
+- Hold inside the block keeps at least 7.6 ps beyond the 8 ps uncertainty
+  at FF and 12.1 ps at SS, in both modes, so flat timing of the chip keeps
+  the 4 to 6 ps that it can lose against the block alone.
+- RX_BLOCKS and TX_BLOCKS count modulo 2^32, and the error counters stop at
+  0xFFFFFFFF (Interface specification, section Counters). In 1.0 all six
+  stop.
+
 Outline and keep-outs
 ---------------------
 
@@ -636,12 +664,12 @@ Known weaknesses
 ----------------
 
 These come from the design reviews (``doc/design_review.rst``) and from the
-sign-off of run R017. The README gives the status of each.
+sign-off of runs R017 (1.0) and R022 (1.1). The README gives the status of
+each.
 
-- Hold at FF closes with 1.6 ps beyond the 8 ps hold uncertainty, on scan
-  inputs inside the block. Flat timing of the chip with the block's netlist
-  and parasitics can see a few ps less, so the chip should time the block
-  flat at FF, or the block's ECO stage can be run with a larger hold margin.
+- In 1.0, hold at FF closes with 1.6 ps beyond the 8 ps hold uncertainty, on
+  scan inputs inside the block, which flat timing of the chip can lose. 1.1
+  keeps 7.6 ps there, 1.6 ps above the 6 ps asked for.
 - The Liberty views leave out the sign-off's derates (Port timing).
 - The register files have typical-only timing models, derated by 10%, and
   abstracts without layout.

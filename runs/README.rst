@@ -202,6 +202,47 @@ each run that decided something.
      - 0
      - as R017
      - as R017
+   * - R019
+     - 9ad3d7e and the ECO in progress
+     - ECO 1 trial on R017's database, first functional form
+     - -46.5, +5.0 after repair (flow)
+     - not judged
+     - +10.1 (FF, flow)
+     - none after routing
+     - 0
+     - 291 added, 209 resized
+     - as R017
+   * - R020
+     - as R019, carry-select form
+     - ECO 1 trial, whole sign-off run of the ECO without ``--record``
+     - +50.9
+     - 0
+     - +7.8 (FF, sign-off)
+     - none after routing
+     - 0
+     - 290 added, 206 resized
+     - as R017
+   * - R021
+     - as R020, FF alone
+     - ECO 1 trial, final layout
+     - not judged
+     - not judged
+     - +10.1 (FF, flow)
+     - none after routing
+     - 0
+     - 228 added, 4 resized
+     - as R017
+   * - R022
+     - c901fad
+     - ``make signoff`` from a clean checkout, 1.0 and ECO 1, SIGNOFF PASS
+       for both
+     - +50.9
+     - 0
+     - +7.6 (FF), +12.1 (SS)
+     - 1.0 as R017; the ECO's incremental routing reported none
+     - 0
+     - 46,984 placed: 1.0's 46,756, 227 hold buffers, one gate
+     - 23,443 core, 48.5% routed
 
 Records
 -------
@@ -214,6 +255,9 @@ Records
 - `R006 first whole sign-off run <r006-signoff.rst>`_
 - `R007 to R010 the revised RTL through the flow <r007-review-fixes.rst>`_
 - `R011 to R017 closure on the frozen outline <r011-closure.rst>`_
+- `R019 to R023 ECO 1 and release 1.1 <r019-eco1.rst>`_
 
-``runs/signoff.csv`` holds the main figures of R017 as the sign-off command
-wrote them with ``--record``; later whole runs are held to them within 2%.
+``runs/signoff.csv`` holds the main figures of 1.0 (``tcx``, written by R017
+and again, equal, by R022) and of ECO 1 (``tcx_eco1``, R022) as the sign-off
+command wrote them with ``--record``; later whole runs are held to them
+within 2%.
