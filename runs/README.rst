@@ -243,6 +243,17 @@ each run that decided something.
      - 0
      - 46,984 placed: 1.0's 46,756, 227 hold buffers, one gate
      - 23,443 core, 48.5% routed
+   * - R023
+     - 153d361 (release 1.1)
+     - release run of the sign-off command on the ECO's configuration, on
+       R022's build, SIGNOFF PASS
+     - +50.9
+     - 0
+     - +7.6 (FF)
+     - as R022
+     - 0
+     - as R022
+     - as R022
 
 Records
 -------

@@ -116,8 +116,9 @@ The runs
        the ECO
      - SIGNOFF PASS for both; ``signoff: 16 passed, 0 failed``
    * - R023
-     - ``signoff run signoff/tcx_eco1.toml --release`` on R022's build
-     - see ``runs/README.rst``
+     - ``signoff run signoff/tcx_eco1.toml --release`` on R022's build,
+       with the checkout at commit 153d361
+     - SIGNOFF PASS, 31 passed, record 22 of 22, nothing open, 17.1 min
 
 R022 rebuilt 1.0 with a netlist identical to R017's (same MD5 of
 ``build/flow/final/tcx.v`` and of the synthesized netlist) and signed it off
