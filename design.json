@@ -62,7 +62,7 @@
       "+test=switch",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=errors",
+      "+test=errors +regfile_preset=u_counters.g_ram,17000,5,fffffffefffffff8",
       "+test=ring",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -243,7 +243,10 @@ module tcx_counters (
     modify_data <= read_data;
   end
 
-  // modify and write back, the upper 24 bits as a carry select
+  // modify and write back, the upper 24 bits as a carry select; the block
+  // counts roll over and the error counts stop at all ones
+  localparam int TX_WORD = 1;
+
   assign modify_added = {7'(modify_accumulated.lane), modify_accumulated.type_errors, modify_accumulated.header,
                          7'(modify_accumulated.dropped), 7'(modify_accumulated.tx), modify_accumulated.rx};
 
@@ -259,7 +262,7 @@ module tcx_counters (
         counters_next[w] = 32'(modify_added[w]);
       end else if (!low_sum[8]) begin
         counters_next[w] = {stored[31:8], low_sum[7:0]};
-      end else if (&stored[31:8]) begin
+      end else if (&stored[31:8] && w > TX_WORD) begin
         counters_next[w] = 32'hffff_ffff;
       end else begin
         counters_next[w] = {upper_incremented, low_sum[7:0]};
