@@ -8,7 +8,6 @@ SIGNOFF_CORES ?= 8
 include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
-include tools/eco.mk
 
 # the flow starts from the synthesized netlist on the derived platform
 $(FLOW_NETLIST): $(SYNTH_DIR)/tcx.v ;
@@ -17,13 +16,12 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(STACK_DONE)
 PLACED_DEF := build/flow/tcx_3_place.def
 PLACED_NETLIST := $(FLOW_WORK)/tcx_3_place.v
 
-.PHONY: picture eco1-picture all handoff bench function early placed-equivalence floorplan-check floorplan-cases ci signoff clean \
+.PHONY: picture all handoff frozen-start placed-spares bench function early placed-equivalence floorplan-check floorplan-cases ci signoff clean \
 	signoff-run floorplan-check-routed signoff-checks signoff-reset-final signoff-stack hold-classes \
 	macro-views
 
 # the whole implementation, to the final layout and the hand-off views, then
-# ECO 1 on that layout with the views of release 1.1
-all: stack synth flow-place flow-def flow-export handoff eco1
+all: stack synth flow-place flow-def flow-export handoff
 
 # GDS, abstract LEF, slow and fast timing views, netlist, parasitics and
 # constraints of the final layout, in build/handoff
@@ -33,12 +31,6 @@ handoff: flow-handoff
 picture: flow-picture flow-route-picture
 	convert build/flow/tcx_place.png -colors 8 doc/images/tcx_place.png
 	convert build/flow/tcx_route.png -colors 8 doc/images/tcx_route.png
-
-# the same picture of the ECO 1 layout, release 1.1
-eco1-picture: $(ECO1_FINAL)/tcx.def
-	QT_QPA_PLATFORM=offscreen DEF_IN=$< PNG_OUT=$(ECO1)/tcx_route.png PLATFORM_DIR=$(FLOW_PLATFORM) \
-		$(FLOW_VIEWER) -exit -no_init flow/picture.tcl
-	convert $(ECO1)/tcx_route.png -colors 8 doc/images/tcx_eco1_route.png
 
 # register file views for sign-off, without the power that the requirements replace
 MACRO_VIEWS := $(addprefix build/macro_views/,fakeregfile_64x64.lib fakeregfile_128x64.lib)
@@ -107,18 +99,98 @@ floorplan-cases: stack
 	python3 tests/cases/floorplan/run_cases.py --platform $(STACK_PLATFORM)
 
 ci:
-	scripts/ci.sh stack stack-cases bench eco1-bench synth flow-place flow-def flow-check flow-check-cases floorplan-cases \
-		check-reset-ports check-reset-ports-case placed-equivalence early
+	scripts/ci.sh stack stack-cases bench synth flow-place flow-def flow-check flow-check-cases floorplan-cases \
+		check-reset-ports check-reset-ports-case placed-equivalence early placed-spares
+
+# the spare check and its bad cases on the placed layout
+placed-spares: $(PLACED_DEF) $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory check-spares check-spares-cases SPARES_DEF=$(PLACED_DEF) \
+		SPARES_NETLIST=$(PLACED_NETLIST) SPARES_DIR=build/checks/spares_placed
 
 # the whole sign-off run with its record, then the own checks on the final
-# layout, for release 1.0 and then for ECO 1; every step runs, and the chain
-# fails if any of them failed
+# layout; every step runs, and the chain fails if any of them failed
 FINAL := build/flow/final
 
-signoff: all $(MACRO_VIEWS)
+signoff: all frozen-start $(MACRO_VIEWS)
 	CHECK_LABEL=signoff scripts/ci.sh signoff-run flow-check floorplan-check-routed signoff-checks \
 		signoff-reset-final check-netlist-run signoff-stack check-feeds check-feeds-case \
-		eco1-signoff-run eco1-floorplan-check eco1-checks eco1-netlist-run eco1-stack eco1-feeds eco1-edits-case
+		check-spares check-spares-cases eco-edits-case
+
+# spare cells of the final layout, and their bad cases; CI gives the
+# placed layout
+SPARES_DIR ?= build/checks/spares
+SPARES_DEF ?= $(FINAL)/tcx.def
+SPARES_NETLIST ?= $(FINAL)/tcx.v
+SPARE_CASES := clean cluster_removed input_floating output_loaded spare_placed
+
+.PHONY: check-spares check-spares-cases
+
+check-spares: $(SPARES_DEF) $(SPARES_NETLIST) scripts/check_spares.py scripts/netlist.py
+	mkdir -p $(SPARES_DIR)
+	python3 scripts/check_spares.py --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) --lef $(LAYOUT_LEFS) \
+		--report $(SPARES_DIR)/clusters.tsv
+
+check-spares-cases: $(SPARES_DEF) $(SPARES_NETLIST) scripts/check_spares.py scripts/netlist.py \
+		tests/cases/spares/make_cases.py
+	rm -rf $(SPARES_DIR)/cases
+	python3 tests/cases/spares/make_cases.py --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) --lef $(LAYOUT_LEFS) \
+		--out $(SPARES_DIR)/cases
+	@failed=0; for case in $(SPARE_CASES); do \
+		dir=$(SPARES_DIR)/cases/$$case; \
+		python3 scripts/check_spares.py --def $$dir/tcx.def --netlist $$dir/tcx.v --lef $(LAYOUT_LEFS) \
+			--report $$dir/clusters.tsv > $$dir/check.log 2>&1; status=$$?; \
+		grep -E '^SPARES (PASS|FAIL)' $$dir/check.log | cut -c1-160; \
+		if [ $$case = clean ]; then \
+			if [ $$status -ne 0 ] || ! grep -q '^SPARES PASS' $$dir/check.log; then \
+				echo "case spares $$case: the check did not pass (exit $$status)"; failed=1; \
+			else echo "case spares $$case: passed as required"; fi; \
+		elif [ $$status -eq 0 ] || ! grep -qF -f $$dir/expected $$dir/check.log; then \
+			echo "case spares $$case: the check did not fail as required (exit $$status)"; failed=1; \
+		else echo "case spares $$case: failed as required ($$(cat $$dir/expected))"; fi; \
+	done; exit $$failed
+
+# functional edits on the final layout, from spares where gates are needed:
+# make eco-edits ECO_CHANGE=FILE.py
+ECO_EDITS_DIR ?= build/eco_edits
+
+.PHONY: eco-edits eco-edits-case
+
+eco-edits: $(FINAL)/tcx.v $(FINAL)/tcx.def scripts/eco_edits.py scripts/netlist.py $(ECO_CHANGE)
+	@test -n "$(ECO_CHANGE)" || { echo "eco-edits: name the change module, ECO_CHANGE=FILE.py"; exit 1; }
+	mkdir -p $(ECO_EDITS_DIR)
+	$(PYTHON_EXE) scripts/eco_edits.py $(FINAL)/tcx.v --def $(FINAL)/tcx.def --liberty $(LIBERTY) \
+		--change $(ECO_CHANGE) --out $(ECO_EDITS_DIR)/edits.tsv.part > $(ECO_EDITS_DIR)/edits.log 2>&1; status=$$?; \
+	grep -E '^(eco edits|ECO EDITS)' $(ECO_EDITS_DIR)/edits.log; \
+	[ $$status -eq 0 ] || { rm -f $(ECO_EDITS_DIR)/edits.tsv.part; exit 1; }
+	mv $(ECO_EDITS_DIR)/edits.tsv.part $(ECO_EDITS_DIR)/edits.tsv
+
+# the roll-over change of release 1.1 on a netlist that already rolls over
+# must be refused
+ECO_EDITS_CASE_NETLIST ?= $(FINAL)/tcx.v
+
+eco-edits-case: $(ECO_EDITS_CASE_NETLIST) scripts/eco_edits.py scripts/netlist.py tests/cases/eco/counters_rollover.py
+	$(call bad_case,eco_edits,$(PYTHON_EXE) scripts/eco_edits.py $(ECO_EDITS_CASE_NETLIST) --liberty $(LIBERTY) \
+		--change tests/cases/eco/counters_rollover.py --out $(CHECKS_DIR)/cases/eco_edits.tsv,ECO EDITS,does not match the change)
+
+# The [frozen] keeps compare ports, pins, pin order and outline with the
+# floorplan of release 1.0, which release 1.1 kept. No layout file is
+# committed, so the floorplan is built again from the 1.0 commit.
+START_COMMIT := fe8e46f
+START_DIR := build/start
+
+$(START_DIR)/tcx.def:
+	rm -rf $(START_DIR) && mkdir -p $(START_DIR)/source
+	git cat-file -e $(START_COMMIT)^{commit} || { echo "frozen start: commit $(START_COMMIT) is not in this checkout"; exit 1; }
+	git archive $(START_COMMIT) | tar -x -C $(START_DIR)/source
+	$(MAKE) -C $(START_DIR)/source --no-print-directory flow-floorplan \
+		$$(cd $(START_DIR)/source && pwd -P)/build/flow/tcx_2_floorplan.def \
+		> $(START_DIR)/build.log 2>&1 || { tail -20 $(START_DIR)/build.log; exit 1; }
+	cp $(START_DIR)/source/build/flow/tcx_2_floorplan.def $@.part
+	grep -q '^DIEAREA ' $@.part && grep -q '^PINS ' $@.part || { echo "frozen start: no outline or pins in the 1.0 floorplan"; exit 1; }
+	mv $@.part $@
+	echo "frozen start: floorplan of commit $$(git rev-parse --short $(START_COMMIT)), $$(grep '^PINS ' $@)"
+
+frozen-start: $(START_DIR)/tcx.def
 
 signoff-run: $(MACRO_VIEWS)
 	$(SIGNOFF) run $(CONFIG) --record -j $(SIGNOFF_CORES)
@@ -142,8 +214,10 @@ signoff-stack:
 	$(MAKE) --no-print-directory stack-check STACK_GDS=$(FINAL)/tcx.gds
 
 # hold endpoints of the final layout under the repair target, at FF in mode
-# func with the flow's extraction, and the hold buffers an ECO needs for them
+# func with the flow's extraction, and the hold buffers a fix needs for them;
+# HOLD_FORECAST_ARGS=--stacked forecasts a flow's repair to a higher target
 HOLD_TARGET ?= 10
+HOLD_FORECAST_ARGS ?=
 HOLD_FORECAST_DIR := build/hold_forecast
 HOLD_TABLE := $(HOLD_FORECAST_DIR)/func_FF.tsv
 
@@ -158,7 +232,8 @@ $(HOLD_TABLE): $(FINAL)/tcx.def $(FINAL)/tcx.spef constraints/tcx_func.sdc scrip
 	mv $@.part $@
 
 hold-forecast: $(HOLD_TABLE) scripts/hold_forecast.py
-	python3 scripts/hold_forecast.py $(HOLD_TABLE) --target $(HOLD_TARGET) --report $(HOLD_FORECAST_DIR)/report.txt
+	python3 scripts/hold_forecast.py $(HOLD_TABLE) --target $(HOLD_TARGET) $(HOLD_FORECAST_ARGS) \
+		--report $(HOLD_FORECAST_DIR)/report.txt
 
 hold-forecast-case: $(HOLD_TABLE) scripts/hold_forecast.py tests/cases/hold/deep_deficit.py
 	mkdir -p $(HOLD_FORECAST_DIR)/case
@@ -172,16 +247,21 @@ hold-forecast-case: $(HOLD_TABLE) scripts/hold_forecast.py tests/cases/hold/deep
 	@echo "case hold forecast: failed as required, the deficit beyond one buffer named"
 
 # overflowing gcell edges of global routing by cluster, with the macros and
-# units around them
+# units around them, after the first route and at the end of the stage,
+# after its repair and rerouting
 GRT_OVERFLOW_DIR := build/grt_overflow
-GRT_REPORT := $(FLOW_WORK)/reports/asap7/tcx/base/congestion.rpt
+GRT_REPORTS := $(FLOW_WORK)/reports/asap7/tcx/base
 GRT_GUIDE := $(FLOW_RESULTS)/route.guide
+GRT_EDGES = python3 scripts/congestion_edges.py --guide $(GRT_GUIDE) --def $(FINAL)/tcx.def \
+	--lef $(STACK_PLATFORM)/lef/fakeregfile_64x64.lef --lef $(STACK_PLATFORM)/lef/fakeregfile_128x64.lef
 
-grt-overflow: $(GRT_REPORT) $(GRT_GUIDE) $(FINAL)/tcx.def scripts/congestion_edges.py
+grt-overflow: $(GRT_REPORTS)/congestion.rpt $(GRT_REPORTS)/congestion_post_recover_power.rpt $(GRT_GUIDE) \
+		$(FINAL)/tcx.def scripts/congestion_edges.py
 	mkdir -p $(GRT_OVERFLOW_DIR)
-	python3 scripts/congestion_edges.py --report $(GRT_REPORT) --guide $(GRT_GUIDE) --def $(FINAL)/tcx.def \
-		--lef $(STACK_PLATFORM)/lef/fakeregfile_64x64.lef --lef $(STACK_PLATFORM)/lef/fakeregfile_128x64.lef \
-		--text $(GRT_OVERFLOW_DIR)/edges.txt --svg $(GRT_OVERFLOW_DIR)/edges.svg
+	$(GRT_EDGES) --report $(GRT_REPORTS)/congestion.rpt \
+		--text $(GRT_OVERFLOW_DIR)/first_route.txt --svg $(GRT_OVERFLOW_DIR)/first_route.svg
+	$(GRT_EDGES) --report $(GRT_REPORTS)/congestion_post_recover_power.rpt \
+		--text $(GRT_OVERFLOW_DIR)/stage_end.txt --svg $(GRT_OVERFLOW_DIR)/stage_end.svg
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/equivalence_placed build/floorplan_cases build/macro_views build/eco1
+	rm -rf build/synth build/flow build/signoff build/equivalence_placed build/floorplan_cases build/macro_views build/start

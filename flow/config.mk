@@ -60,6 +60,9 @@ export PLACE_DENSITY = 0.55
 # tracks around the transcoder logic under the context macros (R004). A
 # lower aim swells the cells there before they are legalized.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
+# Spare cell clusters are placed and fixed before global placement, so
+# that the placer works round them.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TCX_FLOW)/spare_cells.tcl
 export POST_GLOBAL_PLACE_TCL = $(TCX_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TCX_FLOW)/detail_place.tcl
 
@@ -76,12 +79,13 @@ export TCX_CONSTRAINTS = $(SDC_FILE)
 export PRE_CTS_TCL = $(TCX_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(TCX_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold is repaired to 5 ps on estimated wires, and the register file pins
-# get 10 ps more in the repair constraints. Against the sign-off extraction
-# the estimate lost at most 5 ps on 95% of the buffered scan, ring and other
-# register endpoints and 14 ps on the register file data pins (R011). The
-# ECO stage repairs what extraction takes beyond that.
-export HOLD_SLACK_MARGIN = 5
+# The base keeps 10 ps of hold at sign-off for a later metal-only fix to
+# spend. Hold is repaired to 15 ps on estimated wires, and the register file
+# pins get 10 ps more in the repair constraints. Against the sign-off
+# extraction the estimate lost at most 5 ps on 95% of the buffered scan, ring
+# and other register endpoints and 14 ps on the register file data pins
+# (R011). The ECO stage repairs what extraction takes beyond that.
+export HOLD_SLACK_MARGIN = 15
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TCX_FLOW)/global_route_prepare.tcl

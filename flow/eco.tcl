@@ -25,10 +25,10 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 \
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports {scan_in[7]}]
 
 # On the endpoints within 20 ps of a hold miss, the sign-off's extraction
-# at FF gave at most 3.0 ps less hold slack than the flow's (R013), so hold
-# is held to 3 ps here and setup to none.
+# at FF gave at most 3.0 ps less hold slack than the flow's (R013). The base
+# keeps 10 ps at sign-off, so hold is held to 14 ps here and setup to none.
 set setup_margin 0
-set hold_margin 3
+set hold_margin 14
 
 proc tcx_eco_state { } {
   set state {}
@@ -87,6 +87,7 @@ if { $setup_miss } {
   repair_timing -setup -setup_margin $setup_margin
 }
 if { $hold_miss } {
+  tcx_free_delay_cells
   repair_timing -hold -hold_margin $hold_margin {*}$::tcx_hold_repair_options
 }
 

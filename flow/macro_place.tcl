@@ -15,9 +15,13 @@ set track_pitch [expr { double([[[[ord::get_db] getTech] findLayer M4] getPitch]
 # Each group lists its master, core edge, x span on a 196 um wide core and
 # the orientations from west to east. C marks a channel to the macro before,
 # A a macro that abuts it back to back.
+# The last counter macro faces east, where the scheduler and register
+# logic that reads it stands; facing west, 256 of its 297 wires crossed it
+# on M6, the only layer over a macro (R028). Its channel is cut to 8.5 um,
+# so that the rows east of it hold more of that logic (R031).
 set groups {
   {u_ingress_buffer fakeregfile_128x64 south 22 90 {MY C-R0 A-MY C-R0 A-MY}}
-  {u_counters fakeregfile_64x64 south 100 142 {R0 A-MY C-R0}}
+  {u_counters fakeregfile_64x64 south 100 134 {R0 A-MY C-MY}}
   {u_context fakeregfile_64x64 north 22 138 {R0 A-MY C-R0 A-MY C-R0 A-MY C-R0 A-MY C-R0}}
 }
 
@@ -131,3 +135,21 @@ foreach channel $channels {
   puts [format "tcx macros: channel blockage %.3f %.3f %.3f %.3f" $lx $ly $ux $uy]
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $min_row_piece
+
+# band under the context row
+# The channel mouths of the context row carry the pin wires of two macros
+# each into the central band, and global routing overflowed where the merge
+# logic packed in front of them (R017). A soft blockage thins the cells
+# there during global placement only.
+set band_depth 9.0
+set band_density 35
+set context_lx [dict get $rows u_context lx]
+set context_ux [dict get $rows u_context ux]
+set band_uy [expr { $core_uy - [dict get $rows u_context height] - $halo }]
+set band [odb::dbBlockage_create $block [expr { round(($context_lx - $halo) * $dbu) }] \
+  [expr { round(($band_uy - $band_depth) * $dbu) }] [expr { round(($context_ux + $halo) * $dbu) }] \
+  [expr { round($band_uy * $dbu) }]]
+$band setMaxDensity $band_density
+$band setSoft
+puts [format "tcx macros: band under the context row %.3f to %.3f, up to %d%% cells" \
+  [expr { $band_uy - $band_depth }] $band_uy $band_density]

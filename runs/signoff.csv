@@ -19,23 +19,3 @@ tcx,setup_slack_ns,0.050922
 tcx,synth_cells,40634
 tcx,timed_endpoints,39766
 tcx,wire_length_um,449432
-tcx_eco1,bench_blocks_per_cycle,4
-tcx_eco1,bench_cycles,16728
-tcx_eco1,bench_idle_end_ns,5088
-tcx_eco1,bench_idle_start_ns,1088.4
-tcx_eco1,bench_load_end_ns,15089.5
-tcx_eco1,bench_load_start_ns,11249.5
-tcx_eco1,cell_area_um2,7096.07
-tcx_eco1,core_area_um2,23442.7
-tcx_eco1,core_aspect,1.5951
-tcx_eco1,die_area_um2,24820.5
-tcx_eco1,excepted_endpoints,316
-tcx_eco1,exceptions,17
-tcx_eco1,hold_slack_ns,0.007576
-tcx_eco1,max_delays_ns,1
-tcx_eco1,period_ns,1
-tcx_eco1,power_mw,38.8256
-tcx_eco1,setup_slack_ns,0.050894
-tcx_eco1,synth_cells,40530
-tcx_eco1,timed_endpoints,39766
-tcx_eco1,wire_length_um,449540

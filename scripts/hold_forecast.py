@@ -57,6 +57,8 @@ def main():
     parser.add_argument("table", help="endpoint table of scripts/hold_endpoints.tcl")
     parser.add_argument("--target", type=float, default=10.0, help="hold slack to repair to (ps)")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--stacked", action="store_true",
+                        help="a deficit beyond one buffer takes as many buffers as it needs, for a flow's repair")
     args = parser.parse_args()
 
     view, endpoints, buffers = read_table(args.table)
@@ -110,6 +112,15 @@ def main():
             lines.append(f"{f'{low}-{low + 1}':<13} {bins.get(low, 0):>9}")
         lines += ["", f"largest deficit: {largest:.2f} ps at {worst}",
                   f"median deficit: {statistics.median(deficits.values()):.2f} ps"]
+        if args.stacked:
+            count = sum(math.ceil(deficit / buffer_delay) for deficit in deficits.values())
+            stacked = Counter(math.ceil(deficit / buffer_delay) for deficit in deficits.values())
+            lines += ["", f"{'buffers':<13} {'endpoints':>9}"]
+            lines += [f"{depth:<13} {stacked[depth]:>9}" for depth in sorted(stacked)]
+            lines.append(f"HOLD FORECAST: {count} buffers for {len(under)} endpoints under {args.target:g} ps, "
+                         f"each deficit in steps of one {unit}, {buffer_delay:.2f} ps")
+            write_report(args.report, lines)
+            return
         if largest > buffer_delay:
             write_report(args.report, lines)
             fail(f"largest deficit {largest:.2f} ps at {worst} exceeds the delay of one {unit}, "

@@ -5,6 +5,33 @@ design = "design.json"
 [vars]
 layout = "build/flow/final/tcx"
 
+# Ports, pins, pin order and outline are those of releases 1.0 and 1.1, so
+# that the neighbours' pin orders and the chip's floorplan still hold. The
+# start is the 1.0 floorplan with its pins, built by make from the 1.0
+# commit (make frozen-start), since no layout file is committed.
+[frozen]
+start = "build/start/tcx.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# A later metal-only fix can add only the spare hold buffers and reroutes
+# hundreds of nets, so the base keeps 4 ps for it above the 6 ps that flat
+# timing in the chip needs: 10 ps in both modes at FF and SS.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.010
+
 [files]
 synth = "build/synth/tcx.v"
 def = "$layout.def"
@@ -55,6 +82,12 @@ from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 sources.VDD = [["M7", 39.410, 22.775], ["M7", 118.910, 22.775], ["M7", 78.410, 62.775], ["M7", 159.410, 62.775], ["M7", 39.410, 102.775], ["M7", 118.910, 102.775]]
 sources.VSS = [["M7", 79.160, 22.775], ["M7", 158.660, 22.775], ["M7", 38.660, 62.775], ["M7", 118.160, 62.775], ["M7", 79.160, 102.775], ["M7", 158.660, 102.775]]
+
+# the bench must fail on the counters of release 1.0, whose block counts stop
+# at 0xFFFFFFFF instead of rolling over
+[[fault]]
+patch = "tests/cases/bench/faults/counters_saturate.patch"
+fails = "bench:run/test=errors,regfile_preset=u_counters.g_ram,17000,5,fffffffefffffff8"
 
 # the bench must fail on a model with the wrong CRC generator
 [[fault]]
