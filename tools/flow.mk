@@ -145,6 +145,9 @@ define handoff_views
 		echo "HANDOFF LIBERTY PASS: tcx_$$corner.lib read back without warning"; \
 	done
 	python3 $(FLOW_ROOT)/scripts/liberty_ports.py $(1)
+	python3 $(FLOW_ROOT)/scripts/check_spares.py --def $(3)/tcx.def --netlist $(3)/tcx.v --lef $(LAYOUT_LEFS) \
+		--list $(1)/tcx_spares.tsv > $(4)/handoff_spares.log 2>&1 || { tail -5 $(4)/handoff_spares.log; exit 1; }
+	grep -E '^(check_spares: .* listed|SPARES)' $(4)/handoff_spares.log
 	ls -l $(1)
 endef
 
