@@ -121,14 +121,14 @@ signoff: all frozen-start $(MACRO_VIEWS)
 SPARES_DIR ?= build/checks/spares
 SPARES_DEF ?= $(FINAL)/tcx.def
 SPARES_NETLIST ?= $(FINAL)/tcx.v
-SPARE_CASES := clean cluster_removed input_floating output_loaded spare_placed
+SPARE_CASES := clean cluster_removed input_floating output_loaded spare_placed si_on_scan_en
 
 .PHONY: check-spares check-spares-cases
 
 check-spares: $(SPARES_DEF) $(SPARES_NETLIST) scripts/check_spares.py scripts/netlist.py
 	mkdir -p $(SPARES_DIR)
 	python3 scripts/check_spares.py --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) --lef $(LAYOUT_LEFS) \
-		--report $(SPARES_DIR)/clusters.tsv
+		--site-step 1 --report $(SPARES_DIR)/clusters.tsv
 
 check-spares-cases: $(SPARES_DEF) $(SPARES_NETLIST) scripts/check_spares.py scripts/netlist.py \
 		tests/cases/spares/make_cases.py

@@ -1,12 +1,14 @@
 source [file join [file dirname [info script]] scan_cells.tcl]
 
 # the flow sources this inside a procedure, and the procedures below share these
-global rows row_boxes blocked mouths control cluster_cells ring_master places centres
+global rows row_boxes blocked mouths cluster_cells places centres
 
 # Spare cells let a later functional fix change metal only. Every
-# standard-cell site must lie within 25 um of a spare of every kind, and
-# 2 um of that is left for the cluster's own width.
+# standard-cell site must lie within 25 um of a spare of every kind. A
+# cluster fills two rows about 4 um long, so its cells lie within 2.3 um of
+# its centre.
 set reach 25.0
+set cluster_reach 2.3
 set mouth_depth 12.0
 set mouth_side 2.0
 
@@ -16,13 +18,14 @@ set mix {
   hold HB1xp67 2
   nand NAND2xp5 2
   nor NOR2xp33 2
+  flop SDFHx1 1
   and AND2x2 1
   or OR2x2 1
   xor XOR2xp5 1
   xnor XNOR2xp5 1
   aoi AOI22xp5 1
   oai OAI22xp5 1
-  flop SDFHx1 1
+  ringflop SDFHx1 1
   tiehi TIEHIx1 1
   tielo TIELOx1 1
 }
@@ -35,10 +38,6 @@ set core_ly [expr { double([$core yMin]) / $dbu }]
 set core_ux [expr { double([$core xMax]) / $dbu }]
 set core_uy [expr { double([$core yMax]) / $dbu }]
 set scale [expr { ($core_ux - $core_lx) / 196.0 }]
-
-# the control region of the floorplan, north of the central band
-set control [list [expr { $core_lx + 138 * $scale }] [expr { ($core_ly + $core_uy) / 2 }] \
-  [expr { $core_lx + 164 * $scale }] $core_uy]
 
 proc tcx_box_um { box } {
   set dbu [tcx_dbu]
@@ -123,7 +122,6 @@ foreach {kind cell count} $mix {
     lappend cluster_cells [list $kind$n $master]
   }
 }
-set ring_master [tcx_find_master SDFHx1_ASAP7_75t_R]
 
 proc tcx_cluster_width { cells } {
   set dbu [tcx_dbu]
@@ -212,13 +210,6 @@ proc tcx_uncovered { samples centres reach } {
   return $left
 }
 
-proc tcx_cells_at { x y } {
-  if { [tcx_inside $x $y $::control] } {
-    return [concat $::cluster_cells [list [list ringflop0 $::ring_master]]]
-  }
-  return $::cluster_cells
-}
-
 proc tcx_take { x y place } {
   lassign $place lower lower_start upper upper_start cells
   set half [expr { ([llength $cells] + 1) / 2 }]
@@ -238,7 +229,7 @@ proc tcx_place_near { x y } {
     foreach offset [list [list 0 [expr { -$step }]] [list 0 $step] [list $step 0] [list [expr { -$step }] 0]] {
       set try_x [expr { $x + [lindex $offset 0] }]
       set try_y [expr { $y + [lindex $offset 1] }]
-      set place [tcx_find_place $try_x $try_y [tcx_cells_at $try_x $try_y]]
+      set place [tcx_find_place $try_x $try_y $::cluster_cells]
       if { $place != "" } {
         return [list $try_x $try_y $place]
       }
@@ -247,9 +238,9 @@ proc tcx_place_near { x y } {
   return ""
 }
 
-# Cluster places are chosen greedily from free places on a 4 um grid, each
-# covering the most sample sites not yet within reach. The samples lie about
-# 1 um apart, so they are covered with 1 um to spare.
+# Cluster places are chosen from free places on a 4 um grid, each covering
+# sample sites not yet within reach. The samples lie 1 um apart on every
+# fourth row, within 1.1 um of every site.
 set samples {}
 set candidates {}
 foreach row $rows {
@@ -264,14 +255,14 @@ foreach row $rows {
   }
   if { $row_index % 15 == 7 } {
     for { set x [expr { $lx + 2.0 }] } { $x < $ux - 2.0 } { set x [expr { $x + 4.0 }] } {
-      if { [tcx_find_place $x $y [tcx_cells_at $x $y]] != "" } {
+      if { [tcx_find_place $x $y $::cluster_cells] != "" } {
         lappend candidates [list $x $y]
       }
     }
   }
 }
 
-set radius [expr { $reach - 2.0 - 1.0 }]
+set radius [expr { $reach - $cluster_reach - 1.1 }]
 set reached {}
 foreach candidate $candidates {
   lassign $candidate cx cy
@@ -347,7 +338,7 @@ while { $left > 0 } {
   # a candidate that earlier clusters have taken is dropped
   lset dropped $best 1
   lassign [lindex $candidates $best] x y
-  set place [tcx_find_place $x $y [tcx_cells_at $x $y]]
+  set place [tcx_find_place $x $y $::cluster_cells]
   if { $place == "" } {
     continue
   }
@@ -464,8 +455,7 @@ foreach place [lsort -real -index 0 [lsort -real -index 1 $places]] {
   }
   $high setDoNotTouch 1
   $low setDoNotTouch 1
-  puts [format "tcx spares: cluster %s at %.1f %.1f, %d cells%s" $cluster $x $y [dict size $insts] \
-    [expr { [dict exists $insts ringflop0] ? ", ring flop" : "" }]]
+  puts [format "tcx spares: cluster %s at %.1f %.1f, %d cells" $cluster $x $y [dict size $insts]]
   incr index
 }
 global_connect
@@ -482,9 +472,6 @@ foreach sample $samples {
 }
 puts [format "tcx spares: %d clusters, %d cells, %d ring flops, farthest sampled site %.1f um from a cluster centre" \
   $index $spare_count $ring_count $worst]
-if { $ring_count == 0 } {
-  error "no spare cluster in the control region"
-}
 if { $worst > $radius } {
   error [format "a site lies %.1f um from the nearest spare cluster" $worst]
 }

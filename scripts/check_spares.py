@@ -22,12 +22,12 @@ MIX = [
     ("aoi", "AOI22xp5", 1),
     ("oai", "OAI22xp5", 1),
     ("flop", "SDFHx1", 1),
+    ("ringflop", "SDFHx1", 1),
     ("tiehi", "TIEHIx1", 1),
     ("tielo", "TIELOx1", 1),
 ]
-RING = ("ringflop", "SDFHx1", 1)
 SUFFIX = "_ASAP7_75t_R"
-MASTERS = {kind: cell + SUFFIX for kind, cell, _ in MIX + [RING]}
+MASTERS = {kind: cell + SUFFIX for kind, cell, _ in MIX}
 COUNTS = {kind: count for kind, _, count in MIX}
 TIES = {"tiehi": "H", "tielo": "L"}
 FLOPS = {"flop": "clk", "ringflop": "ring_clk"}
@@ -414,13 +414,10 @@ def check_mix(clusters, faults):
         by_kind = defaultdict(list)
         for spare in members.values():
             by_kind[spare["kind"]].append(spare)
-        for kind, expected in list(COUNTS.items()) + [("ringflop", None)]:
+        for kind, expected in COUNTS.items():
             found = by_kind.get(kind, [])
             numbers = sorted(spare["number"] for spare in found)
-            if expected is None:
-                if found and numbers != [0]:
-                    faults.append(f"cluster {cluster}: ring flops {numbers}, expected ringflop0 alone")
-            elif numbers != list(range(expected)):
+            if numbers != list(range(expected)):
                 listed = ", ".join(f"{kind}{number}" for number in numbers) or "none"
                 wanted = f"{kind}0" if expected == 1 else f"{kind}0 to {kind}{expected - 1}"
                 faults.append(f"cluster {cluster}: {kind} spares {listed}, expected {wanted}")
@@ -517,6 +514,8 @@ def check_flops(connectivity, spares, faults):
             faults.append(f"{name}/SI: floating")
         elif scan_in == "constant" or scan_in in connectivity.constant:
             faults.append(f"{name}/SI: tied to a constant, not in a scan chain")
+        elif connectivity.trace(scan_in, SCAN_ENABLE, ENABLE_REPEATER)[0] is None:
+            faults.append(f"{name}/SI: on {SCAN_ENABLE}, not in a scan chain")
 
         clock = connectivity.net_of(instance, "CLK")
         port = FLOPS[kind]
@@ -715,8 +714,8 @@ def run(args):
                    if any(spare["kind"] == "ringflop" for spare in members.values()))
     names = sorted(clusters)
     span = f", {names[0]} to {names[-1]}" if names else ""
-    print(f"check_spares: {len(clusters)} clusters{span}, {len(rings)} with a ring flop: {', '.join(rings) or 'none'}")
-    order = [kind for kind, _, _ in MIX + [RING]]
+    print(f"check_spares: {len(clusters)} clusters{span}, {len(rings)} with a ring flop")
+    order = [kind for kind, _, _ in MIX]
     for (kind, cell), count in sorted(kinds.items(), key=lambda item: (order.index(item[0][0]), item[0][1])):
         print(f"check_spares: {kind:8s} {cell:22s} {count:5d}")
     share = 100.0 * len(spares) / placed_cells if placed_cells else 0.0

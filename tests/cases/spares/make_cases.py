@@ -252,6 +252,13 @@ def main():
 
         write_case(out / "spare_placed", f"fault: {name}: PLACED, not FIXED", def_text=rewrite_def(def_text, unfix),
                    netlist_file=args.netlist)
+
+        # e: a spare flop's scan input put on the scan enable, out of its chain
+        flop = spares[f"spare_{clusters[min(3, len(clusters) - 1)]}_flop0"]["instance"]
+        write_case(out / "si_on_scan_en", f"fault: {flop.name}/SI: on {spares_check.SCAN_ENABLE}",
+                   def_file=args.def_file,
+                   netlist_text=rewrite_netlist(netlist, {flop.name: instance_text(flop, {**flop.pins,
+                                                                                       "SI": flop.pins["SE"]})}))
     except (CaseError, spares_check.InputError, OSError, KeyError, IndexError, ValueError) as error:
         print(f"spare cases: not written: {error}")
         return 1
