@@ -60,6 +60,11 @@ export PLACE_DENSITY = 0.55
 # tracks around the transcoder logic under the context macros (R004). A
 # lower aim swells the cells there before they are legalized.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
+# Global routing overflow followed wire length: a lower density and cell
+# padding spread the cells and overflowed more (R027, R033). Placement is
+# driven by wire length alone, which left 3 edges over where the timing
+# weights left 9 (R035, R036), and setup at SS rose from +46.9 to +66.6 ps.
+export GPL_TIMING_DRIVEN = 0
 # Spare cell clusters are placed and fixed before global placement, so
 # that the placer works round them.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TCX_FLOW)/spare_cells.tcl
