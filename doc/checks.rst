@@ -1,9 +1,9 @@
 Own checks
 ==========
 
-The sign-off command leaves six properties of ``tcx`` unmeasured: reset from
+The sign-off command leaves seven properties of ``tcx`` unmeasured: reset from
 an unknown state, scan shift, the share of gated flops, the threshold-voltage
-mix, the clock tree's figures and the idle power. The project measures them
+mix, the clock tree's figures, the idle power and the spare cells. The project measures them
 with its own scripts, run from ``make``. Each check prints one line that
 starts with its name and PASS or FAIL and gives the figure, and it exits
 non-zero on failure. A check that cannot run, because a file is missing, an
@@ -73,9 +73,21 @@ Checks
        lies on an M7 pin shape of its own net in the hand-off abstract.
      - abstract LEF of the hand-off views
      - no feed point off its pins
+   * - ``check-spares``
+     - Spares by cluster, kind and cell against the mix of the Design
+       specification (section Spare cells); every gate input and flop D on
+       a tie cell of its own cluster, tie nets feeding nothing else, gate
+       outputs unloaded, every spare FIXED in the DEF; each spare flop's
+       clock traced to its port through buffers and an even number of
+       inverters only, SE to ``scan_en``, SI driven from a chain and QN
+       loaded; and the largest Manhattan distance from every row site
+       (sites under macro halos and hard blockages left out; the bad cases
+       sample one site in 20) to the nearest spare of each kind.
+     - final DEF and netlist (``placed-spares`` in CI: the placed ones)
+     - 25 um reach
 
-``make checks`` runs all of them (``check-reset`` includes
-``check-reset-ports``). On the placed layout the power check takes
+``make checks`` runs all of them but the spare check, which the sign-off
+chain runs on its own (``check-reset`` includes ``check-reset-ports``). On the placed layout the power check takes
 about 9 minutes from scratch, most of it in the power analysis of the
 workload, the clock report about 75 seconds and the others a few seconds
 each. The limits are those of the Design
@@ -181,10 +193,17 @@ the check fails with the fault named. ``make checks-cases`` runs all of them.
      - a copy of the configuration with one VDD feed point moved 0.75 um
        east, onto the neighbouring VSS strap
      - the moved point on a VSS pin
-   * - ``eco1-edits-case``
-     - the ECO 1 netlist given to the edit search in place of the 1.0
-       netlist
-     - the netlist does not compute the 1.0 counter arithmetic
+   * - ``check-spares-cases``
+     - copies of the final DEF and netlist with the cluster whose loss
+       leaves the farthest site removed, one NAND2 input left open, an AND2
+       output loading a nearby buffer, one XOR2 spare PLACED instead of
+       FIXED, and one spare flop's SI put on ``scan_en``
+     - the reach of a kind over 25 um, the open pin, the loaded output, the
+       status, and the flop out of its chain, each named
+   * - ``eco-edits-case``
+     - the roll-over change of release 1.1 (``tests/cases/eco/``) given to
+       the edit search on the final netlist, which already rolls over
+     - the netlist does not match the change's starting function
    * - ``hold-forecast-case``
      - a copy of the hold endpoint table with the worst endpoint at -20 ps
      - a deficit beyond the delay of one hold buffer
@@ -219,11 +238,7 @@ which the output says), the reset check on the final netlist, the bench run
 on the final netlist, the stack check of the derived technology and the
 final GDS, and the feed-point check.
 
-After 1.0, the chain runs the sign-off of ECO 1 (``signoff/tcx_eco1.toml``,
-with ``--record``) and the same own checks on the ECO layout, with its
-netlist, its DEF, the patched RTL and bench, and the sign-off's extraction of
-that layout (``make eco1-signoff`` runs this part alone): the routed
-floorplan check, ``make checks`` (the reset check runs on the ECO netlist),
-the bench run on the ECO netlist, the stack check of the ECO's GDS, the
-feed-point check on the 1.1 abstract with its bad case, and the bad case of
-the edit search.
+The chain then runs the spare check and its bad cases on the final layout,
+and the bad case of the edit search. The ``[frozen]`` keeps of the sign-off
+run need ``build/start/tcx.def``, the floorplan of release 1.0, which ``make
+frozen-start`` builds from commit fe8e46f with that commit's own scripts.

@@ -372,3 +372,189 @@ that refusal removed, the calendar run failed.
 The review did not check the synchronizers at gate level, the timing of the
 S0 path at 160 entries, ring clock ratios other than 4:1, or resets shorter
 than the minimum.
+
+Revision 2.0 review
+-------------------
+
+The plan of revision 2.0 (a new base with spare cells, the counter roll-over
+in the RTL, no global-route overflow and 10 ps of hold in the base flow) was
+read for failures in the base flow, at mode changes, in a later metal-only fix
+and against the budgets. Each finding was checked against the flow scripts
+and the sign-off command's help, and the plan was changed as the fix column
+says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - RV2-1
+     - A spare flop with its clock pin tied stops the flow's placement gate on
+       unclocked pins. A fix that clocks it later from the nearest leaf most
+       often lands behind a clock gate with its neighbours' enable, may take
+       ``ring_clk`` as an unlisted crossing, and adds a clock sink that breaks
+       a ``[frozen]`` clock tree.
+     - serious
+     - The spare flops are clocked in the base from the clock port's net,
+       ahead of every gate (one on ``ring_clk`` in the control region's
+       clusters), D tied, stitched into the chains.
+     - placement gate of every run; scan flush of all eight chains on the
+       final netlist (``check-scan``); the spare check traces each spare
+       flop's clock to its port through buffers and inverters only
+   * - RV2-2
+     - Spare flops excluded from the scan and gating checks by name: a fix
+       that uses one leaves it outside every chain, and the checks still pass.
+     - serious
+     - No exclusion. The spares are ordinary scan flops.
+     - ``check-scan`` and ``check-gating`` count every flop of the final
+       netlist
+   * - RV2-3
+     - ``[[allow]]`` or ``except`` entries for ``spare_*`` match no finding,
+       since structure reports constant outputs only at ports and unused
+       spares give no equivalence or crossing finding, so the entry fails.
+     - serious
+     - The configuration lists nothing for the spares unless a run reports
+       them. A later fix excepts only what its own spares change.
+     - R037: structure, equiv, rtl and crossings pass with no spare
+       entry
+   * - RV2-4
+     - ``[frozen]`` against the 1.1 layout fails in a clean checkout, since
+       only 2.0 is built at the head and no layout file is committed.
+     - serious
+     - ``make frozen-start`` builds the floorplan and pins of the 1.0 commit
+       (which 1.1 kept) from that commit's own scripts.
+     - R037 from a clean checkout: frozen keeps ports, pins, pin order
+       and outline
+   * - RV2-5
+     - A base at 6 to 8 ps of hold leaves a metal-only fix nothing to spend.
+       It can add only the spare hold buffers and reroutes hundreds of nets
+       (ECO 1: 227 buffers for 224 endpoints under 10 ps, 476 nets
+       rerouted), so endpoints near its nets fall under 6 ps.
+     - serious
+     - The base flow repairs hold to 15 ps on estimated wires and to 14 ps on
+       the routed extraction, so that sign-off keeps 10 ps beyond the
+       uncertainty at FF and SS in both modes. A fix must end at 6 ps.
+     - goals on ``hold_slack_{func,shift}_{FF,SS}_ns`` of 0.010 ns in
+       ``signoff/tcx.toml``, R037
+
+The changes of the third review, which had not been reviewed, and the
+specification's section on spare cells were then reviewed. Each case below
+was worked through the RTL, the bench, the flow script and the spare check,
+with unit simulations of the crossing and the ring, bench runs on patched
+copies and bad layouts for the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - RV2-6
+     - The ring side's time to drop a request after a core reset, given as
+       about 19 ns with 3 ns to spare, does not follow from its own stages
+       (1 + 8 + 4 + 2 ns). A unit simulation of the crossing over 1,280
+       resets at every phase of ``ring_clk`` gave 15.0 ns at most, 8 ns
+       before the core is ready again.
+     - minor
+     - Design specification (Resets) and the integration notes give 15 ns
+       and 8 ns, valid for ``ring_clk`` periods up to 6.6 ns.
+     - the review's unit simulation, not in the repository; the bench cannot
+       see the margin
+   * - RV2-7
+     - The 72 ns after a ring reset is the time until the ring side can
+       raise a new request; the new word comes 4 ns later.
+     - none
+     - The text says so.
+     - reading of the RTL
+   * - RV2-8
+     - An access whose status byte passes up to one ``clk`` cycle and two
+       ``ring_clk`` cycles after TA returns OK and is lost (offset -10: a
+       write got OK and was not performed), where the Interface
+       specification promised NOT_READY.
+     - minor
+     - The Interface specification (Reset behaviour) gives that window.
+     - not yet a bench case: the ``core_reset`` sweep covers offsets -9 to
+       +6 only
+   * - RV2-9
+     - The offsets -9 to +6 of the ``core_reset`` case never reach the
+       refused path, a counter word 0 read or T0 - TA = 15.
+     - minor
+     - Sweep -16 to +30, add a counter word 0 read and force the shorter
+       synchronizer delay.
+     - open: the bench is unchanged
+   * - RV2-10
+     - A take without core ready (the margin of RV2-6 cut to 0 ns) passes
+       the whole bench.
+     - minor
+     - A unit run of the crossing with this bad input.
+     - open: no committed unit run
+   * - RV2-11
+     - The ring spare flops stood only in clusters of a fixed control box,
+       60 to 79 um from the ring logic that the placer put south-east of the
+       counters, and the check measured no reach for them.
+     - serious
+     - Every cluster carries a ring flop, and the check holds it to the same
+       reach as every kind.
+     - ``check-spares`` in R037
+   * - RV2-12
+     - The reach derivation took 2 um for the cluster and did not count the
+       sampling; one step it named was not in the script; the check sampled
+       one site in 20.
+     - minor
+     - 2.3 um for the cluster and 1.1 um for the samples, the step removed
+       from the text, and the check run at every site.
+     - ``check-spares``
+   * - RV2-13
+     - The check accepted a spare flop with SI on ``scan_en`` and a cluster
+       moved into a channel's mouth.
+     - minor
+     - SI must now come from a chain (bad case ``si_on_scan_en``). The
+       mouth rule is kept by the flow script only.
+     - ``check-spares-cases``; the mouth rule is not checked
+   * - RV2-14
+     - Cluster numbers run west to east first, not south to north.
+     - minor
+     - The specification says so.
+     - reading of the script
+   * - RV2-15
+     - The gating section counted 31 ungated flops; the spare flops are
+       ungated too, and their idle power was not measured.
+     - minor
+     - The section names them. Gating share and idle ratio are measured on
+       the final netlist with the spares.
+     - ``check-gating``, ``check-power`` in R037
+   * - RV2-16
+     - The spare flops have no reset and an inverted output, and the text
+       gave no way to build a resettable bit with an enable. The edit search
+       never offers a flop.
+     - minor
+     - The specification gives the recipe from one cluster's AOI22, NOR2 and
+       inverters.
+     - open for the edit search
+   * - RV2-17
+     - The specification's spare figures were those of an earlier layout.
+     - minor
+     - Figures from the recorded run.
+     - R037
+   * - RV2-18
+     - The specification cited a section of the own checks that did not
+       exist.
+     - minor
+     - The citation names the check.
+     - reading
+
+Cases that passed: offsets -16 to -11 (NOT_READY, then NOTHING on collect)
+and +7 to +15 (performed, with the right data); core ready early by one or
+two cycles and a ring side that drops its request only on the acknowledge,
+each caught by the bench; the word's stability at a ring reset; ties shared
+between clusters, caught by the check; every spare flop in a chain and clocked
+from its port. The review did not check gate-level runs, ring clock ratios
+other than 4:1 in the bench, spare timing, DRC or scan patterns with the
+spares, or the RVT share.

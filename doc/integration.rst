@@ -162,7 +162,7 @@ the plain ``func`` constraints of the same corner, so the limits of SS and FF
 differ by the clock arrival. The number of bits follows a bus name. ``make
 handoff`` prints the table and stops if a time misses its limit.
 
-.. list-table:: Port times of the Liberty views of run R017 in ps, each against its limit
+.. list-table:: Port times of the Liberty views of run R037 in ps, each against its limit
    :header-rows: 1
 
    * - ports
@@ -175,43 +175,43 @@ handoff`` prints the table and stops if a time misses its limit.
    * - ``ing_block`` (264)
      - ``clk``
      - SS
-     - -188 / 146
-     - 309 / 347
+     - -133 / 152
+     - 275 / 344
      -
      -
    * - ``ing_block`` (264)
      - ``clk``
      - FF
-     - -113 / 343
-     - 177 / 185
+     - -83 / 347
+     - 151 / 181
      -
      -
    * - ``ing_client`` (5)
      - ``clk``
      - SS
-     - -192 / 146
-     - 288 / 347
+     - -140 / 152
+     - 247 / 344
      -
      -
    * - ``ing_client`` (5)
      - ``clk``
      - FF
-     - -114 / 343
-     - 168 / 185
+     - -86 / 347
+     - 140 / 181
      -
      -
    * - ``ing_valid`` (4)
      - ``clk``
      - SS
-     - 23 / 146
-     - 290 / 347
+     - 19 / 152
+     - 278 / 344
      -
      -
    * - ``ing_valid`` (4)
      - ``clk``
      - FF
-     - -10 / 343
-     - 166 / 185
+     - -3 / 347
+     - 153 / 181
      -
      -
    * - ``egr_block`` (513)
@@ -219,111 +219,111 @@ handoff`` prints the table and stops if a time misses its limit.
      - SS
      -
      -
-     - 637 / 894
-     - 502 / 363
+     - 718 / 888
+     - 558 / 360
    * - ``egr_block`` (513)
      - ``clk``
      - FF
      -
      -
-     - 333 / 697
-     - 274 / 201
+     - 375 / 693
+     - 291 / 197
    * - ``egr_client`` (5)
      - ``clk``
      - SS
      -
      -
-     - 695 / 894
-     - 590 / 363
+     - 668 / 888
+     - 585 / 360
    * - ``egr_client`` (5)
      - ``clk``
      - FF
      -
      -
-     - 362 / 697
-     - 321 / 201
+     - 342 / 693
+     - 310 / 197
    * - ``egr_crc`` (16)
      - ``clk``
      - SS
      -
      -
-     - 668 / 894
-     - 537 / 363
+     - 658 / 888
+     - 584 / 360
    * - ``egr_crc`` (16)
      - ``clk``
      - FF
      -
      -
-     - 349 / 697
-     - 291 / 201
+     - 333 / 693
+     - 301 / 197
    * - ``egr_last``
      - ``clk``
      - SS
      -
      -
-     - 599 / 894
-     - 559 / 363
+     - 608 / 888
+     - 554 / 360
    * - ``egr_last``
      - ``clk``
      - FF
      -
      -
-     - 314 / 697
-     - 298 / 201
+     - 316 / 693
+     - 297 / 197
    * - ``egr_valid``
      - ``clk``
      - SS
      -
      -
-     - 618 / 894
-     - 573 / 363
+     - 666 / 888
+     - 616 / 360
    * - ``egr_valid``
      - ``clk``
      - FF
      -
      -
-     - 324 / 697
-     - 306 / 201
+     - 342 / 693
+     - 322 / 197
    * - ``egr_credit``
      - ``clk``
      - SS
-     - -117 / 96
-     - 333 / 347
+     - -48 / 102
+     - 257 / 344
      -
      -
    * - ``egr_credit``
      - ``clk``
      - FF
-     - -75 / 293
-     - 183 / 185
+     - -32 / 297
+     - 138 / 181
      -
      -
    * - ``ring_in_data`` (8)
      - ``ring_clk``
      - SS
-     - -43 / 1900
-     - 120 / 142
+     - -8 / 1838
+     - 104 / 196
      -
      -
    * - ``ring_in_data`` (8)
      - ``ring_clk``
      - FF
-     - -20 / 1987
-     - 61 / 70
+     - -18 / 1949
+     - 65 / 103
      -
      -
    * - ``ring_in_frame``
      - ``ring_clk``
      - SS
-     - -48 / 1900
-     - 109 / 142
+     - -4 / 1838
+     - 76 / 196
      -
      -
    * - ``ring_in_frame``
      - ``ring_clk``
      - FF
-     - -22 / 1987
-     - 56 / 70
+     - -14 / 1949
+     - 55 / 103
      -
      -
    * - ``ring_out_data`` (8)
@@ -331,29 +331,29 @@ handoff`` prints the table and stops if a time misses its limit.
      - SS
      -
      -
-     - 365 / 2260
-     - 326 / 158
+     - 430 / 2322
+     - 350 / 212
    * - ``ring_out_data`` (8)
      - ``ring_clk``
      - FF
      -
      -
-     - 181 / 2173
-     - 166 / 86
+     - 222 / 2211
+     - 193 / 119
    * - ``ring_out_frame``
      - ``ring_clk``
      - SS
      -
      -
-     - 375 / 2260
-     - 353 / 158
+     - 381 / 2322
+     - 351 / 212
    * - ``ring_out_frame``
      - ``ring_clk``
      - FF
      -
      -
-     - 186 / 2173
-     - 177 / 86
+     - 204 / 2211
+     - 194 / 119
 
 The views leave out the 5% derates of the sign-off. At SS their latest clock
 to output was found 5% below the timer's arrival under the same constraints,
@@ -468,38 +468,78 @@ handoff``, which runs after the flow in ``make``.
      - derives the seven-layer technology from the installed PDK
      - the stack check of the derived platform and of the GDS
      -
+   * - spare list
+     - ``tcx_spares.tsv``
+     - the spare check, from the final netlist and DEF
+     - the spare check of the sign-off chain on the same layout
+     -
 
 Timing that involves the register files rests on their typical-only models,
 derated by 10%, and is an estimate until the macros have models at the
 corners.
 
-Views of release 1.1
-~~~~~~~~~~~~~~~~~~~~
+Views of revision 2.0
+~~~~~~~~~~~~~~~~~~~~~
 
-``make eco1-handoff`` (run by ``make``) writes the same views from the
-layout of ECO 1 into ``build/eco1/handoff/``, with the same checks. Against
-the views of 1.0 (runs R017 and R022):
+Revision 2.0 is a new base, so every view is new. Against releases 1.0 and
+1.1 (runs R017 and R022):
 
-- Pins, pin order and outline are unchanged. The sign-off compares the ECO
-  layout's ports, pin shapes, pin order and outline with the 1.0 layout
-  (``[frozen]``), and the pin order files and the abstract ``tcx.lef`` are
-  identical to those of 1.0, byte for byte.
-- Every 1.0 cell keeps its place. The netlist adds 227 hold buffers (216
-  drive scan inputs, 10 flop data pins, and one a buffer and an inverter)
-  and one XOR gate, resizes four cells and leaves two OR4 gates without a
-  load.
-- In the Liberty views the hold time of ``ring_in_data`` falls from 120 to
-  108 ps at SS and from 61 to 55 ps at FF, and its setup time rises from
-  -43 to -32 ps and from -20 to -14 ps, since a hold buffer now sits on its
-  path. The earliest clock to output of ``egr_crc`` at FF is 1 ps earlier.
-  Every other port time is unchanged, and the limits that the table
-  compares against move by at most 1 ps with the clock arrival.
-- Hold inside the block keeps at least 7.6 ps beyond the 8 ps uncertainty
-  at FF and 12.1 ps at SS, in both modes, so flat timing of the chip keeps
-  the 4 to 6 ps that it can lose against the block alone.
-- RX_BLOCKS and TX_BLOCKS count modulo 2^32, and the error counters stop at
-  0xFFFFFFFF (Interface specification, section Counters). In 1.0 all six
-  stop.
+- The abstract ``tcx.lef`` and the three pin order files are identical to
+  those of 1.0 and 1.1, byte for byte (R037). The sign-off also holds ports,
+  pin shapes, pin order and outline to the 1.0 floorplan (``[frozen]``).
+- The port times of the Liberty views moved with the new placement and
+  clock tree, and all stay within their limits (the table above, R037). The
+  largest moves are the latest clock to output of ``egr_block`` at SS, from
+  637 to 718 ps (limit 888), and the hold time of ``ing_block`` at SS, from
+  309 to 275 ps.
+- The hand-off adds ``tcx_spares.tsv``.
+- Hold inside the block keeps at least 12.1 ps beyond the 8 ps uncertainty
+  at FF and 19.2 ps at SS, in both modes.
+
+Spare cells
+~~~~~~~~~~~
+
+The hand-off lists every spare cell in ``tcx_spares.tsv``: instance, cell,
+lower-left corner in um, orientation, and the net on each signal pin (the
+cluster's tie nets on the gate inputs and on D, ``scan_en`` and the chain's
+nets on SE, SI and QN, the clock leaf on CLK). The spares are described in
+the Design specification, section Spare cells.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A functional fix on revision 2.0 changes metal and vias only, so that the
+base masks stay. It follows these steps.
+
+1. The RTL, the reference model and the testbench take the change, and the
+   RTL is synthesized afresh. That netlist becomes ``files.synth`` of the
+   fix's sign-off configuration, so that ``equiv`` proves the patched layout
+   against it.
+2. The edits are found in the final netlist by query. ``make eco-edits
+   ECO_CHANGE=FILE.py`` simulates the fan-in of the changed registers with
+   the cells' Liberty functions, checks that it computes the function before
+   the change, and searches pin ties, rewires and, where a gate is needed,
+   the nearest free spare of that kind in the DEF. The change module gives
+   the compared registers, the free inputs and both functions, as in
+   ``tests/cases/eco/counters_rollover.py``.
+3. The edits are applied on a copy of the final database: the used spares'
+   inputs are cut from their tie nets and wired to the found nets, their
+   outputs to the loads, and only the touched nets are routed again. The
+   repository has no script for this step on 2.0 yet. The script of ECO 1
+   (``eco/eco1.tcl`` at commit 153d361) shows the same steps with a new
+   cell in place of a spare. A spare
+   flop is used by rewiring its D and QN. If it must hold its value, the
+   cluster's AOI22 forms the hold multiplexer, since the flop stays on its
+   ungated leaf.
+4. Hold is repaired with the cluster's HB1xp67 spares only, since a
+   metal-only change cannot add cells. The base keeps at least 10 ps of hold
+   beyond the uncertainty at FF and SS in both modes, and a fix may spend 4
+   ps of that. It must end at 6 ps or more, for flat timing in the chip.
+5. The fix is signed off with a ``[frozen]`` table whose start is the base's
+   final DEF and which keeps ``base_layers``, ``ports``, ``pins``,
+   ``pin_order``, ``outline`` and ``clock_tree``. Its ``except`` names only
+   the spares that the fix uses, since an entry that matches no finding
+   fails.
 
 Outline and keep-outs
 ---------------------
@@ -584,22 +624,22 @@ connection to the feed points adds to it, so the chip's budget must leave
 the block its 3%. The register files are counted at the requirements' 1.2 and
 1.8 mW each, 23.4 mW in all.
 
-.. list-table:: Power and static drop of run R017, full-load window of the workload, SS
+.. list-table:: Power and static drop of run R037, full-load window of the workload, SS
    :header-rows: 1
 
    * - figure
      - value
    * - static drop at full load, VDD
-     - 2.27% (14.3 mV), worst at the context macro row
+     - 2.58% (16.2 mV)
    * - static drop at full load, VSS
-     - 2.58% (16.2 mV), worst near the ingress buffer row in the west
+     - 2.98% (18.7 mV), worst in the ingest band beside ingress macro 0
    * - power at full load, sign-off
-     - 38.81 mW, of which 15.41 mW standard cells (2.72 mW clock) and
-       23.99 mW register files
+     - 39.61 mW, of which 15.66 mW standard cells (2.87 mW clock) and
+       23.95 mW register files
    * - standard-cell power at full load, own check
-     - 14.91 mW
+     - 15.75 mW
    * - standard-cell power at idle, own check
-     - 0.347 mW, 2.3% of full load
+     - 0.684 mW, 4.3% of full load
 
 Full load is the window of the ``workload`` run between its FIGURE lines
 ``load_start_ns`` and ``load_end_ns`` (11,249.5 to 15,089.5 ns, twelve double
@@ -609,10 +649,12 @@ rounds of a full calendar at four blocks a cycle), idle the window of the
 comes from zero-delay simulation of the final netlist, so glitches are left
 out. The own check reads the sign-off's extraction at SS and leaves the
 register files out, and the sign-off counts them at the requirements' figures.
-The idle ratio is 2.3% against the target of at most 15%, and 9,022 of 9,053
-flops (99.66%) are behind clock gates against at least 90%. The two
-measurements of the standard cells at full load differ by 3.2%: the sign-off
-gives 15.41 mW and the own check 14.91 mW.
+The idle ratio is 4.3% against the target of at most 15%, and 98.76% of the
+flops are behind clock gates against at least 90%. Both figures count the 82
+ungated spare flops. Idle power rose from 0.347 mW in 1.1 to 0.684 mW. The
+spare flops and their clock leaves are the main new load on the running
+clocks, but their share was not measured apart. The two measurements of the standard cells at full load differ by
+0.6%: the sign-off gives 15.66 mW and the own check 15.75 mW.
 
 Credits and latency
 -------------------
@@ -664,20 +706,21 @@ Known weaknesses
 ----------------
 
 These come from the design reviews (``doc/design_review.rst``) and from the
-sign-off of runs R017 (1.0) and R022 (1.1). The README gives the status of
+sign-off of runs R017 (1.0), R022 (1.1) and R037 (2.0). The README gives the status of
 each.
 
-- In 1.0, hold at FF closes with 1.6 ps beyond the 8 ps hold uncertainty, on
-  scan inputs inside the block, which flat timing of the chip can lose. 1.1
-  keeps 7.6 ps there, 1.6 ps above the 6 ps asked for.
+- Hold at FF keeps 12.1 ps beyond the 8 ps hold uncertainty in revision
+  2.0 (R037), of which flat timing of the chip may take 4 to 6 ps and a
+  metal-only fix up to 4 ps. In 1.0 it was 1.6 ps and in 1.1 7.6 ps.
 - The Liberty views leave out the sign-off's derates (Port timing).
 - The register files have typical-only timing models, derated by 10%, and
   abstracts without layout.
 - A ring reset relies on the 4:1 ratio of the clock periods for the request
   word to stay stable while the core may take it (DR2-5).
-- A minimum core reset leaves about 3 ns between the ring side dropping an
-  abandoned request and the core becoming ready again (DR3-1). The testbench
-  cannot show this margin, since it simulates without delays.
+- A minimum core reset leaves 8 ns between the ring side dropping an
+  abandoned request and the core becoming ready again, for ``ring_clk``
+  periods up to 6.6 ns (DR3-1, RV2-6). The testbench cannot show this
+  margin, since it simulates without delays.
 - After a core reset of the engine alone, CREDIT_COUNT may be loaded only
   once the mapper has drained (Credits and latency).
 - Capture cycles (``scan_mode`` 1, ``scan_en`` 0) are not constrained as a

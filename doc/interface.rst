@@ -612,7 +612,10 @@ from the first edge after TA on. Events of the words and blocks that crossed
 the ports in the 48 cycles before TA may be missing from the counters. The
 ring keeps running, and accesses that need the core get NOT_READY. An access
 in flight at TA is lost: a posted read then returns NOT_READY on collect, and
-a write may or may not have taken effect.
+a write may or may not have taken effect. The ring sees the reset through its
+synchronizer, so an access whose status byte passes up to one ``clk`` cycle
+plus two ``ring_clk`` cycles after TA may still return OK and is lost in the
+same way. From then on such accesses get NOT_READY, and nothing is executed.
 
 From T0 on the core samples ``ing_valid`` and ``egr_credit``. A word sampled at
 T0 is checked as usual and, since every client is disabled, counted in

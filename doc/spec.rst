@@ -832,7 +832,11 @@ Clocks, resets and modes
 
 The periods are those of the Interface specification (section Clocks, resets
 and modes). Timing holds at SS (0.63 V, 100 C) with 5% OCV on cells and nets
-and with extracted parasitics, and hold is also met at FF. The macros have typical Liberty only,
+and with extracted parasitics, and hold is also met at FF. From revision 2.0
+the base keeps at least 10 ps of hold slack beyond the uncertainty at FF and
+SS in both modes. The chip times the block flat, where hold inside it has
+read 4 to 6 ps worse than alone, so it needs 6 ps, and a later metal-only
+fix may spend the other 4 ps. The macros have typical Liberty only,
 so their cell delays are derated by 10% instead of 5%. Figures that depend on
 the macro timing are estimates.
 
@@ -878,11 +882,13 @@ posted read becomes lost. Core ready falls at the first edge after TA and
 rises at the eighth edge after T0, so it stays low for T0 - TA + 7 cycles. A
 reset of the minimum 16 ``clk`` cycles can give T0 - TA = 15 when its fall is
 seen at the third edge and its rise at the second, so core ready is low for at
-least 22 ns. The ring side needs about 19 ns at most from the reset to a
-dropped request at the core side: up to two ``ring_clk`` samples to see core
-ready low through its synchronizer, the request register, and the request's
-own synchronizer into the core. It has therefore dropped its request, with
-about 3 ns to spare, before the core can take a request again.
+least 22 ns. The ring side needs at most 15 ns from TA to a dropped request
+at the core side: the first ``clk`` edge after TA (1 ns), two ``ring_clk``
+samples to see core ready low through its synchronizer (8 ns), the request
+register (4 ns) and the request's own synchronizer into the core (2 ns). It
+has therefore dropped its request 8 ns before the core can take a request
+again, and this holds for ``ring_clk`` periods up to 6.6 ns (3P + 3 ns at
+most 23 ns).
 
 On a ring reset the core side finishes the access it has taken. The request
 word cannot change under the core side while it may still take it. The word
@@ -896,7 +902,8 @@ the third edge after the request rose, 12 ns later. The core side takes a
 request within four ``clk`` cycles. A write in flight at RA is therefore
 performed with its own word or not at all. The reset of at least 4 ``ring_clk`` cycles, of which
 3 may lie between RA and R0, and the wait of 15 after R0 last at least 72 ns
-together. That covers the longest core access, a read of counter word 0 with
+together before the ring side can raise a new request. That covers the
+longest core access, a read of counter word 0 with
 26 ``clk`` cycles from its take to the acknowledge, and the return of the
 acknowledge, so the core side has dropped the acknowledge before the ring side
 holds a new word.
@@ -1109,7 +1116,9 @@ high. This keeps ``clk_root`` running until all stages are empty, the credit of
 a cancelled slot has been released and ``egr_valid`` has returned to 0. Only the
 ``tcx_sync`` stages (those of the reset synchronizers included), the root
 enable flop and the ring port registers load on every edge of ``clk`` or
-``ring_clk``, 31 flops in all.
+``ring_clk``, 31 flops in all. From revision 2.0 the 82 spare flops (section
+Spare cells) are clocked ungated as well. They hold their tied D, so they add
+clock power but no switching of their own.
 
 At least 90% of the flops must be behind clock gates. With the calendar empty
 and no traffic the root gate closes within a few cycles of the last activity,
@@ -1140,6 +1149,110 @@ tree.
 
 The stitching step reports the chain lengths. In R002 chains 0 to 6 hold 1,264
 or 1,265 flops each and chain 7 holds 190.
+
+Spare cells
+-----------
+
+From revision 2.0 the base layers carry spare cells, so that a later
+functional fix can be made by changing metal and vias only. Release 1.1 could
+not: its counter fix needed one new XOR2, since no free gate of that kind, an
+XNOR2 or an inverter stood near the counters.
+
+The spares stand in clusters of 19 cells. Each instance is named
+``spare_<cluster>_<kind><n>``, with clusters ``c00``, ``c01`` and so on in
+order of their centres from west to east, and from south to north where two
+centres share an x, and with n counting from 0 within the cluster and kind.
+
+.. list-table:: Cells of a cluster
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - use in a fix
+   * - ``inv``
+     - ``INVx1``
+     - 2
+     - polarity
+   * - ``buf``
+     - ``BUFx2``
+     - 1
+     - a long new net
+   * - ``hold``
+     - ``HB1xp67``
+     - 2
+     - hold repair of the rerouted nets
+   * - ``nand``, ``nor``
+     - ``NAND2xp5``, ``NOR2xp33``
+     - 2 each
+     - small functions
+   * - ``and``, ``or``, ``xor``, ``xnor``
+     - ``AND2x2``, ``OR2x2``, ``XOR2xp5``, ``XNOR2xp5``
+     - 1 each
+     - carries, compares, polarity
+   * - ``aoi``, ``oai``
+     - ``AOI22xp5``, ``OAI22xp5``
+     - 1 each
+     - a 2:1 select, a hold multiplexer for a spare flop, a merge of terms
+   * - ``flop``
+     - ``SDFHx1``
+     - 1
+     - a missing pipeline or state bit on ``clk``
+   * - ``ringflop``
+     - ``SDFHx1``
+     - 1
+     - a state bit on ``ring_clk``
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the cluster's own constants
+
+The plan put a ``ring_clk`` flop only into the clusters of the control
+region. The placer puts the ring logic where its ports and the register unit
+pull it, in R034 south-east of the counter row and 60 to 79 um from the
+nearest ring spare flop, so every cluster now carries one, and the ring flop
+is held to the same reach as every other kind. This costs 41 flops and about
+0.5 point of the gating share.
+
+All spares are RVT, the flavour of 93% of the logic cells of release 1.1. The
+gates' inputs are tied to the cluster's ``spare_<cluster>_low`` and
+``spare_<cluster>_high`` nets, alternately in pin order, so that each output
+is static. Their outputs are left unconnected. The spare gates, the tie cells
+and the two tie nets are marked dont_touch, so that the flow's buffering,
+resizing and hold repair neither use nor change them.
+
+The spare flops are clocked in the base from the clock port's own net, ahead
+of every clock gate, so that the clock tree balances them like any leaf and
+sign-off times them. D is tied low, SE is on ``scan_en``, and the flops are
+stitched into the chains like any other (``flop`` into chains 0 to 6,
+``ringflop`` into chain 7). No check excludes them, and their QN drives the
+next scan input. The tree builder may not change a dont_touch flop, so the
+flops are fixed in place but not dont_touch. The flops have no reset and an
+inverted output only. A fix that needs a state bit rewires D and QN: the
+cluster's AOI22 forms the hold multiplexer (enable and its complement from
+the two inverters), and a bit that must reset takes the synchronized reset
+of its domain through the NOR2. One cluster so gives one resettable bit with
+an enable.
+
+Clusters are placed as fixed instances before global placement, so that the
+placer works round them and fill comes after them. Every standard-cell site
+must lie within 25 um (Manhattan) of a spare of every kind, measured from the
+site's centre to the cell's centre. A cluster fills two rows about 4 um long,
+so its cells lie within 2.3 um of its centre, and sample sites 1 um apart on
+every fourth row lie within 1.1 um of every site. The centres must therefore
+reach every sample within 21.6 um. The flow takes the sample that the fewest
+free places on a 4 um grid can reach, covers it with the free place that
+reaches the most samples not yet covered, repeats until all are covered and
+then drops any cluster that the others make redundant. No cluster stands in a
+macro channel, in the 12 um in front of a channel's mouth or on a tap cell,
+but clusters may stand in the soft band under the context row.
+
+The plan estimated 25 to 30 clusters of about 1% of the cells, for a reach
+measured to the cluster. Measured to every kind's own cell, with the central
+band 55.6 um tall, the side bands and the kept-free mouths, the placement
+needs 41 clusters, 779 cells or about 1.6% of the placed cells (R037). The
+own spare check reads the final netlist and DEF and measures the reach of
+every kind at every site (Own checks, ``check-spares``).
 
 Floorplan
 ---------
@@ -1196,7 +1309,7 @@ along the south and north core edges, so no west-to-east bus crosses a macro.
      - south row, x 22 to 90
      - five ``fakeregfile_128x64``
    * - counters
-     - south row, x 100 to 142
+     - south row, x 100 to 134
      - three ``fakeregfile_64x64``, beside the rotation logic
    * - context
      - north row, x 22 to 138
@@ -1245,17 +1358,29 @@ placement script stops if a channel falls under 8 um.
      - 2
      - (68 x 0.9866 - 5 x 8.36) / 2 = 12.64 um
    * - counters
-     - 100 to 142
-     - R0, then MY and R0 across a channel
+     - 100 to 134
+     - R0 and MY back to back, then MY after a channel
      - 1
-     - 42 x 0.9866 - 3 x 8.36 = 16.36 um
+     - 34 x 0.9866 - 3 x 8.36 = 8.46 um
 
 Context macro 0 faces west towards the ingest band, and macro 8, which holds
-the CRC state, is the easternmost, nearest the S5 logic. The last buffer macro
+the CRC state, is the easternmost, nearest the S5 logic. Counter macro 2
+faces east, towards the scheduler and register logic east of the row that
+reads it, and its channel holds the pins of macro 1 alone. Until release 1.1
+it faced west with the row reaching x 142, and 256 of its 297 wires crossed
+it on M6 (R028). The last buffer macro
 and the first counter macro face each other across the gap between their rows
 (10 um planned, 9.87 um on the core of R002), which is a channel as well.
 
-Channels are placement blockages over the macro height and halo. Rows in a
+Channels are placement blockages over the macro height and halo. A soft
+blockage 9 um deep under the whole context row lets global placement fill it
+to 35% only, and is removed after global placement, since the detailed
+placer would take it for a hard one. The merge logic otherwise packed in
+front of the channel mouths, where global routing overflowed (R017, R026).
+Global placement weighs wire length alone, without the placer's timing
+weights. The overflow of global routing followed wire length in every run of
+revision 2.0, and without the weights setup at SS also came out 20 ps better
+(R035, R036). Rows in a
 channel would be shorter than 14 um, and such rows beside a macro get no tap
 cells, while cells there would also block the pins' escape. The registers that
 drive and capture the macro pins are placed at the channel mouths, where the

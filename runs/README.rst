@@ -254,6 +254,78 @@ each run that decided something.
      - 0
      - as R022
      - as R022
+   * - R024
+     - working copy of 87a0064
+     - 2.0 RTL through the 1.1 flow, no spares
+     - +44.4 (flow)
+     - 0
+     - -1.0 (FF, flow, before its ECO stage)
+     - 6
+     - not run
+     - 2,000 hold buffers
+     - 49% routed
+   * - R025
+     - working copy
+     - spares (27 clusters), hold repaired to 15 and 13 ps, sign-off slack
+     - +71.7
+     - 0
+     - +11.2 (FF), +22.2 (SS)
+     - 27
+     - not run
+     - 3,772 hold buffers
+     - 50% routed
+   * - R026 to R033
+     - working copies
+     - overflow at its causes: band under the context row, density,
+       counter macro 2, router rounds, delay cells, routability, padding
+       (``r024-revision2.rst``)
+     - not run
+     - not run
+     - not run
+     - 9 to 106
+     - not run
+     - 2,600 to 5,800 hold cells
+     - 48 to 50% routed
+   * - R034
+     - working copy of bb3147d
+     - final layout, sign-off slack
+     - +50.8
+     - 0
+     - +11.5 (FF), +15.9 (SS)
+     - 9
+     - not run
+     - 42 spare clusters
+     - 50% routed
+   * - R035
+     - 0adc55d
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +46.9
+     - 0
+     - +12.5 (FF), +34.3 (SS)
+     - 9
+     - 0
+     - 49,388 placed, 779 spares
+     - 23,443 core, 49.4% routed
+   * - R036
+     - working copy of 0adc55d
+     - global placement by wire length alone; macro M6 grid tried
+     - +66.6
+     - 0
+     - +12.1 (FF), +19.2 (SS)
+     - 3
+     - not run
+     - as R035
+     - 23,443 core
+   * - R037
+     - dfc7dd0
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +66.6
+     - 0
+     - +12.1 (FF), +19.2 (SS)
+     - 3
+     - 0
+     - 48,478 placed, 779 spares, 2,769 hold cells
+     - 23,443 core, 49.3% routed
 
 Records
 -------
@@ -267,8 +339,9 @@ Records
 - `R007 to R010 the revised RTL through the flow <r007-review-fixes.rst>`_
 - `R011 to R017 closure on the frozen outline <r011-closure.rst>`_
 - `R019 to R023 ECO 1 and release 1.1 <r019-eco1.rst>`_
+- `R024 to R038 revision 2.0 <r024-revision2.rst>`_
 
-``runs/signoff.csv`` holds the main figures of 1.0 (``tcx``, written by R017
-and again, equal, by R022) and of ECO 1 (``tcx_eco1``, R022) as the sign-off
-command wrote them with ``--record``; later whole runs are held to them
-within 2%.
+``runs/signoff.csv`` holds the main figures of revision 2.0 (``tcx``) as
+the sign-off command wrote them with ``--record`` in R037; later whole runs
+are held to them within 2%. Releases 1.0 and 1.1 keep theirs at their own
+commits.

@@ -5,17 +5,17 @@ tcx,bench_idle_end_ns,5088
 tcx,bench_idle_start_ns,1088.4
 tcx,bench_load_end_ns,15089.5
 tcx,bench_load_start_ns,11249.5
-tcx,cell_area_um2,7082.76
+tcx,cell_area_um2,7263.93
 tcx,core_area_um2,23442.7
 tcx,core_aspect,1.5951
 tcx,die_area_um2,24820.5
 tcx,excepted_endpoints,316
 tcx,exceptions,17
-tcx,hold_slack_ns,0.001595
+tcx,hold_slack_ns,0.012125
 tcx,max_delays_ns,1
 tcx,period_ns,1
-tcx,power_mw,38.8063
-tcx,setup_slack_ns,0.050922
-tcx,synth_cells,40634
-tcx,timed_endpoints,39766
-tcx,wire_length_um,449432
+tcx,power_mw,39.6072
+tcx,setup_slack_ns,0.066594
+tcx,synth_cells,40530
+tcx,timed_endpoints,39930
+tcx,wire_length_um,487637
