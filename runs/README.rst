@@ -326,6 +326,17 @@ each run that decided something.
      - 0
      - 48,478 placed, 779 spares, 2,769 hold cells
      - 23,443 core, 49.3% routed
+   * - R038
+     - d4bb342 (release 2.0)
+     - release run of the sign-off command on R037's build, SIGNOFF PASS,
+       record 22 of 22, 20.5 min
+     - +66.6
+     - 0
+     - +12.1 (FF), +19.2 (SS)
+     - as R037
+     - 0
+     - as R037
+     - as R037
 
 Records
 -------

@@ -302,6 +302,17 @@ took about 3 minutes by their own logs, the spare placement 1.1 s of that
 (measured on the floorplan alone). Release 1.1's chain took 65.4 minutes for
 both of its releases.
 
+Release run
+-----------
+
+R038 ran ``signoff run signoff/tcx.toml --release`` on R037's build with the
+checkout at commit d4bb342 (release 2.0), in 20.5 minutes:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS tcx: 31 passed; not applicable: antenna, rebuilt, levels
+
 Sign-off of R037
 ----------------
 
