@@ -200,9 +200,9 @@ extraction, since the sign-off's extraction has given up to 3 ps less at FF
 on endpoints near the margin. That stage belongs to the base flow, as it did
 in 1.0; nothing is repaired after it.
 
-Forecast before R025, from the endpoint table of R024's final layout (FF,
-``func``, the flow's extraction, ``make hold-forecast HOLD_TARGET=15
-HOLD_FORECAST_ARGS=--stacked``): 1,238 endpoints under 15 ps, 1,246
+Forecast made while R025 ran and before its result, from the endpoint table of R024's final layout (FF,
+``func``, the flow's extraction, the scripts of ``make hold-forecast`` at a
+target of 15 ps with ``--stacked``): 1,238 endpoints under 15 ps, 1,246
 buffers in steps of one BUFx2 (10.9 ps), on top of R024's 2,000 hold
 buffers, so about 3,250. R025 inserted 3,772 (3,208 at the clock tree, 561
 after global routing, 3 at the end), 16% over. With the HB delay cells
