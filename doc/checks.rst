@@ -80,9 +80,17 @@ Checks
        outputs unloaded, every spare FIXED in the DEF; each spare flop's
        clock traced to its port through buffers and an even number of
        inverters only, SE to ``scan_en``, SI driven from a chain and QN
-       loaded; and the largest Manhattan distance from every row site
-       (sites under macro halos and hard blockages left out; the bad cases
-       sample one site in 20) to the nearest spare of each kind.
+       loaded; no spare in a macro channel or in the 12 um in front of its
+       mouth, 2 um wider on each side, with the channels found between
+       neighbouring macros of one core edge; and the largest Manhattan
+       distance from every row site (sites under macro halos and hard
+       blockages left out; the bad cases sample one site in 20) to the
+       nearest spare of each kind. With an ECO's edit list
+       (``SPARES_USED``, a TSV of instance, pin and net) the spares it
+       names are reported as used and must be connected exactly as listed,
+       while every other spare must still be unused. The reach without the
+       used spares is reported, and a figure over the limit is a note, not
+       a failure.
      - final DEF and netlist (``placed-spares`` in CI: the placed ones)
      - 25 um reach
 
@@ -197,9 +205,14 @@ the check fails with the fault named. ``make checks-cases`` runs all of them.
      - copies of the final DEF and netlist with the cluster whose loss
        leaves the farthest site removed, one NAND2 input left open, an AND2
        output loading a nearby buffer, one XOR2 spare PLACED instead of
-       FIXED, and one spare flop's SI put on ``scan_en``
+       FIXED, one spare flop's SI put on ``scan_en``, and the cluster
+       nearest a channel mouth moved into it. A NAND2 spare taken into the
+       logic comes with an edit list that leaves it out, and the unchanged
+       layout with one that names an unused XNOR2 spare.
      - the reach of a kind over 25 um, the open pin, the loaded output, the
-       status, and the flop out of its chain, each named
+       status, the flop out of its chain, the cluster in the mouth, the
+       unlisted used spare and the listed pin off its net, each named. The
+       NAND2 edit with the spare listed must pass.
    * - ``eco-edits-case``
      - the roll-over change of release 1.1 (``tests/cases/eco/``) given to
        the edit search on the final netlist, which already rolls over

@@ -6,7 +6,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist import NetlistError, read_netlist  # noqa: E402
+from netlist import NetlistError, layout_name, read_netlist  # noqa: E402
 
 # spare mix of every cluster
 MIX = [
@@ -41,6 +41,10 @@ CLOCK_GATE = re.compile(r"^ICG\w*$")
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP")
 
 HALO = 2.0
+MOUTH_DEPTH = 12.0
+MOUTH_SIDE = 2.0
+# a north macro can sit part of a track below the core edge
+EDGE_TOLERANCE = 0.5
 SHOWN = 20
 
 
@@ -243,6 +247,87 @@ def outline(component, master):
     return [component["x"], component["y"], component["x"] + width, component["y"] + height]
 
 
+# macro channels and their mouths
+# A channel is the gap between two neighbouring macros of one core edge,
+# over the lower macro's height and the halo. Its mouth is the 12 um in
+# front of it, widened by 2 um on each side, as is the channel.
+
+def core_box(design, sites):
+    boxes = []
+    for row in design["rows"]:
+        if row["site"] not in sites:
+            raise InputError(f"row {row['name']}: site {row['site']} is in no LEF given")
+        width, height = sites[row["site"]]
+        boxes.append((row["x"], row["y"], row["x"] + (row["nx"] - 1) * row["sx"] + width,
+                      row["y"] + (row["ny"] - 1) * row["sy"] + height))
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def find_channels(design, masters, sites):
+    core = core_box(design, sites)
+    edges = {"south": [], "north": []}
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if not master["class"].startswith("BLOCK") or component["x"] is None:
+            continue
+        box = outline(component, master)
+        if abs(box[1] - core[1]) <= EDGE_TOLERANCE:
+            edges["south"].append((box, name))
+        elif abs(box[3] - core[3]) <= EDGE_TOLERANCE:
+            edges["north"].append((box, name))
+        else:
+            print(f"check_spares: macro {name} stands off the south and north core edges, so it opens no channel")
+
+    channels = []
+    for edge, macros in edges.items():
+        macros.sort()
+        number = 0
+        for (west, west_name), (east, east_name) in zip(macros, macros[1:]):
+            if east[0] - west[2] <= 1e-6:
+                continue
+            number += 1
+            depth = min(west[3] - west[1], east[3] - east[1]) + HALO
+            lx, ux = west[2] - MOUTH_SIDE, east[0] + MOUTH_SIDE
+            if edge == "south":
+                channel = (lx, core[1], ux, core[1] + depth)
+                mouth = (lx, channel[3], ux, channel[3] + MOUTH_DEPTH)
+            else:
+                channel = (lx, core[3] - depth, ux, core[3])
+                mouth = (lx, channel[1] - MOUTH_DEPTH, ux, channel[1])
+            gap = (west[2], channel[1], east[0], channel[3])
+            blocked = any(abs(box[0] - gap[0]) < 0.01 and abs(box[2] - gap[2]) < 0.01
+                          and box[1] <= gap[1] + 0.01 and box[3] >= gap[3] - 0.01 for box in design["blockages"])
+            channels.append({"label": f"{edge} {number}", "west": west_name, "east": east_name,
+                             "channel": channel, "mouth": mouth, "blocked": blocked})
+    return channels
+
+
+def check_mouths(channels, clusters, masters, faults):
+    for channel in channels:
+        lx, ly, ux, uy = channel["mouth"]
+        blocked = "" if channel["blocked"] else ", no hard placement blockage over the channel"
+        print(f"check_spares: channel {channel['label']} between {channel['west']} and {channel['east']}, "
+              f"mouth x {lx:.3f} to {ux:.3f}, y {ly:.3f} to {uy:.3f}{blocked}")
+    for cluster, members in sorted(clusters.items()):
+        for channel in channels:
+            for part in ("channel", "mouth"):
+                inside = sorted(name for name, spare in members.items() if spare["component"]["x"] is not None
+                                and overlaps(outline(spare["component"], masters[spare["component"]["master"]]),
+                                             channel[part]))
+                if not inside:
+                    continue
+                lx, ly, ux, uy = channel[part]
+                where = "the mouth of channel" if part == "mouth" else "channel"
+                more = f" and {len(inside) - 1} more" if len(inside) > 1 else ""
+                faults.append(f"cluster {cluster} in {where} {channel['label']} (x {lx:.3f} to {ux:.3f}, "
+                              f"y {ly:.3f} to {uy:.3f}): {inside[0]}{more}")
+
+
 # netlist connectivity: every net bit with its pins, drivers and loads
 
 class Connectivity:
@@ -409,6 +494,71 @@ def find_spares(netlist, design, faults):
     return {name: spare for name, spare in spares.items() if "component" in spare}
 
 
+# the ECO's edit list: instance, pin and the net after the edit
+
+def read_edits(path):
+    edits = {}
+    header = False
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise InputError(f"cannot read the edit list {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.split("\t")
+        if not header:
+            if fields != ["instance", "pin", "net"]:
+                raise InputError(f"{path}:{number}: the header must be instance, pin, net")
+            header = True
+            continue
+        if len(fields) != 3 or not all(field.strip() for field in fields):
+            raise InputError(f"{path}:{number}: unparsed row '{line.strip()}'")
+        instance, pin, net = (field.strip() for field in fields)
+        if pin in edits.get(instance, {}):
+            raise InputError(f"{path}:{number}: {instance}/{pin} is listed twice")
+        edits.setdefault(instance, {})[pin] = net
+    if not header:
+        raise InputError(f"{path}: no header line instance, pin, net")
+    return edits
+
+
+def same_net(connectivity, net, listed):
+    # a listed name is in layout form, so an escaped netlist name matches it too
+    if listed is None or net in (None, "constant"):
+        return False
+    return net in (connectivity.find(listed), connectivity.find("\\" + listed))
+
+
+def net_label(net):
+    return "-" if net is None else "constant" if net == "constant" else layout_name(net)
+
+
+def check_used(connectivity, spares, edits, faults):
+    used = {}
+    for name, pins in sorted(edits.items()):
+        if name not in spares:
+            if name.startswith("spare_"):
+                faults.append(f"{name}: in the edit list, not a placed spare of the layout")
+            continue
+        spare = spares[name]
+        instance = spare["instance"]
+        master = connectivity.masters[instance.cell]
+        for pin, net in sorted(pins.items()):
+            if pin not in master["pins"]:
+                faults.append(f"{name}/{pin}: no such pin of {instance.cell}, the edit list gives {net}")
+                continue
+            actual = connectivity.net_of(instance, pin)
+            if not same_net(connectivity, actual, net):
+                where = "open" if actual is None else f"on {net_label(actual)}"
+                faults.append(f"{name}/{pin}: {where}, not on {net} as the edit list gives")
+        used[name] = spare
+        connections = " ".join(f"{pin}={net_label(connectivity.net_of(instance, pin))}"
+                               for pin, entry in sorted(master["pins"].items()) if entry["use"] == "SIGNAL")
+        print(f"check_spares: used {name} {instance.cell} in cluster {spare['cluster']}: {connections}")
+    return used
+
+
 def check_mix(clusters, faults):
     for cluster, members in sorted(clusters.items()):
         by_kind = defaultdict(list)
@@ -431,7 +581,9 @@ def check_mix(clusters, faults):
         faults.append(f"clusters c00 to c{numbers[-1]:02d} without {', '.join(f'c{n:02d}' for n in missing)}")
 
 
-def check_ties(connectivity, clusters, faults):
+def check_ties(connectivity, clusters, faults, edits=None):
+    # edits maps an instance to its listed pins and nets, None without --used
+    listed = edits or {}
     for cluster, members in sorted(clusters.items()):
         ties = {}
         for name, spare in members.items():
@@ -440,41 +592,49 @@ def check_ties(connectivity, clusters, faults):
                 if net not in (None, "constant"):
                     ties[net] = spare["instance"]
 
-        # every input of a gate and the D of a flop on a tie of its own cluster
+        # every input of a gate and the D of a flop on a tie of its own
+        # cluster, but for the pins that the edit list gives
         for name, spare in sorted(members.items()):
             kind, instance = spare["kind"], spare["instance"]
             if kind in TIES:
                 continue
             master = connectivity.masters[instance.cell]
+            edited = listed.get(name, {})
+            found, uses = [], []
             if kind in FLOPS:
                 inputs = ["D"]
             else:
                 inputs = [pin for pin, entry in master["pins"].items()
                           if entry["direction"] == "INPUT" and entry["use"] == "SIGNAL"]
             for pin in inputs:
+                if pin in edited:
+                    continue
                 net = connectivity.net_of(instance, pin)
                 if net is None:
-                    faults.append(f"{name}/{pin}: floating")
+                    found.append(f"{name}/{pin}: floating")
                     continue
                 if net == "constant" or net in connectivity.constant:
-                    faults.append(f"{name}/{pin}: tied to a constant, not to a tie cell of {cluster}")
+                    found.append(f"{name}/{pin}: tied to a constant, not to a tie cell of {cluster}")
                     continue
                 drivers = connectivity.drivers(net)
                 if not drivers:
-                    faults.append(f"{name}/{pin}: floating on undriven net {net}")
+                    found.append(f"{name}/{pin}: floating on undriven net {net}")
                 elif len(drivers) > 1 or net not in ties or drivers[0][0] is not ties[net]:
-                    faults.append(f"{name}/{pin}: driven by {describe(drivers)}, not by a tie cell of {cluster}")
-            if kind in FLOPS:
-                continue
+                    found.append(f"{name}/{pin}: driven by {describe(drivers)}, not by a tie cell of {cluster}")
+                    uses.append(pin)
             for pin, entry in master["pins"].items():
-                if entry["direction"] != "OUTPUT":
+                if kind in FLOPS or entry["direction"] != "OUTPUT" or pin in edited:
                     continue
                 net = connectivity.net_of(instance, pin)
                 if net is None or net == "constant":
                     continue
                 others = [item for item in connectivity.pins[net] if item[0] is not instance]
                 if others:
-                    faults.append(f"{name}/{pin}: loaded by {describe(others)}")
+                    found.append(f"{name}/{pin}: loaded by {describe(others)}")
+                    uses.append(pin)
+            if uses and edits is not None and name not in listed:
+                faults.append(f"{name}: used in the layout, not in the edit list ({', '.join(uses)})")
+            faults.extend(found)
 
         # the ties feed nothing but their own cluster's spare inputs
         allowed = set()
@@ -487,51 +647,58 @@ def check_ties(connectivity, clusters, faults):
                                if entry["direction"] == "INPUT")
         for net, tie in ties.items():
             strays = [entry for entry in connectivity.loads(net, but=tie)
-                      if entry[0] == "port" or (entry[0].name, entry[1]) not in allowed]
+                      if entry[0] == "port" or ((entry[0].name, entry[1]) not in allowed and not same_net(
+                          connectivity, net, listed.get(layout_name(entry[0].name), {}).get(entry[1])))]
             if strays:
                 faults.append(f"{tie.name}: tie net {net} also feeds {describe(strays)}")
 
 
-def check_flops(connectivity, spares, faults):
+def check_flops(connectivity, spares, faults, edits=None):
+    listed = edits or {}
     for name, spare in sorted(spares.items()):
         kind, instance = spare["kind"], spare["instance"]
         if kind not in FLOPS:
             continue
+        found = []
 
         enable = connectivity.net_of(instance, "SE")
         if enable in (None, "constant"):
-            faults.append(f"{name}/SE: {'floating' if enable is None else 'tied'}, not on {SCAN_ENABLE}")
+            found.append(("SE", f"{name}/SE: {'floating' if enable is None else 'tied'}, not on {SCAN_ENABLE}"))
         else:
             # the resizer buffers scan_en with inverter pairs as well as buffers
             fault, inversions = connectivity.trace(enable, SCAN_ENABLE, ENABLE_REPEATER)
             if fault:
-                faults.append(f"{name}/SE: reaches {fault}, not port {SCAN_ENABLE} through buffers")
+                found.append(("SE", f"{name}/SE: reaches {fault}, not port {SCAN_ENABLE} through buffers"))
             elif inversions % 2:
-                faults.append(f"{name}/SE: {SCAN_ENABLE} through an odd number of inverters ({inversions})")
+                found.append(("SE", f"{name}/SE: {SCAN_ENABLE} through an odd number of inverters ({inversions})"))
 
         scan_in = connectivity.net_of(instance, "SI")
         if scan_in is None or (scan_in != "constant" and not connectivity.drivers(scan_in, but=instance)):
-            faults.append(f"{name}/SI: floating")
+            found.append(("SI", f"{name}/SI: floating"))
         elif scan_in == "constant" or scan_in in connectivity.constant:
-            faults.append(f"{name}/SI: tied to a constant, not in a scan chain")
+            found.append(("SI", f"{name}/SI: tied to a constant, not in a scan chain"))
         elif connectivity.trace(scan_in, SCAN_ENABLE, ENABLE_REPEATER)[0] is None:
-            faults.append(f"{name}/SI: on {SCAN_ENABLE}, not in a scan chain")
+            found.append(("SI", f"{name}/SI: on {SCAN_ENABLE}, not in a scan chain"))
 
         clock = connectivity.net_of(instance, "CLK")
         port = FLOPS[kind]
         if clock in (None, "constant"):
-            faults.append(f"{name}/CLK: {'floating' if clock is None else 'tied'}, not on {port}")
+            found.append(("CLK", f"{name}/CLK: {'floating' if clock is None else 'tied'}, not on {port}"))
         else:
             fault, inversions = connectivity.trace(clock, port, CLOCK_REPEATER)
             if fault:
-                faults.append(f"{name}/CLK: reaches {fault}, not port {port} through clock buffers")
+                found.append(("CLK", f"{name}/CLK: reaches {fault}, not port {port} through clock buffers"))
             elif inversions % 2:
-                faults.append(f"{name}/CLK: {port} through an odd number of inverters ({inversions}), "
-                              f"so the flop takes the falling edge")
+                found.append(("CLK", f"{name}/CLK: {port} through an odd number of inverters ({inversions}), "
+                                     f"so the flop takes the falling edge"))
 
         output = connectivity.net_of(instance, "QN")
         if output in (None, "constant") or not connectivity.loads(output, but=instance):
-            faults.append(f"{name}/QN: drives nothing, so the flop is in no scan chain")
+            found.append(("QN", f"{name}/QN: drives nothing, so the flop is in no scan chain"))
+
+        # a pin that the edit list gives is checked against the list instead
+        edited = listed.get(name, {})
+        faults.extend(message for pin, message in found if pin not in edited)
 
 
 # reach: the farthest sampled site from the nearest spare of each kind
@@ -602,7 +769,7 @@ def sample_lines(design, masters, sites, step, halo):
     return lines, sampled, excluded, len(blocked)
 
 
-def check_reach(design, masters, sites, spares, limit, step, faults):
+def check_reach(design, masters, sites, spares, limit, step, faults, used=()):
     lines, sampled, excluded, boxes = sample_lines(design, masters, sites, step, HALO)
     if sampled == 0:
         raise InputError("no standard-cell site left to sample")
@@ -619,12 +786,7 @@ def check_reach(design, masters, sites, spares, limit, step, faults):
         box = outline(component, masters[component["master"]])
         centres[spare["kind"]].append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, name))
 
-    results = []
-    for kind, _, _ in MIX:
-        candidates = sorted(centres.get(kind, []))
-        if not candidates:
-            faults.append(f"reach of {kind}: no placed spare of the kind")
-            continue
+    def farthest(candidates):
         worst = (-1.0, None, None, None, None)
         over = 0
         for row_name, y, xs in lines:
@@ -632,7 +794,15 @@ def check_reach(design, masters, sites, spares, limit, step, faults):
             over += count
             if distance > worst[0]:
                 worst = (distance, x, y, row_name, owner)
-        distance, x, y, row_name, owner = worst
+        return worst, over
+
+    results = []
+    for kind, _, _ in MIX:
+        candidates = sorted(centres.get(kind, []))
+        if not candidates:
+            faults.append(f"reach of {kind}: no placed spare of the kind")
+            continue
+        (distance, x, y, row_name, owner), over = farthest(candidates)
         verdict = f"over {limit:g} um at {over} sampled sites" if over else f"within {limit:g} um"
         print(f"check_spares: reach of {kind:5s} {distance:6.2f} um at ({x:.3f}, {y:.3f}) in {row_name}, "
               f"nearest {owner}, {verdict}")
@@ -640,6 +810,21 @@ def check_reach(design, masters, sites, spares, limit, step, faults):
             faults.append(f"reach of {kind}: {distance:.2f} um at ({x:.3f}, {y:.3f}) in {row_name}, "
                           f"over {limit:g} um at {over} sampled sites")
         results.append(distance)
+
+        # The ECO takes its spares by design, so a reach over the limit
+        # without them is a note for the next fix, not a fault.
+        taken = sum(1 for candidate in candidates if candidate[2] in used)
+        if not taken:
+            continue
+        unused = [candidate for candidate in candidates if candidate[2] not in used]
+        if not unused:
+            print(f"check_spares: note: reach of {kind} without the {taken} used: no unused spare of the kind left")
+            continue
+        (distance, x, y, row_name, owner), over = farthest(unused)
+        label = "note: " if over else ""
+        verdict = f"over {limit:g} um at {over} sampled sites" if over else f"within {limit:g} um"
+        print(f"check_spares: {label}reach of {kind} without the {taken} used: {distance:.2f} um at "
+              f"({x:.3f}, {y:.3f}) in {row_name}, nearest {owner}, {verdict}")
     return max(results) if results else None
 
 
@@ -660,8 +845,8 @@ def write_report(path, clusters, masters):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def write_list(path, spares, connectivity):
-    lines = ["instance\tmaster\tx_um\ty_um\torient\tconnections"]
+def write_list(path, spares, connectivity, used=None):
+    lines = ["instance\tmaster\tx_um\ty_um\torient\tconnections" + ("" if used is None else "\tused")]
     for name, spare in sorted(spares.items()):
         instance, component = spare["instance"], spare["component"]
         pins = connectivity.masters[instance.cell]["pins"]
@@ -671,13 +856,15 @@ def write_list(path, spares, connectivity):
                 continue
             net = connectivity.net_of(instance, pin)
             connections.append(f"{pin}={net if net is not None else '-'}")
+        mark = "" if used is None else "\tyes" if name in used else "\tno"
         lines.append(f"{name}\t{instance.cell}\t{component['x']:.3f}\t{component['y']:.3f}\t"
-                     f"{component['orient']}\t{' '.join(connections)}")
+                     f"{component['orient']}\t{' '.join(connections)}{mark}")
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     Path(path).write_text("\n".join(lines) + "\n")
 
 
 def run(args):
+    edits = read_edits(args.used) if args.used else None
     masters, sites = read_lef(args.lef)
     design = read_def(args.def_file)
     try:
@@ -726,19 +913,32 @@ def run(args):
     if clusters and not rings:
         faults.append("no cluster holds a ring flop")
 
+    # used spares
+    used = {}
+    if edits is not None:
+        rows = sum(len(pins) for pins in edits.values())
+        print(f"check_spares: edit list {args.used}, {rows} rows on {len(edits)} instances")
+        used = check_used(connectivity, spares, edits, faults)
+        print(f"check_spares: {len(used)} spares used by the edit list")
+
     # structure and connections
     check_mix(clusters, faults)
-    check_ties(connectivity, clusters, faults)
-    check_flops(connectivity, spares, faults)
+    check_ties(connectivity, clusters, faults, edits)
+    check_flops(connectivity, spares, faults, edits)
+
+    # channels and mouths
+    channels = find_channels(design, masters, sites)
+    check_mouths(channels, clusters, masters, faults)
 
     # reach
-    worst = check_reach(design, masters, sites, spares, args.max_distance, args.site_step, faults) if spares else None
+    worst = (check_reach(design, masters, sites, spares, args.max_distance, args.site_step, faults, used)
+             if spares else None)
 
     if args.report:
         write_report(args.report, clusters, masters)
         print(f"check_spares: clusters written to {args.report}")
     if args.list:
-        write_list(args.list, spares, connectivity)
+        write_list(args.list, spares, connectivity, None if edits is None else used)
         print(f"check_spares: {len(spares)} spares listed in {args.list}")
 
     for fault in faults:
@@ -748,8 +948,10 @@ def run(args):
         more = f"; and {len(faults) - SHOWN} more listed above" if len(faults) > SHOWN else ""
         print(f"SPARES FAIL: {len(faults)} fault{'' if len(faults) == 1 else 's'}: {shown}{more}")
         return 1
+    taken = "" if edits is None else f", {len(used)} used as the edit list gives"
     print(f"SPARES PASS: {len(spares)} spares in {len(clusters)} clusters, {len(rings)} with a ring flop, "
-          f"every sampled site within {worst:.2f} um of a spare of every kind (at most {args.max_distance:g})")
+          f"none in the {len(channels)} macro channels or their mouths, every sampled site within {worst:.2f} um "
+          f"of a spare of every kind (at most {args.max_distance:g}){taken}")
     return 0
 
 
@@ -760,6 +962,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--report", help="TSV file for the cluster table")
     parser.add_argument("--list", help="TSV file listing each spare with its place and connections")
+    parser.add_argument("--used", help="the ECO's edit list, TSV of instance, pin and net")
     parser.add_argument("--max-distance", type=float, default=25.0, help="reach of every kind in um")
     parser.add_argument("--site-step", type=int, default=20, help="sample every this many sites of a row")
     args = parser.parse_args()

@@ -3,11 +3,12 @@ import argparse
 import os
 import re
 import sys
+from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "scripts"))
 import check_spares as spares_check  # noqa: E402
-from netlist import read_netlist, verilog_expression, verilog_name  # noqa: E402
+from netlist import layout_name, read_netlist, verilog_expression, verilog_name  # noqa: E402
 
 REACH_KIND = "xor"
 
@@ -74,8 +75,12 @@ def link(path, target):
     os.symlink(Path(target).resolve(), path)
 
 
-def write_case(folder, expected, def_text=None, netlist_text=None, def_file=None, netlist_file=None):
+def write_case(folder, expected, def_text=None, netlist_text=None, def_file=None, netlist_file=None, edits=None):
     folder.mkdir(parents=True, exist_ok=True)
+    (folder / "used.tsv").unlink(missing_ok=True)
+    if edits is not None:
+        rows = "".join(f"{instance}\t{pin}\t{net}\n" for instance, pin, net in edits)
+        (folder / "used.tsv").write_text("instance\tpin\tnet\n" + rows)
     if def_text is None:
         link(folder / "tcx.def", def_file)
     else:
@@ -88,6 +93,64 @@ def write_case(folder, expected, def_text=None, netlist_text=None, def_file=None
         (folder / "tcx.v").write_text(netlist_text)
     (folder / "expected").write_text(expected + "\n")
     print(f"spare cases: {folder.name}: expect '{expected}'")
+
+
+def nearby_repeaters(design, netlist, component):
+    # inverters and buffers off the clock tree, nearest first
+    instances = {instance.name: instance for instance in netlist.instances}
+    found = []
+    for name, placed in design["components"].items():
+        instance = instances.get(name)
+        if (instance is None or name.startswith(("spare_", "clk")) or placed["x"] is None
+                or not re.match(r"^(INV|BUF)\w*_ASAP7_75t_\w+$", instance.cell) or "A" not in instance.pins):
+            continue
+        found.append((abs(placed["x"] - component["x"]) + abs(placed["y"] - component["y"]), name))
+    if not found:
+        raise CaseError("no inverter or buffer near a spare")
+    return [instances[name] for _, name in sorted(found)]
+
+
+def move_into_mouth(design, masters, sites, spares, def_text):
+    # the cluster nearest to a mouth, moved by whole sites and row pairs so
+    # that its rows keep their orientation
+    channels = spares_check.find_channels(design, masters, sites)
+    if not channels:
+        raise CaseError("no macro channel in the layout")
+    row = design["rows"][0]
+    width, height = sites[row["site"]]
+    boxes = defaultdict(list)
+    for name, spare in spares.items():
+        boxes[spare["cluster"]].append(spares_check.outline(spare["component"], masters[spare["component"]["master"]]))
+    best = None
+    for cluster, members in sorted(boxes.items()):
+        x = (min(box[0] for box in members) + max(box[2] for box in members)) / 2
+        y = (min(box[1] for box in members) + max(box[3] for box in members)) / 2
+        for channel in channels:
+            mouth = channel["mouth"]
+            dx, dy = (mouth[0] + mouth[2]) / 2 - x, (mouth[1] + mouth[3]) / 2 - y
+            if best is None or abs(dx) + abs(dy) < best[0]:
+                best = (abs(dx) + abs(dy), cluster, channel, dx, dy)
+    _, cluster, channel, dx, dy = best
+    shift_x = round(dx / width) * round(width * design["dbu"])
+    shift_y = round(dy / (2 * height)) * round(2 * height * design["dbu"])
+    moved = [[box[0] + shift_x / design["dbu"], box[1] + shift_y / design["dbu"],
+              box[2] + shift_x / design["dbu"], box[3] + shift_y / design["dbu"]] for box in boxes[cluster]]
+    if not any(spares_check.overlaps(box, channel["mouth"]) for box in moved):
+        raise CaseError(f"cluster {cluster} moved by {shift_x} {shift_y} misses the mouth of channel "
+                        f"{channel['label']}")
+    names = {name for name, spare in spares.items() if spare["cluster"] == cluster}
+
+    def shift(statement):
+        if component_name(statement) not in names:
+            return statement
+        changed, count = re.subn(r"(\+\s*(?:PLACED|FIXED)\s*\(\s*)(-?\d+)\s+(-?\d+)",
+                                 lambda match: f"{match.group(1)}{int(match.group(2)) + shift_x} "
+                                               f"{int(match.group(3)) + shift_y}", statement)
+        if count != 1:
+            raise CaseError(f"{component_name(statement)}: no placement to move")
+        return changed
+
+    return cluster, channel, shift_x, shift_y, rewrite_def(def_text, shift)
 
 
 # the cluster whose loss leaves the farthest site
@@ -221,17 +284,7 @@ def main():
         if not output:
             wires = [f"{gate.name}_case_load"]
             output = [("name", wires[0])]
-        instances = {instance.name: instance for instance in netlist.instances}
-        loads = []
-        for name, placed in design["components"].items():
-            instance = instances.get(name)
-            if (instance is None or name.startswith(("spare_", "clk")) or placed["x"] is None
-                    or not re.match(r"^(INV|BUF)\w*_ASAP7_75t_\w+$", instance.cell) or "A" not in instance.pins):
-                continue
-            loads.append((abs(placed["x"] - component["x"]) + abs(placed["y"] - component["y"]), name))
-        if not loads:
-            raise CaseError("no inverter or buffer to load a spare output")
-        load = instances[min(loads)[1]]
+        load = nearby_repeaters(design, netlist, component)[0]
         replaced = {gate.name: instance_text(gate, {**gate.pins, "Y": output}),
                     load.name: instance_text(load, {**load.pins, "A": output})}
         write_case(out / "output_loaded", f"fault: {gate.name}/Y: loaded by {load.name}/A", def_file=args.def_file,
@@ -259,6 +312,39 @@ def main():
                    def_file=args.def_file,
                    netlist_text=rewrite_netlist(netlist, {flop.name: instance_text(flop, {**flop.pins,
                                                                                        "SI": flop.pins["SE"]})}))
+
+        # f: a cluster moved into a channel's mouth
+        cluster, channel, shift_x, shift_y, text = move_into_mouth(design, masters, sites, spares, def_text)
+        print(f"spare cases: cluster {cluster} moved by {shift_x} {shift_y} DEF units into the mouth of channel "
+              f"{channel['label']}")
+        write_case(out / "cluster_in_mouth", f"fault: cluster {cluster} in the mouth of channel {channel['label']}",
+                   def_text=text, netlist_file=args.netlist)
+
+        # g: a spare NAND2 taken into the logic, its input on a nearby
+        # repeater's output and its output driving another repeater
+        spare = spares[f"spare_{clusters[min(4, len(clusters) - 1)]}_nand0"]
+        gate = spare["instance"]
+        load, source = nearby_repeaters(design, netlist, spare["component"])[:2]
+        source_bits = netlist.bits(source.pins.get("Y", []))
+        if len(source_bits) != 1 or source_bits[0] is None:
+            raise CaseError(f"{source.name} has no output net")
+        source_net = layout_name(source_bits[0])
+        wires = [f"{gate.name}_case_out"]
+        output = [("name", wires[0])]
+        replaced = {gate.name: instance_text(gate, {**gate.pins, "A": source.pins["Y"], "Y": output}),
+                    load.name: instance_text(load, {**load.pins, "A": output})}
+        text = rewrite_netlist(netlist, replaced, wires)
+        load_row = (layout_name(load.name), "A", wires[0])
+        write_case(out / "spare_used_listed", "SPARES PASS", def_file=args.def_file, netlist_text=text,
+                   edits=[(gate.name, "A", source_net), (gate.name, "Y", wires[0]), load_row])
+        write_case(out / "spare_used_unlisted", f"fault: {gate.name}: used in the layout, not in the edit list",
+                   def_file=args.def_file, netlist_text=text, edits=[load_row])
+
+        # h: an unused spare in the edit list
+        gate = spares[f"spare_{clusters[min(5, len(clusters) - 1)]}_xnor0"]["instance"]
+        tie = spares_check.net_label(connectivity.net_of(gate, "A"))
+        write_case(out / "listed_unused", f"fault: {gate.name}/A: on {tie}, not on {source_net} as the edit list gives",
+                   def_file=args.def_file, netlist_file=args.netlist, edits=[(gate.name, "A", source_net)])
     except (CaseError, spares_check.InputError, OSError, KeyError, IndexError, ValueError) as error:
         print(f"spare cases: not written: {error}")
         return 1
