@@ -529,9 +529,9 @@ Registers are 32 bits wide. Unused bits read as 0 and are ignored on write.
      - bits 7 to 0, the credit count
    * - 0x0005
      - UNPROVISIONED_WORDS
-     - R
+     - RC
      - bits 15 to 0, words dropped for a disabled or unknown client,
-       saturating
+       saturating, cleared by a read
    * - 0x0100 + c
      - CLIENT_CONFIG (c = 0 to 19)
      - RW
@@ -544,6 +544,10 @@ Registers are 32 bits wide. Unused bits read as 0 and are ignored on write.
      - COUNTER (c = 0 to 19, w = 0 to 5)
      - R
      - counter w of client c
+
+An RC register is read-only, and a read returns its value and clears it.
+UNPROVISIONED_WORDS is RC from release 2.1. In release 2.0 and earlier it is R,
+and only a core reset clears it.
 
 Every write of CLIENT_CONFIG restarts the client: its queue is emptied, its
 held blocks and group position are discarded, and its counters are cleared.
@@ -598,6 +602,19 @@ words 1 to 5 of a client other than the last snapshot's, or before any
 snapshot, gets ADDRESS_ERROR. An event is in the counters at the latest 48
 cycles after the word or block that caused it crossed the port.
 
+UNPROVISIONED_WORDS is a single 16-bit count for the whole engine, which stops
+at 0xFFFF. A read returns the count and clears it at the ``clk`` edge at which
+the core captures the read data. A word counted at that same edge is counted
+after the clear, so the count becomes 1 and no word is lost. A read at 0xFFFF
+returns 0xFFFF, and counting restarts from 0. Reads of 0x0105, 0x1005 and
+0x2005 are on other pages and do not clear it. In release 2.0 and earlier a
+read leaves the count unchanged.
+
+Every read of 0x0005 clears the count. Software must therefore read
+UNPROVISIONED_WORDS from one place only and pass the value on to any other
+user, and a task that reads a range of engine registers must leave 0x0005 out
+of it.
+
 Reset behaviour
 ---------------
 
@@ -616,6 +633,8 @@ a write may or may not have taken effect. The ring sees the reset through its
 synchronizer, so an access whose status byte passes up to one ``clk`` cycle
 plus two ``ring_clk`` cycles after TA may still return OK and is lost in the
 same way. From then on such accesses get NOT_READY, and nothing is executed.
+A read of UNPROVISIONED_WORDS that clears it in the same cycle as the core
+reset leaves the count at 0, since the reset wins.
 
 From T0 on the core samples ``ing_valid`` and ``egr_credit``. A word sampled at
 T0 is checked as usual and, since every client is disabled, counted in
@@ -634,6 +653,10 @@ is received. A write in flight at RA either takes effect with the address and
 data of its frame or does not take effect at all, and a posted read's data is
 lost. The first access after a ring reset waits for the
 core to finish the access in flight, so it may get BUSY.
+
+A ring reset does not clear UNPROVISIONED_WORDS. A read of it that was started
+before RA (its status byte passed with OK) still reaches the core and clears
+the count, although the ring reset takes its data and a collect gets NOTHING.
 
 Colliding requests
 ------------------
@@ -667,3 +690,21 @@ Colliding requests
      - the second gets BUSY until the first completes
    * - ring access during a core reset
      - NOT_READY, nothing is executed
+   * - unprovisioned word in the cycle of a read of UNPROVISIONED_WORDS
+     - the clear comes first and the word is counted after it, so the count
+       becomes 1
+   * - read of UNPROVISIONED_WORDS at 0xFFFF
+     - the read returns 0xFFFF and the count restarts from 0, or from 1 with
+       a word in that cycle
+   * - read of UNPROVISIONED_WORDS and core reset in one cycle
+     - the reset wins: the count ends at 0, the word of that cycle is not
+       counted, and the read is lost (NOT_READY on collect)
+   * - read of UNPROVISIONED_WORDS replaced by a later read before its collect
+     - the count was cleared and the value read is lost to software. The
+       collect returns the later read
+   * - read of UNPROVISIONED_WORDS whose data a ring reset takes
+     - the count was cleared if the read was started before RA, and the value
+       read is lost to software. The collect gets NOTHING
+   * - read of UNPROVISIONED_WORDS whose data a core reset takes
+     - the read was in flight at TA and is lost (NOT_READY on collect). It may
+       have cleared the count, and the reset clears it in any case
