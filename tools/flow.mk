@@ -114,7 +114,7 @@ flow-export: flow-eco
 # hand-off views, one timing view a corner in sessions of their own
 # $(1) is the views' folder, $(2) the flow's make command for the layout's
 # variant, $(3) the exported layout, $(4) the check logs' folder, $(5) a work
-# folder and $(6) the variant's log folder
+# folder, $(6) the variant's log folder and $(7) options of the spare list
 HANDOFF := $(FLOW_ROOT)/build/handoff
 HANDOFF_STA = SLOW_LIB_FILES="$(LIBERTY)" FAST_LIB_FILES="$(subst _SS_,_FF_,$(LIBERTY))" \
 	sta -no_init -exit -threads $(FLOW_CORES)
@@ -146,7 +146,7 @@ define handoff_views
 	done
 	python3 $(FLOW_ROOT)/scripts/liberty_ports.py $(1)
 	python3 $(FLOW_ROOT)/scripts/check_spares.py --def $(3)/tcx.def --netlist $(3)/tcx.v --lef $(LAYOUT_LEFS) \
-		--list $(1)/tcx_spares.tsv > $(4)/handoff_spares.log 2>&1 || { tail -5 $(4)/handoff_spares.log; exit 1; }
+		--list $(1)/tcx_spares.tsv $(7) > $(4)/handoff_spares.log 2>&1 || { tail -5 $(4)/handoff_spares.log; exit 1; }
 	grep -E '^(check_spares: .* listed|SPARES)' $(4)/handoff_spares.log
 	ls -l $(1)
 endef
