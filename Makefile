@@ -8,6 +8,7 @@ SIGNOFF_CORES ?= 8
 include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
+include tools/eco.mk
 
 # the flow starts from the synthesized netlist on the derived platform
 $(FLOW_NETLIST): $(SYNTH_DIR)/tcx.v ;
@@ -21,7 +22,7 @@ PLACED_NETLIST := $(FLOW_WORK)/tcx_3_place.v
 	macro-views
 
 # the whole implementation, to the final layout and the hand-off views, then
-all: stack synth flow-place flow-def flow-export handoff
+all: stack synth flow-place flow-def flow-export handoff eco2
 
 # GDS, abstract LEF, slow and fast timing views, netlist, parasitics and
 # constraints of the final layout, in build/handoff
@@ -99,8 +100,9 @@ floorplan-cases: stack
 	python3 tests/cases/floorplan/run_cases.py --platform $(STACK_PLATFORM)
 
 ci:
-	scripts/ci.sh stack stack-cases bench synth flow-place flow-def flow-check flow-check-cases floorplan-cases \
-		check-reset-ports check-reset-ports-case placed-equivalence early placed-spares
+	scripts/ci.sh stack stack-cases bench eco2-bench check-ring-cdc check-ring-cdc-case synth flow-place flow-def \
+		flow-check flow-check-cases floorplan-cases check-reset-ports check-reset-ports-case placed-equivalence early \
+		placed-spares
 
 # the spare check and its bad cases on the placed layout
 placed-spares: $(PLACED_DEF) $(PLACED_NETLIST)
@@ -121,26 +123,31 @@ signoff: all frozen-start $(MACRO_VIEWS)
 SPARES_DIR ?= build/checks/spares
 SPARES_DEF ?= $(FINAL)/tcx.def
 SPARES_NETLIST ?= $(FINAL)/tcx.v
-SPARE_CASES := clean cluster_removed input_floating output_loaded spare_placed si_on_scan_en
+SPARES_ARGS ?=
+SPARE_CASES := clean cluster_removed input_floating output_loaded spare_placed si_on_scan_en \
+	cluster_in_mouth spare_used_listed spare_used_unlisted listed_unused
 
 .PHONY: check-spares check-spares-cases
 
 check-spares: $(SPARES_DEF) $(SPARES_NETLIST) scripts/check_spares.py scripts/netlist.py
 	mkdir -p $(SPARES_DIR)
 	python3 scripts/check_spares.py --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) --lef $(LAYOUT_LEFS) \
-		--site-step 1 --report $(SPARES_DIR)/clusters.tsv
+		--site-step 1 --report $(SPARES_DIR)/clusters.tsv $(SPARES_ARGS)
 
+# a case may carry an ECO's edit list (used.tsv), and a case whose expected
+# line is SPARES PASS must pass
 check-spares-cases: $(SPARES_DEF) $(SPARES_NETLIST) scripts/check_spares.py scripts/netlist.py \
 		tests/cases/spares/make_cases.py
 	rm -rf $(SPARES_DIR)/cases
 	python3 tests/cases/spares/make_cases.py --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) --lef $(LAYOUT_LEFS) \
 		--out $(SPARES_DIR)/cases
 	@failed=0; for case in $(SPARE_CASES); do \
-		dir=$(SPARES_DIR)/cases/$$case; \
+		dir=$(SPARES_DIR)/cases/$$case; used=; \
+		if [ -f $$dir/used.tsv ]; then used="--used $$dir/used.tsv"; fi; \
 		python3 scripts/check_spares.py --def $$dir/tcx.def --netlist $$dir/tcx.v --lef $(LAYOUT_LEFS) \
-			--report $$dir/clusters.tsv > $$dir/check.log 2>&1; status=$$?; \
+			--report $$dir/clusters.tsv $$used > $$dir/check.log 2>&1; status=$$?; \
 		grep -E '^SPARES (PASS|FAIL)' $$dir/check.log | cut -c1-160; \
-		if [ $$case = clean ]; then \
+		if grep -qx 'SPARES PASS' $$dir/expected; then \
 			if [ $$status -ne 0 ] || ! grep -q '^SPARES PASS' $$dir/check.log; then \
 				echo "case spares $$case: the check did not pass (exit $$status)"; failed=1; \
 			else echo "case spares $$case: passed as required"; fi; \
@@ -171,6 +178,50 @@ ECO_EDITS_CASE_NETLIST ?= $(FINAL)/tcx.v
 eco-edits-case: $(ECO_EDITS_CASE_NETLIST) scripts/eco_edits.py scripts/netlist.py tests/cases/eco/counters_rollover.py
 	$(call bad_case,eco_edits,$(PYTHON_EXE) scripts/eco_edits.py $(ECO_EDITS_CASE_NETLIST) --liberty $(LIBERTY) \
 		--change tests/cases/eco/counters_rollover.py --out $(CHECKS_DIR)/cases/eco_edits.tsv,ECO EDITS,does not match the change)
+
+# wiring of a metal-only ECO against the routed layout it starts from:
+# make check-wiring WIRING_ECO=FILE.def WIRING_EDITS=FILE.tsv
+WIRING_DIR ?= $(CHECKS_DIR)/wiring
+WIRING_START ?= $(FINAL)/tcx.def
+WIRING_ECO ?=
+WIRING_EDITS ?=
+WIRING_CASE_NET ?= clk
+WIRING_CASES := $(WIRING_DIR)/cases
+
+.PHONY: check-wiring check-wiring-cases check-wiring-clean check-wiring-case
+
+check-wiring: $(WIRING_START) $(WIRING_ECO) $(WIRING_EDITS) scripts/compare_wiring.py
+	@test -n "$(WIRING_EDITS)" -a -n "$(WIRING_ECO)" || { echo "check-wiring: name the edit list and the layout, WIRING_EDITS=FILE.tsv WIRING_ECO=FILE.def"; exit 1; }
+	mkdir -p $(WIRING_DIR)
+	$(PYTHON_EXE) scripts/compare_wiring.py --start $(WIRING_START) --eco $(WIRING_ECO) --edits $(WIRING_EDITS) \
+		--report $(WIRING_DIR)/nets.tsv
+
+check-wiring-cases: check-wiring-clean check-wiring-case
+
+# the start layout against itself, with three pins listed on their own nets
+check-wiring-clean: $(WIRING_START) scripts/compare_wiring.py tests/cases/wiring/unchanged_edits.tsv
+	mkdir -p $(WIRING_CASES)
+	$(PYTHON_EXE) scripts/compare_wiring.py --start $(WIRING_START) --eco $(WIRING_START) \
+		--edits tests/cases/wiring/unchanged_edits.tsv --report $(WIRING_CASES)/clean.tsv \
+		> $(WIRING_CASES)/clean.log 2>&1; status=$$?; \
+	grep -E '^WIRING (PASS|FAIL)' $(WIRING_CASES)/clean.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^WIRING PASS' $(WIRING_CASES)/clean.log; then \
+		echo "case wiring clean: the comparison did not pass (exit $$status)"; exit 1; fi
+	@echo "case wiring clean: passed as required"
+
+# one wire of a clock net moved a track across must fail, with that net named
+check-wiring-case: $(WIRING_START) scripts/compare_wiring.py tests/cases/wiring/move_clock_wire.py \
+		tests/cases/wiring/unchanged_edits.tsv
+	mkdir -p $(WIRING_CASES)
+	$(PYTHON_EXE) tests/cases/wiring/move_clock_wire.py $(WIRING_START) $(WIRING_CASES)/moved.def --net $(WIRING_CASE_NET)
+	$(PYTHON_EXE) scripts/compare_wiring.py --start $(WIRING_START) --eco $(WIRING_CASES)/moved.def \
+		--edits tests/cases/wiring/unchanged_edits.tsv --report $(WIRING_CASES)/moved.tsv \
+		> $(WIRING_CASES)/moved.log 2>&1; status=$$?; \
+	grep -E '^WIRING (PASS|FAIL)' $(WIRING_CASES)/moved.log; \
+	if [ $$status -eq 0 ] || ! grep -qE '^WIRING FAIL: .*first clock net $(WIRING_CASE_NET)(,|$$)' $(WIRING_CASES)/moved.log; then \
+		echo "case wiring: the comparison did not fail as required (exit $$status)"; exit 1; fi
+	rm -f $(WIRING_CASES)/moved.def
+	@echo "case wiring: failed as required (clock net $(WIRING_CASE_NET) differs)"
 
 # The [frozen] keeps compare ports, pins, pin order and outline with the
 # floorplan of release 1.0, which release 1.1 kept. No layout file is
@@ -264,4 +315,5 @@ grt-overflow: $(GRT_REPORTS)/congestion.rpt $(GRT_REPORTS)/congestion_post_recov
 		--text $(GRT_OVERFLOW_DIR)/stage_end.txt --svg $(GRT_OVERFLOW_DIR)/stage_end.svg
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/equivalence_placed build/floorplan_cases build/macro_views build/start
+	rm -rf build/synth build/flow build/signoff build/equivalence_placed build/floorplan_cases build/macro_views build/start \
+		build/eco2
