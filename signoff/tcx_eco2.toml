@@ -87,10 +87,11 @@ to_ns = "load_end_ns"
 sources.VDD = [["M7", 39.410, 22.775], ["M7", 118.910, 22.775], ["M7", 78.410, 62.775], ["M7", 159.410, 62.775], ["M7", 39.410, 102.775], ["M7", 118.910, 102.775]]
 sources.VSS = [["M7", 79.160, 22.775], ["M7", 158.660, 22.775], ["M7", 38.660, 62.775], ["M7", 118.160, 62.775], ["M7", 79.160, 102.775], ["M7", 158.660, 102.775]]
 
-# the bench must fail on the count of release 2.0, which no read clears
+# the bench must fail on the count of release 2.0, which no read clears; the
+# errors run ends with the clearing reads
 [[fault]]
 patch = "build/eco2/faults/eco/faults/clear_removed.patch"
-fails = "bench:run/test=unprovisioned_clear"
+fails = "bench:run/test=errors,regfile_preset=u_counters.g_ram,17000,5,fffffffefffffff8"
 
 # the bench must fail on the counters of release 1.0, whose block counts stop
 # at 0xFFFFFFFF instead of rolling over
