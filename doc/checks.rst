@@ -86,7 +86,7 @@ Checks
        distance from every row site (sites under macro halos and hard
        blockages left out; the bad cases sample one site in 20) to the
        nearest spare of each kind. With an ECO's edit list
-       (``SPARES_USED``, a TSV of instance, pin and net) the spares it
+       (``SPARES_ARGS="--used FILE"``, a TSV of instance, pin and net) the spares it
        names are reported as used and must be connected exactly as listed,
        while every other spare must still be unused. The reach without the
        used spares is reported, and a figure over the limit is a note, not
@@ -213,6 +213,18 @@ the check fails with the fault named. ``make checks-cases`` runs all of them.
        status, the flop out of its chain, the cluster in the mouth, the
        unlisted used spare and the listed pin off its net, each named. The
        NAND2 edit with the spare listed must pass.
+   * - ``check-ring-cdc-case``
+     - a copy of the ring crossing whose take leaves out core ready
+       (``tests/cases/unit/``)
+     - a take without core ready
+   * - ``check-wiring-cases``
+     - the base DEF against itself with three pins listed on their own nets,
+       which must pass, and a copy with one wire of ``clk`` moved one track
+     - the clock net named
+   * - ``eco2-clocks``
+     - a copy of the ECO's clock report with the ``clk`` insertion minimum
+       2 ps later
+     - the figure moved beyond the 1 ps tolerance
    * - ``eco-edits-case``
      - the roll-over change of release 1.1 (``tests/cases/eco/``) given to
        the edit search on the final netlist, which already rolls over
@@ -252,6 +264,62 @@ on the final netlist, the stack check of the derived technology and the
 final GDS, and the feed-point check.
 
 The chain then runs the spare check and its bad cases on the final layout,
-and the bad case of the edit search. The ``[frozen]`` keeps of the sign-off
+the bad case of the edit search, and the unit run of the ring crossing with
+its bad case, and goes on to ECO 2.
+
+ECO 2
+-----
+
+ECO 2 (release 2.1) is built on the 2.0 final layout and checked with these
+targets, which ``make signoff`` runs after those of 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - target
+     - measures
+     - input
+     - limit
+   * - ``eco2-forecast``
+     - Applies the edit list to the 2.0 final netlist (``scripts/apply_edits.py``,
+       which fails on an unknown instance, pin or net, and on a new net that
+       no listed output drives), proves the result equal to the patched RTL
+       synthesized afresh, and lists each used spare with its cluster and the
+       Manhattan distance to the cells it joins, the tie connections removed
+       and the nets whose pins change
+     - 2.0 final netlist and DEF, ``eco/unprovisioned_clear.tsv``
+     - equivalence proved before any layout run
+   * - ``eco2-wiring``
+     - ``check-wiring``: every net outside the edits, regular and special,
+       keeps the same routed shapes as in 2.0 (wires with their widths and
+       extensions, vias, patches, compared as sets), and the same pins; each
+       listed pin is on its listed net. Clock nets are named first. Then
+       ``check-wiring-cases``.
+     - 2.0 and 2.1 final DEFs, the edit list
+     - no net differing
+   * - ``eco2-masks``
+     - The GDS layers on which 2.1 differs from 2.0, with the number and
+       area of the differing shapes
+     - 2.0 and 2.1 GDS
+     - a report, no limit
+   * - ``eco2-clocks``
+     - ``check-clocks`` on both layouts with their flow extraction, and each
+       figure of 2.1 against 2.0's. The clock nets keep their wiring, but the
+       rerouted nets beside them change their coupling.
+     - 2.0 and 2.1 DEF and parasitics
+     - 1 ps on every figure
+   * - ``eco2-spares``
+     - ``check-spares`` with the edit list: the seven used spares wired as
+       listed, every other spare as in 2.0
+     - 2.1 final DEF and netlist
+     - as ``check-spares``
+
+The other own checks run on the 2.1 layout as on 2.0: the floorplan check of
+the routed layout, ``make checks`` with the sign-off's extraction of 2.1
+(reset on the RTL and netlist, reset ports, scan, gating, Vt, clocks, power),
+the bench run on the netlist with ``+test=unprovisioned_clear`` and the
+patched bench, the stack check of the 2.1 GDS, and the feed check on the 2.1
+abstract. The ``[frozen]`` keeps of the sign-off
 run need ``build/start/tcx.def``, the floorplan of release 1.0, which ``make
 frozen-start`` builds from commit fe8e46f with that commit's own scripts.

@@ -480,21 +480,27 @@ copies and bad layouts for the check.
        specification promised NOT_READY.
      - minor
      - The Interface specification (Reset behaviour) gives that window.
-     - not yet a bench case: the ``core_reset`` sweep covers offsets -9 to
-       +6 only
+     - ``core_reset``: accesses inside the window return OK or NOT_READY, a
+       read that got OK collects NOT_READY (18 of each kind in the window,
+       the edge at 8.87 ns after TA)
    * - RV2-9
      - The offsets -9 to +6 of the ``core_reset`` case never reach the
        refused path, a counter word 0 read or T0 - TA = 15.
      - minor
      - Sweep -16 to +30, add a counter word 0 read and force the shorter
        synchronizer delay.
-     - open: the bench is unchanged
+     - ``core_reset``: offsets -16 to +30 for a write, a read and a counter
+       word 0 read, with T0 - TA of 16 and 15; 11 refused accesses of each
+       kind
    * - RV2-10
      - A take without core ready (the margin of RV2-6 cut to 0 ns) passes
        the whole bench.
      - minor
      - A unit run of the crossing with this bad input.
-     - open: no committed unit run
+     - ``check-ring-cdc`` over 19,200 core resets at 64 ``ring_clk``
+       phases, and its bad case ``check-ring-cdc-case``. The bad input is
+       caught only through resets shorter than the 16-cycle minimum, since
+       the margin of RV2-6 hides it from resets of legal length
    * - RV2-11
      - The ring spare flops stood only in clusters of a fixed control box,
        60 to 79 um from the ring logic that the placer put south-east of the
@@ -516,8 +522,9 @@ copies and bad layouts for the check.
        moved into a channel's mouth.
      - minor
      - SI must now come from a chain (bad case ``si_on_scan_en``). The
-       mouth rule is kept by the flow script only.
-     - ``check-spares-cases``; the mouth rule is not checked
+       spare check derives the channels and their mouths from the macros in
+       the DEF and fails a cluster in one.
+     - ``check-spares-cases``, among them ``cluster_in_mouth``
    * - RV2-14
      - Cluster numbers run west to east first, not south to north.
      - minor
@@ -558,3 +565,63 @@ between clusters, caught by the check; every spare flop in a chain and clocked
 from its port. The review did not check gate-level runs, ring clock ratios
 other than 4:1 in the bench, spare timing, DRC or scan patterns with the
 spares, or the RVT share.
+
+ECO 2 review
+------------
+
+The plan of ECO 2 (UNPROVISIONED_WORDS cleared on read, metal-only on the 2.0
+base) was worked through ordinary reads, resets of both domains, saturation,
+lost and replaced reads, scan, and the budgets of a metal-only fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - RE2-1
+     - The project's edit search builds new gates only from the fan-in of
+       the compared pins, one two-input gate a point. The counter's next
+       state and enable hold the reset, the count and the word event, not
+       the read's address and start, so the search finds no single gate and
+       fails, and the forecast rested on it.
+     - serious
+     - The edits are written by hand as a list (``eco/unprovisioned_clear.tsv``:
+       instance, pin, net). Before any layout run the 2.0 final netlist with
+       the list applied is proved equal to the patched RTL, and the list is
+       the forecast.
+     - ``make eco2-forecast``: the equivalence check of the edited netlist
+       passes before the router's session starts
+   * - RE2-2
+     - On a routed database the router also moves neighbours and clock
+       trunks (ECO 1 touched 472 nets and 476 were rerouted), whatever the
+       wire type. ``[frozen]`` clock_tree compares cells, places and sinks,
+       not wires, so a moved trunk passes it while its latency shifts.
+     - serious
+     - Every other net is held as special wiring in a session of its own,
+       the changed nets are routed there and spliced into the 2.0 DEF, and
+       a comparison shows that every other net keeps the wiring of 2.0.
+     - ``make eco2-wiring``: 0 of 49,841 other nets differ, 569 clock nets
+       among them, and a moved clock wire fails; goal ``nets_rerouted`` at
+       most 16
+   * - RE2-3
+     - The plan changed the Interface specification only in the patched
+       copy, so the document of release 2.1 still gave a count that only a
+       core reset clears.
+     - serious
+     - The Interface specification changes in place, marked as from
+       release 2.1, and says that every read clears, so software reads the
+       register from one place only.
+     - reading of the committed specification; the reads of the directed
+       case follow it
+
+Checked and found sound: the clear lands on the edge at which the read's
+value is taken; a word in the clearing cycle counts 1 after it; a read at
+0xFFFF returns 0xFFFF and counting restarts; a core reset with a read start in
+the cycle after TA still ends at 0; reads of 0x0105, 0x1005 and 0x2005 do not
+clear; scan shift is unaffected; no new crossing. The review did not check
+the spare gates' slew on long wires, gate-level bench time, scan patterns with
+the used spares, or which spares lie within reach of the counter.

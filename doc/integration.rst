@@ -496,6 +496,27 @@ Revision 2.0 is a new base, so every view is new. Against releases 1.0 and
 - Hold inside the block keeps at least 12.1 ps beyond the 8 ps uncertainty
   at FF and 19.2 ps at SS, in both modes.
 
+Views of release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is ECO 2 on the 2.0 layout: UNPROVISIONED_WORDS is cleared by a
+read (Interface specification, Counters). ``make eco2-handoff`` writes its
+views to ``build/eco2/handoff/``. Against 2.0:
+
+- Pins, outline and base layers are unchanged. The abstract holds the same
+  852 pins with the same shapes and the same obstructions; its writer lists
+  VDD and VSS first, so the file is not identical byte for byte. The three
+  pin order files and the stack script are identical.
+- The port times of the Liberty views move by 1 ps at most, from the new
+  extraction. Every port stays within its budget.
+- The behaviour at the ports changes only in the value of UNPROVISIONED_WORDS
+  after a read of 0x0005. Software must read that register from one place
+  only.
+- The spare list marks the seven used spares of cluster ``c32`` (column
+  ``used``).
+- The masks that change are M2, M3, M4, M5, M6 and the vias V1 to V5
+  (``make eco2-masks``). The base layers, M1, V6 and M7 are those of 2.0.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -522,12 +543,14 @@ base masks stay. It follows these steps.
    the nearest free spare of that kind in the DEF. The change module gives
    the compared registers, the free inputs and both functions, as in
    ``tests/cases/eco/counters_rollover.py``.
-3. The edits are applied on a copy of the final database: the used spares'
-   inputs are cut from their tie nets and wired to the found nets, their
-   outputs to the loads, and only the touched nets are routed again. The
-   repository has no script for this step on 2.0 yet. The script of ECO 1
-   (``eco/eco1.tcl`` at commit 153d361) shows the same steps with a new
-   cell in place of a spare. A spare
+3. The edits are applied to the base's final DEF by ``eco/eco2.tcl``,
+   which takes the edit list as input: the listed pins leave their nets and
+   join the listed ones, every other net is held as special wiring of its
+   own shapes, and only the nets whose pins change are routed. Their wiring
+   is spliced into the base DEF (``scripts/splice_nets.py``) and
+   ``make eco2-wiring`` shows every other net unchanged. Where the edit
+   search cannot form a change, as for ECO 2, the list is written by hand
+   and proved by equivalence before the layout step. A spare
    flop is used by rewiring its D and QN. If it must hold its value, the
    cluster's AOI22 forms the hold multiplexer, since the flop stays on its
    ungated leaf.

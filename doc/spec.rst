@@ -655,7 +655,10 @@ and sets a pending clear. At the client's next turn the accumulated values are
 written in place of the sums. A core reset clears the accumulators, the pending
 clears, the snapshot requests and the snapshot's valid flag, and leaves the
 counter memory as it is. UNPROVISIONED_WORDS is a 16-bit saturating register on
-``clk_root``, cleared by the core reset.
+``clk_root`` behind its own clock gate, cleared by the core reset. From release
+2.1 a read of 0x0005 that the core takes in cycle a clears it at the end of
+cycle a, the edge at which the read data is taken, and a word counted in cycle
+a leaves it at 1 (ECO 2).
 
 Control ring
 ------------
@@ -1252,7 +1255,77 @@ measured to the cluster. Measured to every kind's own cell, with the central
 band 55.6 um tall, the side bands and the kept-free mouths, the placement
 needs 41 clusters, 779 cells or about 1.6% of the placed cells (R037). The
 own spare check reads the final netlist and DEF and measures the reach of
-every kind at every site (Own checks, ``check-spares``).
+every kind at every site (Own checks, ``check-spares``), and fails a cluster
+in a channel or its mouth.
+
+ECO 2: UNPROVISIONED_WORDS cleared on read
+------------------------------------------
+
+Release 2.1 is the first fix on the 2.0 base layers. A read of
+UNPROVISIONED_WORDS returns the count and clears it, so that software can
+follow a misconfigured client in service without a core reset (Interface
+specification, Counters). The fix uses seven spares of cluster ``c32``, which
+stands 8 um east of the counter's logic and the register unit's decode, and
+changes metal and vias only.
+
+The counter keeps its 16 flops, its clock gate and its gates. Synthesis
+folded the core reset into 22 pins of them: 2 take the reset (net5474) and
+20 its complement (net3015 and net3017). These pins move to the reset or the
+clear, and the gate's enable and the low bit get one term each.
+
+.. list-table:: Spares of ECO 2
+   :header-rows: 1
+
+   * - spare
+     - output
+     - inputs
+     - drives
+   * - ``spare_c32_nand1``
+     - clear, low active
+     - engine page and offset 0x05 (``u_regs._0471_``), read start
+       (``u_regs._0174_``)
+     - the three gates below
+   * - ``spare_c32_nand0``
+     - reset or clear
+     - reset complement (net3015), clear low
+     - the 2 reset pins, ``spare_c32_or0``
+   * - ``spare_c32_and0``
+     - complement of reset or clear
+     - reset complement, clear low
+     - the 20 complement pins
+   * - ``spare_c32_or0``
+     - clock gate enable
+     - 2.0's enable (word or reset), reset or clear
+     - the clock gate's ENA
+   * - ``spare_c32_nor0``
+     - clear without reset
+     - clear low, reset (net5474)
+     - ``spare_c32_aoi0``
+   * - ``spare_c32_aoi0``, ``spare_c32_inv0``
+     - next low bit
+     - 2.0's next low bit, clear without reset, 2.0's enable
+     - D of ``unprovisioned_words[0]``
+
+With the reset or the clear on its reset pins the counter loads 0. The low
+bit then takes 1 when the clear comes without a reset and 2.0's enable is
+high, which at that point means that a word is counted in the same cycle.
+The read data of 0x0005 is taken at the same edge from the flops, so a read
+returns the count before the clear. The decode is taken one stage ahead of
+the net that the read data multiplexer uses (``u_regs._0473_``), which arrives
+at 469 ps and left the counter's low bit 54 ps short of setup at SS in the
+first trial. The edit list ``eco/unprovisioned_clear.tsv`` gives every pin
+and net. With it applied the 2.0 final netlist is proved equal to the
+patched RTL before any layout run (``make eco2-forecast``).
+
+The layout step (``eco/eco2.tcl``) reads the 2.0 final DEF, rewires the
+listed pins, turns every other net into special wiring of exactly its own
+shapes, and routes the 16 nets whose pins change. The router would otherwise
+move neighbouring nets and clock trunks, whatever their wire type. The routed
+nets are spliced into the 2.0 DEF (``scripts/splice_nets.py``), from which the
+final report writes the netlist and parasitics and the GDS is merged. No cell
+is added, removed, moved or resized, and the fill stays. The wiring comparison
+(``make eco2-wiring``) shows every other net, the 569 clock nets among them,
+with the wiring of 2.0.
 
 Floorplan
 ---------

@@ -337,6 +337,36 @@ each run that decided something.
      - 0
      - as R037
      - as R037
+   * - R039
+     - working copy before f4002d2
+     - ECO 2, first edit list, the flow's final report
+     - -53.7
+     - -53.7
+     - +14.1 (FF, flow)
+     - 0 (14 nets routed)
+     - 0
+     - as R037, 6 spares used
+     - as R037
+   * - R040
+     - f4002d2
+     - ECO 2, final edit list; sign-off slack and frozen
+     - +59.9
+     - 0
+     - +12.1 (FF), +19.2 (SS)
+     - 0 (16 nets routed)
+     - 0
+     - as R037, 7 spares used
+     - as R037
+   * - R041
+     - working copy of c8e5ba6
+     - ECO 2, whole sign-off run; faults refused the fault patch once
+     - +59.9
+     - 0
+     - +12.1 (FF), +19.2 (SS)
+     - 0 (16 nets routed)
+     - 0
+     - as R040
+     - as R037
 
 Records
 -------
@@ -351,8 +381,9 @@ Records
 - `R011 to R017 closure on the frozen outline <r011-closure.rst>`_
 - `R019 to R023 ECO 1 and release 1.1 <r019-eco1.rst>`_
 - `R024 to R038 revision 2.0 <r024-revision2.rst>`_
+- `R039 to R043 ECO 2 and release 2.1 <r039-eco2.rst>`_
 
-``runs/signoff.csv`` holds the main figures of revision 2.0 (``tcx``) as
-the sign-off command wrote them with ``--record`` in R037; later whole runs
-are held to them within 2%. Releases 1.0 and 1.1 keep theirs at their own
+``runs/signoff.csv`` holds the main figures of revision 2.0 (``tcx``) and
+of ECO 2 (``tcx_eco2``) as the sign-off command wrote them with ``--record``
+in R037 and R041; later whole runs are held to them within 2%. Releases 1.0 and 1.1 keep theirs at their own
 commits.

@@ -1,3 +1,5 @@
+deliberate test bug: no read clears UNPROVISIONED_WORDS, as in release 2.0
+
 --- a/rtl/tcx_counters.sv
 +++ b/rtl/tcx_counters.sv
 @@ -301,7 +301,7 @@
