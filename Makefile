@@ -47,7 +47,7 @@ all: stack synth flow-place flow-def flow-export handoff eco2
 handoff: flow-handoff
 
 # the README's pictures, palette copies of the placed and the routed layout
-picture: flow-picture flow-route-picture
+picture: flow-picture flow-route-picture eco2-picture
 	convert build/flow/tcx_place.png -colors 8 doc/images/tcx_place.png
 	convert build/flow/tcx_route.png -colors 8 doc/images/tcx_route.png
 
@@ -336,7 +336,7 @@ grt-overflow: $(GRT_REPORTS)/congestion.rpt $(GRT_REPORTS)/congestion_post_recov
 
 # ECO 2: sources, forecast, layout and checks; the router's steps are in
 # tools/eco.mk
-.PHONY: eco2 eco2-sources eco2-synth eco2-forecast eco2-route eco2-layout eco2-masks eco2-wiring eco2-bench \
+.PHONY: eco2 eco2-sources eco2-synth eco2-forecast eco2-route eco2-layout eco2-picture eco2-masks eco2-wiring eco2-bench \
 	eco2-signoff-run eco2-checks eco2-floorplan-check eco2-reset eco2-netlist-run eco2-stack eco2-feeds eco2-spares \
 	eco2-clocks eco2-signoff
 
@@ -405,6 +405,15 @@ eco2-layout: $(ECO2_RESULTS)/6_final.gds
 	done
 
 eco2: eco2-forecast eco2-layout eco2-handoff
+
+# the region of ECO 2 in the 2.1 layout with the nets whose pins changed;
+# highlighting needs the viewer's window, drawn off screen
+eco2-picture: eco/eco2_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(STACK_PLATFORM) DEF_IN=$(ECO2_FINAL)/tcx.def ECO_EDITS=$(ECO2_EDITS) \
+		AREA="115 10 175 90" PNG_OUT=$(ECO2)/tcx_eco2_nets.png \
+		$(FLOW_VIEWER) -gui -no_init -threads 2 eco/eco2_picture.tcl > $(ECO2)/picture.log 2>&1
+	test -s $(ECO2)/tcx_eco2_nets.png
+	convert $(ECO2)/tcx_eco2_nets.png -resize 50% -colors 24 doc/images/tcx_eco2_nets.png
 
 # the masks on which 2.1 differs from 2.0
 eco2-masks: scripts/mask_diff.py
