@@ -516,6 +516,8 @@ views to ``build/eco2/handoff/``. Against 2.0:
   ``used``).
 - The masks that change are M2, M3, M4, M5, M6 and the vias V1 to V5
   (``make eco2-masks``). The base layers, M1, V6 and M7 are those of 2.0.
+  The nets rerouted by the fix lie between the ingest's event register and
+  the counter (``doc/images/tcx_eco2_nets.png``).
 
 Spare cells
 ~~~~~~~~~~~
@@ -729,12 +731,16 @@ Known weaknesses
 ----------------
 
 These come from the design reviews (``doc/design_review.rst``) and from the
-sign-off of runs R017 (1.0), R022 (1.1) and R037 (2.0). The README gives the status of
+sign-off of runs R017 (1.0), R022 (1.1), R037 (2.0) and R042 (2.1). The README gives the status of
 each.
 
 - Hold at FF keeps 12.1 ps beyond the 8 ps hold uncertainty in revision
-  2.0 (R037), of which flat timing of the chip may take 4 to 6 ps and a
-  metal-only fix up to 4 ps. In 1.0 it was 1.6 ps and in 1.1 7.6 ps.
+  2.0 (R037) and in release 2.1 (R042), of which flat timing of the chip may
+  take 4 to 6 ps and a later metal-only fix up to 4 ps. In 1.0 it was 1.6 ps
+  and in 1.1 7.6 ps.
+- In release 2.1 the clock figures of ``ring_clk`` are up to 0.5 ps later
+  than in 2.0, since the rerouted nets of ECO 2 change the coupled load of
+  some clock nets whose wiring is unchanged.
 - The Liberty views leave out the sign-off's derates (Port timing).
 - The register files have typical-only timing models, derated by 10%, and
   abstracts without layout.

@@ -367,6 +367,17 @@ each run that decided something.
      - 0
      - as R040
      - as R037
+   * - R042
+     - 2890110
+     - ``make signoff`` from a clean checkout: 2.0 and ECO 2, SIGNOFF PASS
+       for both, own chain 24 of 24, 89.0 min
+     - +59.9 (2.0: +66.6)
+     - 0
+     - +12.1 (FF), +19.2 (SS)
+     - 0 (16 nets routed; 2.0: 3)
+     - 0
+     - 48,478 placed, 7 spares used
+     - 23,443 core, 49.3% routed
 
 Records
 -------

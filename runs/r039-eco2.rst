@@ -96,10 +96,32 @@ check but one: the fault of the change, 2.0's counter, was refused because
 its patch did not say in its first lines that it is a deliberate test bug.
 The line was added, and a run of the faults alone then passed.
 
+R042: ``make signoff`` from a clean checkout
+--------------------------------------------
+
+``make signoff`` on a fresh clone of commit 2890110, with ``build/`` empty and
+8 threads, rebuilt 2.0 and ECO 2 in 89.0 minutes. The synthesized netlist,
+the final netlist and the final DEF of 2.0 are identical to R037's, byte for
+byte. Both sign-off runs ended in SIGNOFF PASS with 30 checks passed, 22.0
+and 21.7 minutes long, and their figures equal those recorded in R037 and
+R041. Every own check of the chain passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS tcx: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS tcx_eco2: 30 passed; not applicable: antenna, rebuilt, levels, record
+   WIRING PASS: 49841 nets compared, 569 clock nets compared, 16 nets changed (expected), 0 nets differing, 44 edits applied
+   SPARES PASS: 779 spares in 41 clusters, ... 7 used as the edit list gives
+   NETLIST RUN PASS: +test=unprovisioned_clear on build/eco2/final/tcx.v
+   CLOCK COMPARISON PASS: 5 lines, 3 with a figure moved, at most 0.5 ps (tolerance 1.0 ps)
+   MASK DIFF: 10 of 41 layers differ: M2, V1, V2, M3, V3, M4, V4, M5, V5, M6
+   signoff: 24 passed, 0 failed
+
 Before and after
 ----------------
 
-Sign-off slack in ps beyond the uncertainties, 2.0 (R037) and 2.1 (R041).
+Sign-off slack in ps beyond the uncertainties, 2.0 (R037) and 2.1 (R041 and
+R042 alike).
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +172,7 @@ spare hold buffer was used.
 
    * - figure
      - 2.0 (R037)
-     - 2.1 (R041)
+     - 2.1 (R042)
    * - static drop VDD
      - 2.58% (16.2 mV)
      - 2.58% (16.2 mV)
@@ -177,6 +199,17 @@ became 220.5 to 229.2 ps), because the rerouted reset nets run beside
 different wires now and the extraction gives 77 clock nets a slightly
 different coupled load. ``make eco2-masks`` finds the difference on M2 to M6
 and V1 to V5 only.
+
+.. image:: ../doc/images/tcx_eco2_nets.png
+   :width: 420
+   :alt: the 16 rerouted nets of ECO 2 between the ingest's event register,
+         cluster c32 and the counter, over the 2.1 layout
+
+The rerouted nets of ECO 2 (``make eco2-picture``, 115 to 175 um by 10 to 90
+um): 2.0's enable net runs north to south from the ingest's event register to
+cluster ``c32`` beside the counter, and the reset nets spread west over the
+counter and the scheduler. The macro in the south-west corner is counter
+macro 2.
 
 What failed or was not checked
 ------------------------------
