@@ -378,6 +378,17 @@ each run that decided something.
      - 0
      - 48,478 placed, 7 spares used
      - 23,443 core, 49.3% routed
+   * - R043
+     - 284e48d (release 2.1)
+     - release run of the sign-off command on ECO 2's configuration, on
+       R042's build, SIGNOFF PASS, record 22 of 22, 20.4 min
+     - +59.9
+     - 0
+     - +12.1 (FF), +19.2 (SS)
+     - as R042
+     - 0
+     - as R042
+     - as R042
 
 Records
 -------

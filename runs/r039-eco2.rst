@@ -117,6 +117,14 @@ R041. Every own check of the chain passed:
    MASK DIFF: 10 of 41 layers differ: M2, V1, V2, M3, V3, M4, V4, M5, V5, M6
    signoff: 24 passed, 0 failed
 
+R043: the release run
+---------------------
+
+``signoff run signoff/tcx_eco2.toml --release`` on R042's build, with the
+checkout at commit 284e48d (the documents added to 2890110), ended in
+SIGNOFF PASS with 31 checks passed, the record's 22 figures within 2% and
+nothing open, in 20.4 minutes.
+
 Before and after
 ----------------
 
