@@ -9,25 +9,6 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
 
-# ECO 2 on the 2.0 final layout: UNPROVISIONED_WORDS is cleared on read,
-# with spare cells and metal only. The 2.0 sources stay as they are; the
-# RTL, model and bench change is a patch applied to a copy under build/eco2.
-ECO2 := build/eco2
-ECO2_SOURCES := $(ECO2)/src
-ECO2_PATCH := eco/unprovisioned_clear.patch
-ECO2_EDITS := eco/unprovisioned_clear.tsv
-ECO2_COPIED := $(FILES) $(MACRO_MODELS) model/tcx_model_pkg.sv tb/tcx_tb.sv
-ECO2_FILES := $(addprefix $(ECO2_SOURCES)/,$(FILES))
-ECO2_MACRO_MODELS := $(addprefix $(ECO2_SOURCES)/,$(MACRO_MODELS))
-ECO2_CONFIG := signoff/tcx_eco2.toml
-ECO2_FORECAST := $(ECO2)/forecast
-ECO2_ROUTE := $(ECO2)/route
-ECO2_FINAL := $(ECO2)/final
-ECO2_LEFS := $(STACK_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_LEFS)
-ECO2_NETLIST_RUN ?= +test=unprovisioned_clear
-
-include tools/eco.mk
-
 # the flow starts from the synthesized netlist on the derived platform
 $(FLOW_NETLIST): $(SYNTH_DIR)/tcx.v ;
 $(FLOW_RESULTS)/1_2_yosys.v: $(STACK_DONE)
@@ -40,14 +21,14 @@ PLACED_NETLIST := $(FLOW_WORK)/tcx_3_place.v
 	macro-views
 
 # the whole implementation, to the final layout and the hand-off views, then
-all: stack synth flow-place flow-def flow-export handoff eco2
+all: stack synth flow-place flow-def flow-export handoff
 
 # GDS, abstract LEF, slow and fast timing views, netlist, parasitics and
 # constraints of the final layout, in build/handoff
 handoff: flow-handoff
 
 # the README's pictures, palette copies of the placed and the routed layout
-picture: flow-picture flow-route-picture eco2-picture
+picture: flow-picture flow-route-picture
 	convert build/flow/tcx_place.png -colors 8 doc/images/tcx_place.png
 	convert build/flow/tcx_route.png -colors 8 doc/images/tcx_route.png
 
@@ -118,7 +99,7 @@ floorplan-cases: stack
 	python3 tests/cases/floorplan/run_cases.py --platform $(STACK_PLATFORM)
 
 ci:
-	scripts/ci.sh stack stack-cases bench eco2-bench check-ring-cdc check-ring-cdc-case synth flow-place flow-def \
+	scripts/ci.sh stack stack-cases bench check-ring-cdc check-ring-cdc-case synth flow-place flow-def \
 		flow-check flow-check-cases floorplan-cases check-reset-ports check-reset-ports-case placed-equivalence early \
 		placed-spares
 
@@ -134,9 +115,7 @@ FINAL := build/flow/final
 signoff: all frozen-start $(MACRO_VIEWS)
 	CHECK_LABEL=signoff scripts/ci.sh signoff-run flow-check floorplan-check-routed signoff-checks \
 		signoff-reset-final check-netlist-run signoff-stack check-feeds check-feeds-case \
-		check-spares check-spares-cases eco-edits-case check-ring-cdc check-ring-cdc-case \
-		eco2-signoff-run eco2-wiring eco2-masks eco2-floorplan-check eco2-checks eco2-netlist-run eco2-stack \
-		eco2-feeds eco2-spares eco2-clocks
+		check-spares check-spares-cases eco-edits-case check-ring-cdc check-ring-cdc-case
 
 # spare cells of the final layout, and their bad cases; CI gives the
 # placed layout
@@ -334,157 +313,5 @@ grt-overflow: $(GRT_REPORTS)/congestion.rpt $(GRT_REPORTS)/congestion_post_recov
 	$(GRT_EDGES) --report $(GRT_REPORTS)/congestion_post_recover_power.rpt \
 		--text $(GRT_OVERFLOW_DIR)/stage_end.txt --svg $(GRT_OVERFLOW_DIR)/stage_end.svg
 
-# ECO 2: sources, forecast, layout and checks; the router's steps are in
-# tools/eco.mk
-.PHONY: eco2 eco2-sources eco2-synth eco2-forecast eco2-route eco2-layout eco2-picture eco2-masks eco2-wiring eco2-bench \
-	eco2-signoff-run eco2-checks eco2-floorplan-check eco2-reset eco2-netlist-run eco2-stack eco2-feeds eco2-spares \
-	eco2-clocks eco2-signoff
-
-# The 2.0 bench faults and the fault of the change itself (2.0's counter,
-# which no read clears) are planted in the patched copy, so their paths are
-# moved there.
-ECO2_FAULTS := eco/faults/clear_removed.patch tests/cases/bench/faults/counters_saturate.patch \
-	tests/cases/bench/model_crc_polynomial.patch tests/cases/bench/mutants/m07_credit_gate_reset.patch \
-	$(sort $(wildcard tests/cases/bench/review/*.patch))
-
-$(ECO2_SOURCES)/patched.md5: $(ECO2_COPIED) $(ECO2_PATCH) $(ECO2_FAULTS) FORCE
-	mkdir -p $(@D)
-	cat $(ECO2_COPIED) $(ECO2_PATCH) $(ECO2_FAULTS) | md5sum > $@.new
-	cmp -s $@.new $@ || { rm -rf $(ECO2_SOURCES)/rtl $(ECO2_SOURCES)/model $(ECO2_SOURCES)/tb $(ECO2)/faults \
-		&& cp --parents $(ECO2_COPIED) $(ECO2_SOURCES) \
-		&& patch -s -p1 -d $(ECO2_SOURCES) < $(ECO2_PATCH) \
-		&& for fault in $(ECO2_FAULTS); do mkdir -p $(ECO2)/faults/$$(dirname $$fault) \
-			&& sed -E 's#^(---|\+\+\+) ([ab])/(rtl|model|tb)/#\1 \2/$(ECO2_SOURCES)/\3/#' $$fault > $(ECO2)/faults/$$fault \
-			|| exit 1; done \
-		&& mv $@.new $@; }
-	rm -f $@.new
-
-eco2-sources: $(ECO2_SOURCES)/patched.md5
-
-# the patched RTL synthesized afresh, for the equivalence checks
-eco2-synth: eco2-sources
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO2)/synth FILES="$(ECO2_FILES)"
-
-# the bench on the patched sources, as CI runs it
-eco2-bench: eco2-sources $(MACRO_VIEWS)
-	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out $(ECO2)/signoff_bench -j $(SIGNOFF_CORES)
-
-# Forecast: the hand-written edits applied to the 2.0 final netlist must be
-# equal to the patched RTL before any layout run; the report lists the
-# spares, their distances, the ties they leave and the nets that change.
-$(ECO2_FORECAST)/edited.v: $(FLOW_FINAL)/tcx.v $(ECO2_EDITS) scripts/apply_edits.py scripts/netlist.py
-	mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/apply_edits.py $< --edits $(ECO2_EDITS) --lef $(LAYOUT_LEFS) --out $@.part \
-		> $(ECO2_FORECAST)/apply.log 2>&1; status=$$?; grep '^APPLY EDITS' $(ECO2_FORECAST)/apply.log; \
-	[ $$status -eq 0 ] || { rm -f $@.part; exit 1; }
-	mv $@.part $@
-
-$(ECO2_FORECAST)/equivalent: $(ECO2_FORECAST)/edited.v eco2-synth
-	rm -f $@
-	$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(ECO2)/synth FILES="$(ECO2_FILES)" \
-		NETLIST=$(ECO2_FORECAST)/edited.v EQUIVALENCE_DIR=$(ECO2_FORECAST)/equivalence
-	grep 'Verdict: EQUIVALENT' $(ECO2_FORECAST)/equivalence/run.log > $@
-
-eco2-forecast: $(ECO2_FORECAST)/equivalent scripts/eco_forecast.py
-	$(PYTHON_EXE) scripts/eco_forecast.py --edits $(ECO2_EDITS) --def $(FLOW_FINAL)/tcx.def --lef $(LAYOUT_LEFS) \
-		--report $(ECO2_FORECAST)/report.txt
-
-# the routed nets spliced into the 2.0 DEF
-$(ECO2_ROUTE)/tcx_spliced.def: $(ECO2_ROUTE)/tcx_routed.def scripts/splice_nets.py
-	$(PYTHON_EXE) scripts/splice_nets.py $(FLOW_FINAL)/tcx.def $< --edits $(ECO2_EDITS) --out $@.part
-	mv $@.part $@
-
-eco2-route: $(ECO2_ROUTE)/tcx_spliced.def
-
-# copied only when changed, so that a run reading them is not disturbed
-eco2-layout: $(ECO2_RESULTS)/6_final.gds
-	mkdir -p $(ECO2_FINAL)
-	for view in def gds v spef; do \
-		cmp -s $(ECO2_RESULTS)/6_final.$$view $(ECO2_FINAL)/tcx.$$view \
-			|| cp $(ECO2_RESULTS)/6_final.$$view $(ECO2_FINAL)/tcx.$$view || exit 1; \
-	done
-
-eco2: eco2-forecast eco2-layout eco2-handoff
-
-# the region of ECO 2 in the 2.1 layout with the nets whose pins changed;
-# highlighting needs the viewer's window, drawn off screen
-eco2-picture: eco/eco2_picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(STACK_PLATFORM) DEF_IN=$(ECO2_FINAL)/tcx.def ECO_EDITS=$(ECO2_EDITS) \
-		AREA="115 10 175 90" PNG_OUT=$(ECO2)/tcx_eco2_nets.png \
-		$(FLOW_VIEWER) -gui -no_init -threads 2 eco/eco2_picture.tcl > $(ECO2)/picture.log 2>&1
-	test -s $(ECO2)/tcx_eco2_nets.png
-	convert $(ECO2)/tcx_eco2_nets.png -resize 50% -colors 24 doc/images/tcx_eco2_nets.png
-
-# the masks on which 2.1 differs from 2.0
-eco2-masks: scripts/mask_diff.py
-	mkdir -p $(ECO2)/checks
-	$(PYTHON_EXE) scripts/mask_diff.py $(FLOW_FINAL)/tcx.gds $(ECO2_FINAL)/tcx.gds \
-		--lyp $(STACK_PLATFORM)/KLayout/asap7.lyp --report $(ECO2)/checks/masks.tsv
-
-# every net outside the edits keeps the wiring of 2.0, clock nets first
-ECO2_WIRING = WIRING_START=$(FLOW_FINAL)/tcx.def WIRING_ECO=$(ECO2_FINAL)/tcx.def WIRING_EDITS=$(ECO2_EDITS) \
-	WIRING_DIR=$(ECO2)/checks/wiring
-
-eco2-wiring:
-	$(MAKE) --no-print-directory check-wiring check-wiring-cases $(ECO2_WIRING)
-
-# sign-off of the ECO, then the own checks on its layout
-ECO2_SIGNOFF_SPEF := build/signoff/tcx_eco2/parasitics/SS.spef
-ECO2_CHECKS = CHECKS_DIR=$(ECO2)/checks CHECK_DEF=$(ECO2_FINAL)/tcx.def NETLIST=$(ECO2_FINAL)/tcx.v \
-	RESET_NETLIST=$(ECO2_FINAL)/tcx.v SCAN_CHAINS=build/flow/scan_chains.txt FILES="$(ECO2_FILES)" \
-	MACRO_MODELS="$(ECO2_MACRO_MODELS)" \
-	POWER_BENCH="$(ECO2_SOURCES)/model/tcx_model_pkg.sv $(ECO2_SOURCES)/tb/tcx_tb.sv tests/power/activity_window.sv"
-
-eco2-signoff-run: $(MACRO_VIEWS)
-	$(SIGNOFF) run $(ECO2_CONFIG) --record -j $(SIGNOFF_CORES)
-
-eco2-checks:
-	@if [ -s $(ECO2_SIGNOFF_SPEF) ]; then echo "checks: parasitics of the sign-off's extraction, $(ECO2_SIGNOFF_SPEF)"; \
-	else echo "checks: no sign-off extraction, parasitics of the flow's, $(ECO2_FINAL)/tcx.spef"; fi
-	$(MAKE) --no-print-directory checks $(ECO2_CHECKS) \
-		SPEF=$(if $(wildcard $(ECO2_SIGNOFF_SPEF)),$(ECO2_SIGNOFF_SPEF),$(ECO2_FINAL)/tcx.spef)
-
-eco2-floorplan-check:
-	$(PYTHON_EXE) scripts/check_floorplan.py --stage routed --def $(ECO2_FINAL)/tcx.def --platform $(STACK_PLATFORM) \
-		--config flow/config.mk
-
-eco2-reset:
-	$(MAKE) --no-print-directory check-reset-netlist $(ECO2_CHECKS)
-
-eco2-netlist-run:
-	$(MAKE) --no-print-directory check-netlist-run $(ECO2_CHECKS) SPEF=$(ECO2_FINAL)/tcx.spef \
-		NETLIST_RUN="$(ECO2_NETLIST_RUN)"
-
-eco2-stack:
-	$(MAKE) --no-print-directory stack-check STACK_GDS=$(ECO2_FINAL)/tcx.gds
-
-eco2-feeds:
-	$(MAKE) --no-print-directory check-feeds check-feeds-case CONFIG=$(ECO2_CONFIG) FEED_LEF=$(ECO2)/handoff/tcx.lef \
-		FEED_CASE_DIR=$(ECO2)/checks/feeds_case
-
-eco2-spares:
-	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(ECO2_FINAL)/tcx.def SPARES_NETLIST=$(ECO2_FINAL)/tcx.v \
-		SPARES_DIR=$(ECO2)/checks/spares SPARES_ARGS="--used $(ECO2_EDITS)"
-
-# The clock tree's skew and insertion must be those of 2.0. Its wiring is
-# 2.0's (eco2-wiring), but the rerouted nets beside it change its coupling,
-# so each figure may move by up to 1 ps; a move of 2 ps must fail.
-ECO2_CLOCK_REPORTS := $(ECO2)/checks/clocks_base/clocks/report.log $(ECO2)/checks/clocks_eco/clocks/report.log
-
-eco2-clocks: scripts/compare_clocks.py tests/cases/clocks/move_insertion.py
-	$(MAKE) --no-print-directory check-clocks CHECKS_DIR=$(ECO2)/checks/clocks_base CHECK_DEF=$(FLOW_FINAL)/tcx.def \
-		SPEF=$(FLOW_FINAL)/tcx.spef
-	$(MAKE) --no-print-directory check-clocks CHECKS_DIR=$(ECO2)/checks/clocks_eco CHECK_DEF=$(ECO2_FINAL)/tcx.def \
-		SPEF=$(ECO2_FINAL)/tcx.spef
-	$(PYTHON_EXE) scripts/compare_clocks.py $(ECO2_CLOCK_REPORTS) --tolerance 1.0
-	$(PYTHON_EXE) tests/cases/clocks/move_insertion.py $(word 2,$(ECO2_CLOCK_REPORTS)) $(ECO2)/checks/clocks_eco/moved.log
-	$(call bad_case,clocks_moved,$(PYTHON_EXE) scripts/compare_clocks.py $(word 1,$(ECO2_CLOCK_REPORTS)) \
-		$(ECO2)/checks/clocks_eco/moved.log --tolerance 1.0,CLOCK COMPARISON,moved by 2.0 ps)
-
-eco2-signoff: eco2 $(MACRO_VIEWS)
-	CHECK_LABEL=eco2-signoff scripts/ci.sh eco2-signoff-run eco2-wiring eco2-masks eco2-floorplan-check \
-		eco2-checks eco2-netlist-run eco2-stack eco2-feeds eco2-spares eco2-clocks
-
 clean:
-	rm -rf build/synth build/flow build/signoff build/equivalence_placed build/floorplan_cases build/macro_views build/start \
-		build/eco2
+	rm -rf build/synth build/flow build/signoff build/equivalence_placed build/floorplan_cases build/macro_views build/start

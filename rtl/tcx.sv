@@ -134,6 +134,7 @@ module tcx #(
   logic [4:0]              snapshot_client;
   logic [5:0][31:0]        snapshot_counters;
   logic [15:0]             unprovisioned_words;
+  logic                    unprovisioned_clear;
   logic                    counters_busy;
 
   // register access across the clocks
@@ -410,6 +411,7 @@ module tcx #(
     .snapshot_valid      (snapshot_valid),
     .snapshot_client     (snapshot_client),
     .snapshot_counters   (snapshot_counters),
+    .unprovisioned_clear (unprovisioned_clear),
     .unprovisioned_words (unprovisioned_words),
     .counters_busy       (counters_busy)
   );
@@ -457,6 +459,7 @@ module tcx #(
     .snapshot_valid       (snapshot_valid),
     .snapshot_client      (snapshot_client),
     .snapshot_counters    (snapshot_counters),
+    .unprovisioned_clear  (unprovisioned_clear),
     .unprovisioned_words  (unprovisioned_words)
   );
 

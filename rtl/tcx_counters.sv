@@ -16,6 +16,7 @@ module tcx_counters (
   input  logic [19:0]      restart_onehot,
 
   input  logic [19:0]      snapshot_request,
+  input  logic             unprovisioned_clear,
   output logic             snapshot_done,
   output logic             snapshot_valid,
   output logic [4:0]       snapshot_client,
@@ -73,6 +74,7 @@ module tcx_counters (
   logic [5:0][31:0]  counters_next;
   logic              snapshot_enable;
   logic              snapshot_clk;
+  logic              unprovisioned_word;
   logic              unprovisioned_enable;
   logic              unprovisioned_clk;
 
@@ -298,7 +300,8 @@ module tcx_counters (
   end
 
   // engine-wide counter
-  assign unprovisioned_enable = rst | (event_valid & event_unprovisioned);
+  assign unprovisioned_word = event_valid & event_unprovisioned;
+  assign unprovisioned_enable = rst | unprovisioned_clear | unprovisioned_word;
 
   tcx_clock_gate u_unprovisioned_gate (
     .clk       (clk_root),
@@ -310,6 +313,8 @@ module tcx_counters (
   always_ff @(posedge unprovisioned_clk) begin
     if (rst) begin
       unprovisioned_words <= 16'd0;
+    end else if (unprovisioned_clear) begin
+      unprovisioned_words <= 16'(unprovisioned_word);
     end else if (unprovisioned_words != 16'hffff) begin
       unprovisioned_words <= unprovisioned_words + 16'd1;
     end

@@ -48,6 +48,7 @@ module tcx_regs #(
   input  logic                    snapshot_valid,
   input  logic [4:0]              snapshot_client,
   input  logic [5:0][31:0]        snapshot_counters,
+  output logic                    unprovisioned_clear,
   input  logic [15:0]             unprovisioned_words
 );
 
@@ -124,6 +125,7 @@ module tcx_regs #(
 
   // strobes, read data and completion
   assign read_now = access_start & ~access_write;
+  assign unprovisioned_clear = read_now & engine_page & (access_address[7:0] == 8'h05);
   assign pulse_active = cal_switch_write | cal_length_write | cal_entry_write | credit_load_valid
                       | restart_valid | (|snapshot_request) | access_done;
   assign register_enable = rst | access_start | pulse_active | waiting;

@@ -89,6 +89,12 @@ sources.VSS = [["M7", 79.160, 22.775], ["M7", 158.660, 22.775], ["M7", 38.660, 6
 patch = "tests/cases/bench/faults/counters_saturate.patch"
 fails = "bench:run/test=errors,regfile_preset=u_counters.g_ram,17000,5,fffffffefffffff8"
 
+# the bench must fail on the count of release 2.0, which no read clears; the
+# errors run ends with the clearing reads
+[[fault]]
+patch = "tests/cases/bench/faults/counter_no_clear.patch"
+fails = "bench:run/test=errors,regfile_preset=u_counters.g_ram,17000,5,fffffffefffffff8"
+
 # the bench must fail on a model with the wrong CRC generator
 [[fault]]
 patch = "tests/cases/bench/model_crc_polynomial.patch"
