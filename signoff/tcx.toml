@@ -32,6 +32,28 @@ min = 0.010
 figure = "hold_slack_shift_SS_ns"
 min = 0.010
 
+# Revision 3.0 recovers power and area on 2.1's function. The standard
+# cells drew 15.66 mW at full load on the 2.1 layout (run R042, power_mw
+# 39.608 less macro_power_mw 23.948), and the goal is 90% of that.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 14.09
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.80
+
+[[goal]]
+figure = "cell_area_um2"
+max = 7050
+
+# A later metal-only fix through spares costs up to 55 ps in the units that
+# take functional fixes, so setup keeps 50 ps at SS.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.050
+
 [files]
 synth = "build/synth/tcx.v"
 def = "$layout.def"
