@@ -115,7 +115,59 @@ FINAL := build/flow/final
 signoff: all frozen-start $(MACRO_VIEWS)
 	CHECK_LABEL=signoff scripts/ci.sh signoff-run flow-check floorplan-check-routed signoff-checks \
 		signoff-reset-final check-netlist-run signoff-stack check-feeds check-feeds-case \
-		check-spares check-spares-cases eco-edits-case check-ring-cdc check-ring-cdc-case
+		check-spares check-spares-cases eco-edits-case check-ring-cdc check-ring-cdc-case \
+		check-feed-points check-feed-points-case check-overflow check-overflow-case
+
+# feed points and the M7 straps under them against release 2.1's
+FEED_POINTS_DEF ?= $(FINAL)/tcx.def
+FEED_POINTS_CONFIG ?= $(CONFIG)
+FEED_POINTS_REFERENCE := signoff/feed_points_2_1.tsv
+FEED_POINTS_CASE_DIR ?= $(CHECKS_DIR)/feed_points_case
+FEED_POINTS = python3 scripts/check_feed_points.py
+
+.PHONY: check-feed-points check-feed-points-case
+
+check-feed-points: $(FEED_POINTS_DEF) scripts/check_feed_points.py $(FEED_POINTS_REFERENCE)
+	$(FEED_POINTS) $(FEED_POINTS_CONFIG) $(FEED_POINTS_DEF) --reference $(FEED_POINTS_REFERENCE)
+
+# one VSS point moved by a bump pitch, then the strap under it moved by one M7 track
+check-feed-points-case: $(FEED_POINTS_DEF) scripts/check_feed_points.py tests/cases/feeds/move_point.py \
+		$(FEED_POINTS_REFERENCE)
+	mkdir -p $(FEED_POINTS_CASE_DIR)
+	python3 tests/cases/feeds/move_point.py $(FEED_POINTS_CONFIG) $(FEED_POINTS_CASE_DIR)/tcx.toml
+	$(call bad_case,feed_point_moved,$(FEED_POINTS) $(FEED_POINTS_CASE_DIR)/tcx.toml $(FEED_POINTS_DEF) \
+		--reference $(FEED_POINTS_REFERENCE),FEED POINTS,VSS point (78.660$(comma) 62.775) lies on no VSS strap)
+	python3 tests/cases/feeds/move_point.py $(FEED_POINTS_CONFIG) $(FEED_POINTS_CASE_DIR)/tcx.def \
+		--def $(FEED_POINTS_DEF) --dx 0.064
+	$(call bad_case,feed_strap_moved,$(FEED_POINTS) $(FEED_POINTS_CONFIG) $(FEED_POINTS_CASE_DIR)/tcx.def \
+		--reference $(FEED_POINTS_REFERENCE),FEED POINTS,VSS point (38.660$(comma) 62.775) lacks the reference)
+	rm -f $(FEED_POINTS_CASE_DIR)/tcx.def
+
+# gcell edges over capacity at the end of global routing, and the router's
+# layer adjustments and reserves against release 2.1's
+OVERFLOW_REPORT ?= $(FLOW_WORK)/reports/asap7/tcx/base/congestion_post_recover_power.rpt
+OVERFLOW_LOG ?= $(FLOW_LOGS)/5_1_grt.log
+OVERFLOW_PLATFORM ?= $(FLOW_PLATFORM)
+OVERFLOW_REFERENCE := flow/grt_reserves_2_1.tsv
+OVERFLOW_CASE_DIR ?= $(CHECKS_DIR)/overflow_case
+OVERFLOW = python3 scripts/check_overflow.py --log $(OVERFLOW_LOG) --config flow/config.mk \
+	$(addprefix --script ,$(wildcard flow/*.tcl) tools/router_hooks.tcl) --reference $(OVERFLOW_REFERENCE) \
+	$(if $(ROUTER_OVERFLOW_FIGURE),--figure '$(ROUTER_OVERFLOW_FIGURE)')
+
+.PHONY: check-overflow check-overflow-case
+
+check-overflow: $(OVERFLOW_LOG) scripts/check_overflow.py $(OVERFLOW_REFERENCE)
+	$(OVERFLOW) --platform $(OVERFLOW_PLATFORM) --report $(OVERFLOW_REPORT)
+
+# release 2.1's stage-end report, then a copy of the platform's settings with
+# the M6 adjustment raised and an empty report
+check-overflow-case: $(OVERFLOW_LOG) scripts/check_overflow.py tests/cases/overflow/change_adjustment.py \
+		tests/cases/overflow/release_2_1/congestion_post_recover_power.rpt $(OVERFLOW_REFERENCE)
+	$(call bad_case,overflow_2_1,$(OVERFLOW) --platform $(OVERFLOW_PLATFORM) \
+		--report tests/cases/overflow/release_2_1/congestion_post_recover_power.rpt,OVERFLOW,^OVERFLOW FAIL: 3 gcell edges)
+	python3 tests/cases/overflow/change_adjustment.py $(OVERFLOW_PLATFORM) $(OVERFLOW_CASE_DIR)
+	$(call bad_case,overflow_adjustment,$(OVERFLOW) --platform $(OVERFLOW_CASE_DIR) \
+		--report $(OVERFLOW_CASE_DIR)/congestion_post_recover_power.rpt,OVERFLOW,^adjustment M6 is 0.35)
 
 # spare cells of the final layout, and their bad cases; CI gives the
 # placed layout

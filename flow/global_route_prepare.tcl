@@ -1,3 +1,11 @@
+# empty congestion reports
+# The router writes a report only where edges are over capacity, and leaves
+# an older one as it was, so the stage starts from empty ones.
+foreach name {congestion.rpt congestion_post_repair_design.rpt congestion_post_repair_timing.rpt
+              congestion_post_recover_power.rpt} {
+  close [open [file join $::env(REPORTS_DIR) $name] w]
+}
+
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
