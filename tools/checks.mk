@@ -3,6 +3,9 @@ CHECK_THREADS ?= 4
 CHECK_SEED ?= 1
 CHECK_SIM_SECONDS ?= 900
 CHECK_STA_SECONDS ?= 1800
+# the router's count of edges over capacity in its stage log; a clean route
+# prints none
+ROUTER_OVERFLOW_FIGURE := GRT-9010\] ([0-9]+) gcell edges
 CELL_MODELS_KIT ?= $(KIT_PLATFORM)/verilog/stdcell
 MACRO_MODELS := rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeregfile_128x64.sv
 LAYOUT_LEFS := $(addprefix $(STACK_PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
