@@ -84,6 +84,10 @@ export TCX_CONSTRAINTS = $(SDC_FILE)
 export PRE_CTS_TCL = $(TCX_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(TCX_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree aims at 65 ps of slew at the register pins at SS, where the stock
+# aim of 45 ps took more and larger buffers for the same skew. Sign-off
+# allows 60 ps at TT.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 65
 # The base keeps 10 ps of hold at sign-off for a later metal-only fix to
 # spend. Hold is repaired to 15 ps on estimated wires, and the register file
 # pins get 10 ps more in the repair constraints. Against the sign-off
@@ -91,6 +95,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # and other register endpoints and 14 ps on the register file data pins
 # (R011). The ECO stage repairs what extraction takes beyond that.
 export HOLD_SLACK_MARGIN = 15
+# Setup is repaired to 40 ps on the flow's own parasitics, which read about
+# 18 ps worse than the sign-off extraction, so that 50 ps stay at sign-off
+# for a later metal-only fix in the units where functional fixes land.
+export SETUP_SLACK_MARGIN = 40
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TCX_FLOW)/global_route_prepare.tcl

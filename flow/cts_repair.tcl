@@ -366,6 +366,9 @@ dict for {inst_name feed} $feeds {
 }
 source [file join [file dirname [info script]] macro_clock_check.tcl]
 
+# scan chains again, by leaf net of the tree
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # setup and hold repair behind the tree, with the router's own options
 source $::env(TCX_ROUTER_HOOKS)
 repair_timing_helper

@@ -15,8 +15,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # stands 35 um from the nearest VSS feed, dropped 20.3 mV with 0.288 um M6
 # straps (R011), over the limit of 18.9 mV. At 0.416 um about half of the M6
 # tracks remain for the west-east buses, which also have M4.
+# The VSS feed points lie farther from the west band than the VDD ones, and
+# VSS dropped 2.98% there against 2.58% on VDD (R042). The VSS straps take
+# 0.544 um and the VDD straps 0.288 um, on the same centres, so that the M6
+# tracks left between them stay as they were.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 2.0 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.416 -pitch 2.0 -offset 0.5
+add_pdn_stripe -grid core -layer M6 -nets VDD -width 0.288 -pitch 2.0 -offset 0.564
+add_pdn_stripe -grid core -layer M6 -nets VSS -width 0.544 -pitch 2.0 -offset 1.436
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 1.5 -offset 0.5
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -58,3 +58,30 @@ if { $synchronizers == 0 } {
 dict for {master count} $kept {
   puts "tcx scan: $count $master kept"
 }
+
+# Clock gates that synthesis makes from register enables have their test
+# enable tied low. In shift every register must see the clock, so these
+# gates take scan_en as the gates of the RTL do.
+set opened 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set pin [$inst findITerm SE]
+  set net [$pin getNet]
+  if { $net == $scan_en } {
+    continue
+  }
+  set driver [expr { $net == "NULL" ? "NULL" : [$net getFirstOutput] }]
+  if { $driver == "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]] } {
+    error "[$inst getName]/SE is neither scan_en nor tied low"
+  }
+  $pin disconnect
+  $pin connect $scan_en
+  if { [llength [$net getITerms]] == 1 } {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+  incr opened
+}
+puts "tcx scan: $opened clock gates of synthesis take scan_en"
