@@ -105,7 +105,7 @@ eqcheck: $(NETLIST) $(SYNTH_DIR)/tcx.v
 	perl -0pe 's/^(module\s+tcx\s*\([^;]*?),\s*scan_out\b/$$1/m or s/^(module\s+tcx\s*\([^;]*?)\bscan_out\s*,\s*/$$1/m or die "no scan_out port\n"; \
 		s/^(\s*)output\s+\[7:0\]\s+scan_out\s*;/$${1}wire [7:0] scan_out;/m or die "no scan_out declaration\n"' \
 		$(NETLIST) > $(EQUIVALENCE_DIR)/in/netlist.v
-	cp -R $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	cp -R $(SYNTH_DIR)/hints $(EQUIVALENCE_DIR)/in/hints
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -119,7 +119,8 @@ eqcheck: $(NETLIST) $(SYNTH_DIR)/tcx.v
 		"clock: ['clk', 'ring_clk']" \
 		"control_rule: off" \
 		"constants: {scan_en: 0}" \
-		"hints: ['in/stages']" \
+		"hints: ['in/hints']" \
+		"clock_gates: as_enables" \
 		"budget_wall_s: $(EQCHECK_WALL_SECONDS)" \
 		"threads: $(SYNTH_THREADS)" \
 		"report_json: 'report.json'" \

@@ -31,14 +31,19 @@ read_liberty {*}$libs
 
 # cells kept out
 # DFFHQx4 has no scan twin, and the flow swaps each flop for its SDFH twin
-# after the floorplan. Scan flops and latches never come from synthesis,
-# clock gates only from the RTL, and the xp and x1p sizes are barred by the
-# platform.
+# after the floorplan. Scan flops and latches never come from synthesis, and
+# the xp and x1p sizes are barred by the platform.
 set_dont_use {
     DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_*
     SDF*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 }
-set_clock_gating -off
+
+# clock gates
+# The load enables of registers behind the RTL's own gates become gates of
+# their own, in place of the hold multiplexers, which saves about 270 um2.
+# Their test enables are tied low here and taken to scan_en by the flow. The
+# synchronizers and the ring crossing keep their clocks as written.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -except {u_ring_cdc/* u_core_reset/* u_ring_reset/*}
 
 # layout estimate
 read_lef [glob $platform/lef/*_tech_*.lef]
@@ -70,6 +75,9 @@ foreach cell [get_cells -hierarchical *] {
 if {[llength $gates]} { set_dont_touch $gates }
 
 synthesize -stages $out/stages
+
+# the equivalence check takes the gates as enables by these hints
+write_hints $out/hints
 
 # register masters
 # every flop needs an SDFH twin; the design has no flop with an asynchronous
