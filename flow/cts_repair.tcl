@@ -229,18 +229,23 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
     }
     set stage [dict get $stages $inst_name]
     lassign [[lindex $inst_buffers 0] getLocation] bx by
+    # A shallow tree can leave no net in the window, which then widens by
+    # steps of 60 ps toward the root.
     set near {}
-    foreach candidate $tree {
-      lassign $candidate net arrival x y
-      set distance [expr { (abs($x - $bx) + abs($y - $by)) / double($dbu) }]
-      if { $arrival >= $target - $early && $arrival <= $target - 10.0 } {
-        lappend near [list $net 1 $distance]
-      }
-      if { $arrival >= $target - $early - 30.0 && $arrival <= $target - 35.0 } {
-        lappend near [list $net 2 $distance]
-      }
-      if { $arrival >= $target - $early - 60.0 && $arrival <= $target - 60.0 } {
-        lappend near [list $net 3 $distance]
+    for { set wider 0.0 } { [llength $near] == 0 && $wider <= 120.0 } { set wider [expr { $wider + 60.0 }] } {
+      foreach candidate $tree {
+        lassign $candidate net arrival x y
+        set distance [expr { (abs($x - $bx) + abs($y - $by)) / double($dbu) }]
+        set reach_back [expr { $early + $wider }]
+        if { $arrival >= $target - $reach_back && $arrival <= $target - 10.0 } {
+          lappend near [list $net 1 $distance]
+        }
+        if { $arrival >= $target - $reach_back - 30.0 && $arrival <= $target - 35.0 } {
+          lappend near [list $net 2 $distance]
+        }
+        if { $arrival >= $target - $reach_back - 60.0 && $arrival <= $target - 60.0 } {
+          lappend near [list $net 3 $distance]
+        }
       }
     }
     set sharing {}
