@@ -22,8 +22,8 @@ FLOW_MAKE = TCX_ROUTER_HOOKS=$(FLOW_ROOT)/tools/router_hooks.tcl $(MAKE) --no-pr
 	SDC_FILE=$(FLOW_SDC) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-eco flow-export \
-	flow-handoff flow-def flow-stage-def flow-picture flow-route-picture flow-ir flow-check flow-check-cases flow-clock-cases flow-clean FORCE
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-recover flow-eco flow-export \
+	recover-equivalence-case flow-handoff flow-def flow-stage-def flow-picture flow-route-picture flow-ir flow-check flow-check-cases flow-clock-cases flow-clean FORCE
 
 # Copied when their content differs, so that pointing FLOW_NETLIST or
 # FLOW_SDC at an older file still starts the flow again.
@@ -37,7 +37,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) FORCE
 
 # The stock flow does not follow its hooks and settings, so a change of
 # their content starts it again from the floorplan.
-FLOW_INPUTS = $(sort $(filter-out %/eco.tcl,$(wildcard $(FLOW_ROOT)/flow/*.tcl)) $(wildcard $(FLOW_ROOT)/flow/*.sdc \
+FLOW_INPUTS = $(sort $(filter-out %/eco.tcl %/recover.tcl,$(wildcard $(FLOW_ROOT)/flow/*.tcl)) $(wildcard $(FLOW_ROOT)/flow/*.sdc \
 	$(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/pins/*.txt $(FLOW_ROOT)/tools/router_hooks.tcl))
 
 $(FLOW_RESULTS)/flow_inputs.md5: FORCE
@@ -72,22 +72,86 @@ flow-route: flow-grt
 flow-final: flow-route
 	$(FLOW_MAKE) finish
 
-# ECO stage on the routed layout, as a flow variant of its own: the script
-# writes its database as the variant's fill result, from which the stock
-# final report and GDS merge make its DEF, netlist, parasitics and GDS.
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef: | flow-final ;
+
+# Sizing and Vt recovery on the routed layout, as a flow variant of its own
+# between the base and the ECO stage. The stock final report extracts its
+# result, from which the ECO stage starts.
+RECOVER_RESULTS := $(FLOW_WORK)/results/asap7/tcx/recover
+RECOVER_LOGS := $(FLOW_WORK)/logs/asap7/tcx/recover
+RECOVER_MAKE = $(FLOW_MAKE) FLOW_VARIANT=recover
+RECOVER_PROOF := $(RECOVER_RESULTS)/equivalence
+
+$(RECOVER_RESULTS)/6_0_routed.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(FLOW_ROOT)/flow/recover.tcl
+	rm -rf $(RECOVER_RESULTS) $(RECOVER_LOGS) $(FLOW_WORK)/reports/asap7/tcx/recover
+	mkdir -p $(RECOVER_RESULTS) $(RECOVER_LOGS)
+	cp $(FLOW_SDC) $(RECOVER_RESULTS)/6_0_routed.sdc
+	cp $(FLOW_RESULTS)/6_final.spef $(RECOVER_RESULTS)/6_0_routed.spef
+	cp $(FLOW_RESULTS)/6_final.odb $@
+
+$(RECOVER_RESULTS)/6_1_fill.odb: $(RECOVER_RESULTS)/6_0_routed.odb
+	rm -f $@
+	$(RECOVER_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/recover.tcl RUN_LOG_NAME_STEM=6_0_recover > /dev/null
+	grep '^tcx recover:' $(RECOVER_LOGS)/6_0_recover.log
+	test -s $@ || { tail -20 $(RECOVER_LOGS)/6_0_recover.log; exit 1; }
+	cp $(RECOVER_RESULTS)/6_0_routed.sdc $(RECOVER_RESULTS)/6_1_fill.sdc
+
+# The stage writes its netlist before and after. eqcheck compares them
+# register by register, in the real folder with its inputs one level below.
+# $(1) is the folder, $(2) the command that copies the netlist after the
+# stage and $(3) the exit status required.
+define recover_proof
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(RECOVER_RESULTS)/6_0_routed.v $(1)/in/before.v
+	$(2) $(RECOVER_RESULTS)/6_1_fill.v > $(1)/in/after.v
+	printf '%s\n' \
+		"input_paths: ['in/before.v', 'in/after.v']" \
+		"verilog_design1_top: 'tcx'" \
+		"verilog_design2_top: 'tcx'" \
+		"liberty_files: [$(subst $() ,$(comma) ,$(foreach file,$(LIBERTY),$(call quote,$(or $(realpath $(file)),$(error missing $(file))))))]" \
+		"registers: paired" \
+		"clock: ['clk', 'ring_clk']" \
+		"control_rule: off" \
+		"budget_wall_s: $(EQCHECK_WALL_SECONDS)" \
+		"threads: $(FLOW_CORES)" \
+		"report_json: 'report.json'" \
+		"log_file: 'eqcheck.log'" > $(1)/job.yaml
+	cd $$(realpath $(1)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		grep 'Verdict' run.log || tail -5 run.log; test $$status -eq $(3); }
+endef
+
+$(RECOVER_PROOF)/passed: $(RECOVER_RESULTS)/6_1_fill.odb
+	$(call recover_proof,$(RECOVER_PROOF),cat,0)
+	touch $@
+
+# The proof must fail where one NAND of the netlist after the stage turns
+# into an AND.
+recover-equivalence-case: $(RECOVER_PROOF)/passed
+	$(call recover_proof,$(RECOVER_RESULTS)/equivalence_case,perl -pe '$$done ||= s/^(\s*)NAND2\w*?_ASAP7_75t_(R|L|SL) /$$1AND2x2_ASAP7_75t_$$2 / ; END { $$done or die "no NAND2 cell\n" }',1)
+	@echo "recover equivalence case: a changed cell failed as required"
+
+$(RECOVER_RESULTS)/6_final.odb: $(RECOVER_RESULTS)/6_1_fill.odb $(RECOVER_PROOF)/passed
+	$(RECOVER_MAKE) do-6_report
+	test -s $(RECOVER_RESULTS)/6_final.spef
+
+$(RECOVER_RESULTS)/6_final.spef: $(RECOVER_RESULTS)/6_final.odb ;
+
+flow-recover: flow-final $(RECOVER_RESULTS)/6_final.odb
+
+# ECO stage on the recovered layout, as a flow variant of its own: the
+# script writes its database as the variant's fill result, from which the
+# stock final report and GDS merge make its DEF, netlist, parasitics and GDS.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/tcx/eco
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/tcx/eco
 ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco
 
-$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef: | flow-final ;
-
-$(ECO_RESULTS)/6_0_routed.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(FLOW_ROOT)/flow/eco.tcl \
+$(ECO_RESULTS)/6_0_routed.odb: $(RECOVER_RESULTS)/6_final.odb $(RECOVER_RESULTS)/6_final.spef $(FLOW_ROOT)/flow/eco.tcl \
 		$(FLOW_ROOT)/tools/router_hooks.tcl
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/tcx/eco
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(FLOW_SDC) $(ECO_RESULTS)/6_0_routed.sdc
-	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_routed.spef
-	cp $(FLOW_RESULTS)/6_final.odb $@
+	cp $(RECOVER_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_routed.spef
+	cp $(RECOVER_RESULTS)/6_final.odb $@
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_routed.odb
 	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
@@ -99,7 +163,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_MAKE) do-6_report do-gds
 	test -s $@
 
-flow-eco: flow-final $(ECO_RESULTS)/6_final.gds
+flow-eco: flow-recover $(ECO_RESULTS)/6_final.gds
 
 # the layout as the sign-off configuration reads it
 FLOW_FINAL := $(FLOW_WORK)/final
