@@ -116,7 +116,8 @@ signoff: all frozen-start $(MACRO_VIEWS)
 	CHECK_LABEL=signoff scripts/ci.sh signoff-run flow-check floorplan-check-routed signoff-checks \
 		signoff-reset-final check-netlist-run signoff-stack check-feeds check-feeds-case \
 		check-spares check-spares-cases eco-edits-case check-ring-cdc check-ring-cdc-case \
-		check-feed-points check-feed-points-case check-overflow check-overflow-case
+		check-feed-points check-feed-points-case check-overflow check-overflow-case recover-equivalence-case \
+		power-breakdown
 
 # feed points and the M7 straps under them against release 2.1's
 FEED_POINTS_DEF ?= $(FINAL)/tcx.def
