@@ -379,14 +379,16 @@ def read_slews(path):
 def read_spare_list(path):
     lines = read_text(path, "the spare list").splitlines()
     header = lines[0].split("\t") if lines else []
-    if "instance" not in header or "used" not in header:
-        raise BreakdownError(f"{path} has no column instance or used")
+    if "instance" not in header:
+        raise BreakdownError(f"{path} has no column instance")
+    # the list of a base layout has no used column: no spare is in use
+    used = header.index("used") if "used" in header else None
     spares = {}
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
-        if len(fields) != len(header) or fields[header.index("used")] not in ("yes", "no"):
+        if len(fields) != len(header) or (used is not None and fields[used] not in ("yes", "no")):
             raise BreakdownError(f"{path} line {number} is not parsed: {line[:80]!r}")
-        spares[fields[header.index("instance")]] = fields[header.index("used")] == "yes"
+        spares[fields[header.index("instance")]] = used is not None and fields[used] == "yes"
     return spares
 
 
