@@ -221,10 +221,21 @@ the check fails with the fault named. ``make checks-cases`` runs all of them.
      - the base DEF against itself with three pins listed on their own nets,
        which must pass, and a copy with one wire of ``clk`` moved one track
      - the clock net named
-   * - ``eco2-clocks``
-     - a copy of the ECO's clock report with the ``clk`` insertion minimum
-       2 ps later
-     - the figure moved beyond the 1 ps tolerance
+   * - ``check-feed-points-case``
+     - a copy of the configuration with one VSS feed point moved by a bump
+       pitch, and a copy of the final DEF with the M7 strap under another
+       moved by one track
+     - the moved point on no VSS strap, the strap that the reference lacks
+   * - ``check-overflow-case``
+     - release 2.1's stage-end congestion report (3 edges), and a copy of the
+       platform's router settings with the M6 adjustment raised to 0.35
+     - the 3 edges, the changed adjustment
+   * - ``recover-equivalence-case``
+     - the recovery stage's netlist with one NAND2 turned into an AND2
+     - not equivalent (eqcheck exit 1)
+   * - ``power-breakdown``
+     - a copy of the sign-off report with ``power_mw`` raised by 0.1 mW
+     - the groups no longer add up to the sign-off's figure
    * - ``eco-edits-case``
      - the roll-over change of release 1.1 (``tests/cases/eco/``) given to
        the edit search on the final netlist, which already rolls over
@@ -264,14 +275,14 @@ on the final netlist, the stack check of the derived technology and the
 final GDS, and the feed-point check.
 
 The chain then runs the spare check and its bad cases on the final layout,
-the bad case of the edit search, and the unit run of the ring crossing with
-its bad case, and goes on to ECO 2.
+the bad case of the edit search, the unit run of the ring crossing with its
+bad case, and the checks of revision 3.0 below. The ``[frozen]`` keeps of the
+sign-off run need ``build/start/tcx.def``, the floorplan of release 1.0, which
+``make frozen-start`` builds from commit fe8e46f with that commit's own
+scripts.
 
-ECO 2
------
-
-ECO 2 (release 2.1) is built on the 2.0 final layout and checked with these
-targets, which ``make signoff`` runs after those of 2.0.
+Revision 3.0
+------------
 
 .. list-table::
    :header-rows: 1
@@ -281,45 +292,40 @@ targets, which ``make signoff`` runs after those of 2.0.
      - measures
      - input
      - limit
-   * - ``eco2-forecast``
-     - Applies the edit list to the 2.0 final netlist (``scripts/apply_edits.py``,
-       which fails on an unknown instance, pin or net, and on a new net that
-       no listed output drives), proves the result equal to the patched RTL
-       synthesized afresh, and lists each used spare with its cluster and the
-       Manhattan distance to the cells it joins, the tie connections removed
-       and the nets whose pins change
-     - 2.0 final netlist and DEF, ``eco/unprovisioned_clear.tsv``
-     - equivalence proved before any layout run
-   * - ``eco2-wiring``
-     - ``check-wiring``: every net outside the edits, regular and special,
-       keeps the same routed shapes as in 2.0 (wires with their widths and
-       extensions, vias, patches, compared as sets), and the same pins; each
-       listed pin is on its listed net. Clock nets are named first. Then
-       ``check-wiring-cases``.
-     - 2.0 and 2.1 final DEFs, the edit list
-     - no net differing
-   * - ``eco2-masks``
-     - The GDS layers on which 2.1 differs from 2.0, with the number and
-       area of the differing shapes
-     - 2.0 and 2.1 GDS
-     - a report, no limit
-   * - ``eco2-clocks``
-     - ``check-clocks`` on both layouts with their flow extraction, and each
-       figure of 2.1 against 2.0's. The clock nets keep their wiring, but the
-       rerouted nets beside them change their coupling.
-     - 2.0 and 2.1 DEF and parasitics
-     - 1 ps on every figure
-   * - ``eco2-spares``
-     - ``check-spares`` with the edit list: the seven used spares wired as
-       listed, every other spare as in 2.0
-     - 2.1 final DEF and netlist
-     - as ``check-spares``
+   * - ``check-feed-points``
+     - The twelve feed points of the configuration (net, layer, x, y) and
+       the M7 strap of the point's net under each of them (exact corners
+       and width), against those of release 2.1, which
+       ``signoff/feed_points_2_1.tsv`` holds as written by the same script
+       from 2.1's configuration and final DEF (run R042)
+     - configuration, final DEF
+     - no difference
+   * - ``check-overflow``
+     - Gcell edges over capacity in the congestion report of the last
+       global route of the stage, and the router's count in the stage log;
+       the layer adjustments, routing layers and variables and the M5
+       obstructions over the register files' pin margins against 2.1's
+       (``flow/grt_reserves_2_1.tsv``). The stage starts from empty reports,
+       since the router writes none on a clean route.
+     - the stage's report and log, the platform's router settings, the
+       flow's settings and hooks
+     - no edge over capacity
+   * - ``recover-equivalence-case`` (with the stage)
+     - The recovery stage's netlist proved equal to the one before it, by the
+       equivalence checker with registers paired
+     - the netlists before and after the stage
+     - exit 0
+   * - ``power-breakdown``
+     - The sign-off's per-instance power of the final layout by group (clock
+       tree, clock gates, flops with an estimate of their clock pins, hold
+       cells by class, spares, repair buffers, inverters on flop outputs,
+       other logic by unit), checked to add up to ``power_mw -
+       macro_power_mw`` within 0.001 mW and to give the sign-off's own split
+     - the sign-off run's power folder and report, final DEF and netlist,
+       hold classes, spare list
+     - sums within 0.001 mW and 0.01 mW
 
-The other own checks run on the 2.1 layout as on 2.0: the floorplan check of
-the routed layout, ``make checks`` with the sign-off's extraction of 2.1
-(reset on the RTL and netlist, reset ports, scan, gating, Vt, clocks, power),
-the bench run on the netlist with ``+test=unprovisioned_clear`` and the
-patched bench, the stack check of the 2.1 GDS, and the feed check on the 2.1
-abstract. The ``[frozen]`` keeps of the sign-off
-run need ``build/start/tcx.def``, the floorplan of release 1.0, which ``make
-frozen-start`` builds from commit fe8e46f with that commit's own scripts.
+The checks that ECO 2 added on top (the edit list's forecast, the wiring,
+masks and clock comparisons against 2.0, the spare check with the edit
+list) are those of release 2.1, commit 284e48d, where ``make signoff`` runs
+them.

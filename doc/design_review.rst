@@ -625,3 +625,84 @@ the cycle after TA still ends at 0; reads of 0x0105, 0x1005 and 0x2005 do not
 clear; scan shift is unaffected; no new crossing. The review did not check
 the spare gates' slew on long wires, gate-level bench time, scan patterns with
 the used spares, or which spares lie within reach of the counter.
+
+Revision 3.0 review
+-------------------
+
+The plan of revision 3.0 (power and area recovery on the function of 2.1)
+was worked through ordinary operation, mode changes and the budgets of its
+targets, against the records of revision 2.0 and ECO 2 and the sign-off's
+help.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - RV3-1
+     - The worst VSS point of R037 lies 69 um from its nearest VSS feed
+       point and 29 um from a VDD one. A VSS feed point moved into the
+       south-west corner meets the drop on paper while the chip's bumps stay
+       where they are, and the sign-off only asks that a feed point lie on an
+       M7 pin.
+     - serious
+     - The twelve feed points and the M7 straps under them stay as in 2.1,
+       and the drop is cut only below M7 or by cell density.
+     - ``make check-feed-points`` against ``signoff/feed_points_2_1.tsv``,
+       with its bad cases (a point moved by a bump pitch, a strap by a
+       track); goal ``ir_drop_pct`` at most 2.80, run R062
+   * - RV3-2
+     - At 2.1's release commit the committed testbench is 2.0's; 2.1's
+       testbench and model exist only as the ECO 2 patch applied under
+       build. Locking the committed files would fail the errors run once
+       the clear on read is folded in, and locking the testbench alone
+       leaves the model free.
+     - serious
+     - The lock holds the testbench and the model as the patch makes them;
+       the patch is folded so that both equal them, and 2.0's counter is a
+       ``[[fault]]`` of the main configuration.
+     - lock check (3 of 3); bench 16 of 16 and faults 9 of 9 in run R062
+   * - RV3-3
+     - Sizing recovery down to a uniform +20 ps floor leaves late nets
+       everywhere, and a metal-only fix through spares with joins of up to
+       60 um would not fit on the recovered base (ECO 2's first list missed
+       by 53.7 ps).
+     - serious
+     - Setup goal of +50 ps at SS in ``func``; the recovery stage stops at
+       +50 ps and leaves the register unit, the counters, the calendar and
+       the ring crossing as they are.
+     - goal ``setup_slack_func_SS_ns``; the stage's report by unit (0
+       changes in the four units, every path through them 55 ps above the
+       margin), run R062
+   * - RV3-4
+     - A power change to the RTL, such as a narrower load enable, can drop a
+       load that only a restart, a ring reset during an access or saturation
+       uses and still pass every bench run, and the sign-off compares the
+       netlist with the new RTL only.
+     - serious
+     - An RTL change for power is made only with a proof from reset that
+       its outputs equal 2.1's RTL's.
+     - none made: the RTL is 2.1's; the clock gates of synthesis are proved
+       against that RTL by the equivalence checks
+   * - RV3-5
+     - No overflow was planned as a sign-off goal, but the sign-off reports
+       no global-route overflow, and the count depends on the flow's layer
+       adjustments and reserves and on when it is read.
+     - serious
+     - An own check read at the end of the global-route stage, with 2.1's
+       adjustments and reserves held; the figure stays out of the goals.
+     - ``make check-overflow`` and its bad cases (2.1's 3 edges, a raised
+       M6 adjustment), run R062
+
+Checked and found sound: the sign-off splits power into clock, sequential,
+combinational, macro and leakage figures and writes a per-instance table;
+``cell_area_um2`` leaves out fill, decap and taps; the register files' power
+is fixed by the specification, so the power goal is a formula of two
+sign-off figures. The review did not check whether 10% of standard-cell
+power is within reach, how far stitching can cut the scan-input hold cells
+in ``shift`` at FF, whether recovery moves the register files' clock window,
+or the drop at the register files' own pins.

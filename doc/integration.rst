@@ -519,6 +519,33 @@ views to ``build/eco2/handoff/``. Against 2.0:
   The nets rerouted by the fix lie between the ingest's event register and
   the counter (``doc/images/tcx_eco2_nets.png``).
 
+Views of revision 3.0
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision 3.0 is a new base on all layers with the function of release 2.1,
+so every view is new, but nothing changes at the pins (run R062, against
+release 2.1's views of R042):
+
+- Pins, pin order, outline and the twelve feed points with the M7 straps
+  under them are those of 2.1. The sign-off holds ports, pins, pin order and
+  outline to the 1.0 floorplan, and ``make check-feed-points`` holds the feed
+  points and straps to 2.1's. The three pin order files and the stack script
+  are identical.
+- The behaviour at the ports is 2.1's, UNPROVISIONED_WORDS cleared on read
+  included.
+- The port times of the Liberty views moved with the new placement, clock
+  tree and sizes, all within their limits. The largest moves are at SS: the
+  setup time of ``ing_block`` from -133 to -89 ps and its hold time from 275
+  to 229 ps, and the latest clock to output of ``egr_client`` from 668 to
+  711 ps (limit 891).
+- The block draws less power: 14.53 mW of standard cells at full load
+  against 15.66 mW in 2.1, with the register files' 23.4 mW as before. The
+  static drop is VDD 2.41% and VSS 2.63% at the feed points (2.1: 2.58% and
+  2.98%).
+- The scan chains keep their ports and their flop counts, but not their
+  order: the pattern generator must take the order of 3.0's
+  ``scan_chains.txt`` and final netlist. The spare list is that of 3.0.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -531,8 +558,13 @@ the Design specification, section Spare cells.
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
 
-A functional fix on revision 2.0 changes metal and vias only, so that the
-base masks stay. It follows these steps.
+A functional fix on revision 3.0 changes metal and vias only, so that the
+base masks stay. It follows the steps that ECO 2 took on 2.0, whose scripts
+are those of commit 284e48d (``eco/``, ``tools/eco.mk`` and the ECO 2 rules of
+its Makefile). The recovery stage of 3.0 left the register unit, the
+counters, the calendar and the ring crossing as they were, and every path
+through them keeps 55 ps of setup above the 50 ps that the base keeps at SS,
+for the joins of a chain of spares.
 
 1. The RTL, the reference model and the testbench take the change, and the
    RTL is synthesized afresh. That netlist becomes ``files.synth`` of the
@@ -545,12 +577,13 @@ base masks stay. It follows these steps.
    the nearest free spare of that kind in the DEF. The change module gives
    the compared registers, the free inputs and both functions, as in
    ``tests/cases/eco/counters_rollover.py``.
-3. The edits are applied to the base's final DEF by ``eco/eco2.tcl``,
-   which takes the edit list as input: the listed pins leave their nets and
-   join the listed ones, every other net is held as special wiring of its
-   own shapes, and only the nets whose pins change are routed. Their wiring
-   is spliced into the base DEF (``scripts/splice_nets.py``) and
-   ``make eco2-wiring`` shows every other net unchanged. Where the edit
+3. The edits are applied to the base's final DEF by a session like ECO 2's
+   ``eco/eco2.tcl``, which takes the edit list as input: the listed pins
+   leave their nets and join the listed ones, every other net is held as
+   special wiring of its own shapes, and only the nets whose pins change are
+   routed. Their wiring is spliced into the base DEF (2.1's
+   ``scripts/splice_nets.py``) and ``make check-wiring`` shows every other
+   net unchanged. Where the edit
    search cannot form a change, as for ECO 2, the list is written by hand
    and proved by equivalence before the layout step. A spare
    flop is used by rewiring its D and QN. If it must hold its value, the
@@ -731,16 +764,16 @@ Known weaknesses
 ----------------
 
 These come from the design reviews (``doc/design_review.rst``) and from the
-sign-off of runs R017 (1.0), R022 (1.1), R037 (2.0) and R042 (2.1). The README gives the status of
-each.
+sign-off of runs R017 (1.0), R022 (1.1), R037 (2.0), R042 (2.1) and R062
+(3.0). The README gives the status of each.
 
-- Hold at FF keeps 12.1 ps beyond the 8 ps hold uncertainty in revision
-  2.0 (R037) and in release 2.1 (R042), of which flat timing of the chip may
-  take 4 to 6 ps and a later metal-only fix up to 4 ps. In 1.0 it was 1.6 ps
-  and in 1.1 7.6 ps.
-- In release 2.1 the clock figures of ``ring_clk`` are up to 0.5 ps later
-  than in 2.0, since the rerouted nets of ECO 2 change the coupled load of
-  some clock nets whose wiring is unchanged.
+- Hold at FF keeps 13.3 ps beyond the 8 ps hold uncertainty in revision 3.0
+  (R062; 12.1 ps in 2.0 and 2.1), of which flat timing of the chip may take
+  4 to 6 ps and a later metal-only fix up to 4 ps. In 1.0 it was 1.6 ps and
+  in 1.1 7.6 ps.
+- Revision 3.0 is not signed off: its standard-cell power and its global
+  routing miss their targets (README, Open points). Its timing, drop and
+  area are within their limits.
 - The Liberty views leave out the sign-off's derates (Port timing).
 - The register files have typical-only timing models, derated by 10%, and
   abstracts without layout.

@@ -975,6 +975,15 @@ Each register group with a load condition sits behind a ``tcx_clock_gate`` (an
 ICG with SE on ``scan_en``), whose enable is the condition below ORed with the
 reset of its domain.
 
+From revision 3.0 synthesis also turns the load enables of registers behind
+these gates into gates of their own (ICGx1), in place of the hold
+multiplexers in front of their flops: 350 gates for 2,067 bits, most of them
+the calendar's bank registers, which cuts about 270 um2. The synchronizers and
+the ring crossing keep their clocks as written. These gates leave synthesis
+with their test enable tied low, and the scan swap connects it to
+``scan_en``, as on the RTL's gates. The equivalence checks take a gate as the
+enable of its flops.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 10 32 28
@@ -1153,6 +1162,13 @@ tree.
 The stitching step reports the chain lengths. In R002 chains 0 to 6 hold 1,264
 or 1,265 flops each and chain 7 holds 190.
 
+From revision 3.0 the chains are stitched again once the clock tree is built
+(``flow/scan_restitch.tcl``), one leaf net of the tree at a time. A hop
+between flops on different leaf nets loses the early and late derates of the
+tree below their common pin, up to 25 ps at FF, and nearly every scan input
+under the hold margin ended such a hop. Each chain keeps its flops, its clock
+and its first and last flop, and ``scan_chains.txt`` is written again.
+
 Spare cells
 -----------
 
@@ -1258,74 +1274,38 @@ own spare check reads the final netlist and DEF and measures the reach of
 every kind at every site (Own checks, ``check-spares``), and fails a cluster
 in a channel or its mouth.
 
-ECO 2: UNPROVISIONED_WORDS cleared on read
-------------------------------------------
+UNPROVISIONED_WORDS cleared on read
+-----------------------------------
 
-Release 2.1 is the first fix on the 2.0 base layers. A read of
-UNPROVISIONED_WORDS returns the count and clears it, so that software can
-follow a misconfigured client in service without a core reset (Interface
-specification, Counters). The fix uses seven spares of cluster ``c32``, which
-stands 8 um east of the counter's logic and the register unit's decode, and
-changes metal and vias only.
+A read of UNPROVISIONED_WORDS returns the count and clears it, so that
+software can follow a misconfigured client in service without a core reset
+(Interface specification, Counters). The register unit raises
+``unprovisioned_clear`` at the read start of offset 0x0005 on the engine
+page. The counter's gate opens for it, and the count loads the word event of
+the same cycle (``16'(word)``), so a word in the clearing cycle counts after
+the clear. The core reset has priority over the clear. The read data of
+0x0005 is taken at the same edge from the flops, so a read returns the count
+before the clear.
 
-The counter keeps its 16 flops, its clock gate and its gates. Synthesis
-folded the core reset into 22 pins of them: 2 take the reset (net5474) and
-20 its complement (net3015 and net3017). These pins move to the reset or the
-clear, and the gate's enable and the low bit get one term each.
+Release 2.1 made this change on the 2.0 layout with seven spare cells and
+metal only (ECO 2, commit 284e48d). From revision 3.0 it is part of the RTL,
+and the count of release 2.0, which no read clears, is a fault that the
+testbench must catch (``tests/cases/bench/faults/counter_no_clear.patch``).
 
-.. list-table:: Spares of ECO 2
-   :header-rows: 1
+Recovery on the routed layout
+-----------------------------
 
-   * - spare
-     - output
-     - inputs
-     - drives
-   * - ``spare_c32_nand1``
-     - clear, low active
-     - engine page and offset 0x05 (``u_regs._0471_``), read start
-       (``u_regs._0174_``)
-     - the three gates below
-   * - ``spare_c32_nand0``
-     - reset or clear
-     - reset complement (net3015), clear low
-     - the 2 reset pins, ``spare_c32_or0``
-   * - ``spare_c32_and0``
-     - complement of reset or clear
-     - reset complement, clear low
-     - the 20 complement pins
-   * - ``spare_c32_or0``
-     - clock gate enable
-     - 2.0's enable (word or reset), reset or clear
-     - the clock gate's ENA
-   * - ``spare_c32_nor0``
-     - clear without reset
-     - clear low, reset (net5474)
-     - ``spare_c32_aoi0``
-   * - ``spare_c32_aoi0``, ``spare_c32_inv0``
-     - next low bit
-     - 2.0's next low bit, clear without reset, 2.0's enable
-     - D of ``unprovisioned_words[0]``
-
-With the reset or the clear on its reset pins the counter loads 0. The low
-bit then takes 1 when the clear comes without a reset and 2.0's enable is
-high, which at that point means that a word is counted in the same cycle.
-The read data of 0x0005 is taken at the same edge from the flops, so a read
-returns the count before the clear. The decode is taken one stage ahead of
-the net that the read data multiplexer uses (``u_regs._0473_``), which arrives
-at 469 ps and left the counter's low bit 54 ps short of setup at SS in the
-first trial. The edit list ``eco/unprovisioned_clear.tsv`` gives every pin
-and net. With it applied the 2.0 final netlist is proved equal to the
-patched RTL before any layout run (``make eco2-forecast``).
-
-The layout step (``eco/eco2.tcl``) reads the 2.0 final DEF, rewires the
-listed pins, turns every other net into special wiring of exactly its own
-shapes, and routes the 16 nets whose pins change. The router would otherwise
-move neighbouring nets and clock trunks, whatever their wire type. The routed
-nets are spliced into the 2.0 DEF (``scripts/splice_nets.py``), from which the
-final report writes the netlist and parasitics and the GDS is merged. No cell
-is added, removed, moved or resized, and the fill stays. The wiring comparison
-(``make eco2-wiring``) shows every other net, the 569 clock nets among them,
-with the wiring of 2.0.
+From revision 3.0 a sizing and Vt recovery stage (``flow/recover.tcl``) runs
+on the routed layout, between the base flow and the ECO stage. It gives setup
+slack away down to 57 ps at SS on the flow's extraction, which is 50 ps at
+sign-off with the 7 ps by which the flow's extraction read optimistic on the
+2.0 layout. A cell takes the cheapest variant by area, then the highest Vt,
+of the same footprint or smaller, and no cell moves, is added or is removed.
+The register unit, the counters, the calendar and the ring crossing, where
+functional fixes land, are left as they are, and every path through them keeps
+55 ps more than the margin, which a later fix through spares with joins of up
+to 60 um costs. The nets of cells whose pin shapes change are routed again.
+The netlist after the stage is proved equal to the netlist before it.
 
 Floorplan
 ---------
@@ -1555,7 +1535,7 @@ Power grid
      - 2 um
      - picks up the macros' M4 supply bars
    * - M6
-     - 0.416 um
+     - VDD 0.288 um, VSS 0.544 um (0.416 um each before 3.0)
      - 2 um
      - horizontal straps
    * - M7
@@ -1612,6 +1592,14 @@ the workload run (see runs/). With 0.288 um straps it was 3.22% on VSS
 stands about 35 um from the nearest VSS feed point. The M6 straps were
 therefore widened to 0.416 um, because M4 alone offers the central band about
 twice the tracks of its widest bus.
+
+The VSS feed points lie farther from the west band than the VDD ones, and in
+release 2.1 VSS dropped 2.98% against 2.58% on VDD (R042). From revision 3.0
+the VSS straps on M6 are 0.544 um and the VDD straps 0.288 um, on the same
+centres, so the tracks between them stay as they were. On one placement the
+static analysis of the flow gave VSS 2.15% and VDD 2.15%, against 2.27% and
+1.98% with 0.416 um straps. The feed points and the M7 straps under them are
+those of 2.1, which ``make check-feed-points`` holds.
 
 Timing budgets
 --------------

@@ -389,6 +389,196 @@ each run that decided something.
      - 0
      - as R042
      - as R042
+   * - R044
+     - after 0222fdb
+     - 2.1's flow on the folded RTL, to the final layout; power and drop checks
+     - +47.9 (flow)
+     - 0
+     - +7.8 (FF, flow, before the ECO stage)
+     - 18
+     - 0
+     - 49,517 placed
+     - 7,314.6 cells
+   * - R045
+     - working copy of 32c929a
+     - tree aim 70 ps, wider M5, VSS and VDD M6 straps; stopped at the tree (register-file windows)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R046
+     - working copy of 32c929a
+     - wider M5 and split M6 straps, stock tree; global route
+     -
+     -
+     -
+     - 156 (1,170 first route)
+     -
+     -
+     -
+   * - R047
+     - working copy of 32c929a
+     - tree aim 65 ps, wider M5, split M6; final layout, power
+     - +42.2 (flow)
+     - 0
+     - +8.4 (FF, flow)
+     - 19
+     - 0
+     -
+     - 7,256.4 cells
+   * - R048
+     - working copy of 32c929a
+     - placement pricing power; final layout, power
+     - +35.4 (flow)
+     - 0
+     - +7.0 (FF, flow)
+     - 3
+     - 0
+     - 48,795 placed
+     - 7,256.4 cells
+   * - R049
+     - working copy of 32c929a
+     - R048 and the workload's port activity priced; final layout, power
+     - +47.6 (flow)
+     - 0
+     - +7.1 (FF, flow)
+     - 52
+     - 0
+     - 49,533 placed
+     - 7,314.0 cells
+   * - R050
+     - working copy of 312e588
+     - clock gates of synthesis; final layout, power
+     - +46.8 (flow)
+     - 0
+     - +11.0 (FF, flow)
+     - 13
+     - 0
+     - 46,773 placed
+     - 7,128.5 cells
+   * - R051
+     - working copy of 312e588
+     - R050, tree aim 65 ps, split M6; final layout, power
+     - +32.1 (flow)
+     - 0
+     - +10.0 (FF, flow)
+     - 3
+     - 0
+     -
+     - 7,072.0 cells
+   * - R052
+     - working copy of 312e588
+     - R051 with placement pricing power; stopped at the tree (register-file windows)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R053
+     - working copy of 312e588
+     - R051 with the chains stitched by leaf net; final layout
+     - +15.9 (flow)
+     - 0
+     - +12.1 (FF, flow)
+     - 39
+     - 0
+     - 43,963 placed
+     - 6,928.2 cells
+   * - R054
+     - working copy of 312e588
+     - R053 with setup repaired to 40 ps; whole sign-off run: goals and record failed
+     - +97.4
+     - 0
+     - +13.3 (FF), +23.1 (SS)
+     - 5
+     - 0
+     - 44,496 placed
+     - 6,982.2 cells
+   * - R055
+     - b3cc7dd
+     - R054 with the stock tree; stopped at the tree (register-file windows)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R056
+     - b3cc7dd
+     - R054 with a soft band in the middle; stopped at the tree (no feed)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R057
+     - b3cc7dd
+     - global route of R054 again: as built, without timing, 100 rounds
+     -
+     -
+     -
+     - 5, 3, 5
+     -
+     -
+     -
+   * - R058
+     - 2d1526e (on R054's base)
+     - R054 with the recovery stage; power
+     - +54.6 (flow)
+     - 0
+     - +5.9 (FF, flow, before the ECO stage)
+     - 5
+     - 0
+     - 44,496 placed
+     - 6,895.0 cells
+   * - R059
+     - working copy of 2d1526e
+     - R058 with setup repaired to 20 ps; power
+     - +44.7 (flow)
+     - 0
+     - +9.3 (FF, flow)
+     - 22
+     - 0
+     -
+     - 6,884.2 cells
+   * - R060
+     - working copy of 2d1526e
+     - R058 with the tree aim at 70 ps; power
+     - +55.0 (flow)
+     - 0
+     - +9.4 (FF, flow)
+     - 12
+     - 0
+     -
+     - 6,854.5 cells
+   * - R061
+     - working copy of 2d1526e
+     - R058 with placement pricing power; power
+     - +51.3 (flow)
+     - 0
+     - +13.5 (FF, flow)
+     - 36
+     - 0
+     -
+     - 6,915.0 cells
+   * - R062
+     - cc04332
+     - ``make signoff`` from a clean checkout: SIGNOFF OPEN (power goal), own chain 18 of 20 (overflow, and the power breakdown on the 3.0 spare list), 45.5 min
+     - +79.8
+     - 0
+     - +13.3 (FF), +24.1 (SS)
+     - 5
+     - 0
+     - 44,496 placed
+     - 6,895.0 cells; 23,443 core
 
 Records
 -------
@@ -404,8 +594,9 @@ Records
 - `R019 to R023 ECO 1 and release 1.1 <r019-eco1.rst>`_
 - `R024 to R038 revision 2.0 <r024-revision2.rst>`_
 - `R039 to R043 ECO 2 and release 2.1 <r039-eco2.rst>`_
+- `R044 to R062 revision 3.0 <r044-revision3.rst>`_
 
-``runs/signoff.csv`` holds the main figures of revision 2.0 (``tcx``) and
-of ECO 2 (``tcx_eco2``) as the sign-off command wrote them with ``--record``
-in R037 and R041; later whole runs are held to them within 2%. Releases 1.0 and 1.1 keep theirs at their own
+``runs/signoff.csv`` holds the main figures of revision 3.0 (``tcx``) as
+the sign-off command wrote them with ``--record`` in R062, and those of ECO 2
+(``tcx_eco2``) from R041; later whole runs are held to them within 2%. Releases 1.0 and 1.1 keep theirs at their own
 commits.
