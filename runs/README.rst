@@ -579,6 +579,17 @@ each run that decided something.
      - 0
      - 44,496 placed
      - 6,895.0 cells; 23,443 core
+   * - R063
+     - 15519b4
+     - ``make signoff`` from a clean checkout: SIGNOFF OPEN (power goal), own
+       chain 19 of 20 (overflow), 47.9 min; layout identical to R062's
+     - +79.8
+     - 0
+     - +13.3 (FF), +24.1 (SS)
+     - 5
+     - 0
+     - 44,496 placed
+     - 6,895.0 cells; 23,443 core
 
 Records
 -------
@@ -594,7 +605,7 @@ Records
 - `R019 to R023 ECO 1 and release 1.1 <r019-eco1.rst>`_
 - `R024 to R038 revision 2.0 <r024-revision2.rst>`_
 - `R039 to R043 ECO 2 and release 2.1 <r039-eco2.rst>`_
-- `R044 to R062 revision 3.0 <r044-revision3.rst>`_
+- `R044 to R063 revision 3.0 <r044-revision3.rst>`_
 
 ``runs/signoff.csv`` holds the main figures of revision 3.0 (``tcx``) as
 the sign-off command wrote them with ``--record`` in R062, and those of ECO 2

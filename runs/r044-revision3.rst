@@ -1,4 +1,4 @@
-R044 to R062 Revision 3.0
+R044 to R063 Revision 3.0
 =========================
 
 Revision 3.0 is a new base on all layers with the function of release 2.1.
@@ -374,6 +374,11 @@ count.
    * - ``make signoff``
      - 89.0 min (2.0 and ECO 2)
      - 45.5 min
+
+Run R063, ``make signoff`` on a clean checkout of 15519b4 with the fix
+(47.9 min), gave the same layout byte for byte, the same sign-off figures,
+SIGNOFF OPEN with the power goal open, and ``signoff: 19 passed, 1 failed``,
+the overflow check.
 
 Pictures of the placed and routed layout of R062 are
 ``doc/images/tcx_place.png`` and ``doc/images/tcx_route.png``.
