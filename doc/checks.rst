@@ -232,7 +232,7 @@ the check fails with the fault named. ``make checks-cases`` runs all of them.
      - the 3 edges, the changed adjustment
    * - ``recover-equivalence-case``
      - the recovery stage's netlist with one NAND2 turned into an AND2
-     - not equivalent (eqcheck exit 1)
+     - not equivalent (exit 1 of the equivalence checker)
    * - ``power-breakdown``
      - a copy of the sign-off report with ``power_mw`` raised by 0.1 mW
      - the groups no longer add up to the sign-off's figure
