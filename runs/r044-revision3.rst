@@ -112,8 +112,8 @@ placement before the measure's flow run. Power is the sign-off's
    * - 1b. tree aim of 65 ps register-pin slew at SS (stock 45 ps)
      - on R044's placement (estimated wires, default activity): 387 to 527
        buffers, 84.4 to 75.5 um2, tree power 2.91 to 2.77 mW
-     - R051 against R050: tree buffers -0.28 mW; clock slew at TT 44.9 ps
-       (limit 60)
+     - R051 against R050: tree buffers 2.35 to 2.00 mW (-0.35 mW); clock-pin
+       slew at TT 44.9 ps in R062 (limit 60)
    * - 2. chains stitched again by leaf net once the tree is built
      - on the tree's database of R044's netlist: scan-input pins under the
        hold margin 1,790 to 47, hold cells 2,944 to 794, -135 um2, about
