@@ -40,6 +40,12 @@ figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 14.09
 
+# The register files' figure holds the switching of their read-data nets,
+# which a layout can load, so it stays at or under that of run R063.
+[[goal]]
+figure = "macro_power_mw"
+max = 23.902
+
 [[goal]]
 figure = "ir_drop_pct"
 max = 2.80
