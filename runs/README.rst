@@ -608,6 +608,6 @@ Records
 - `R044 to R063 revision 3.0 <r044-revision3.rst>`_
 
 ``runs/signoff.csv`` holds the main figures of revision 3.0 (``tcx``) as
-the sign-off command wrote them with ``--record`` in R062, and those of ECO 2
-(``tcx_eco2``) from R041; later whole runs are held to them within 2%. Releases 1.0 and 1.1 keep theirs at their own
-commits.
+the sign-off command wrote them with ``--record`` in R062; later whole runs
+are held to them within 2%. Releases 1.0, 1.1 and 2.1 keep theirs at their
+own commits.

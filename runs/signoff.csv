@@ -20,23 +20,3 @@ tcx,setup_slack_ns,0.079778
 tcx,synth_cells,37059
 tcx,timed_endpoints,40630
 tcx,wire_length_um,459392
-tcx_eco2,bench_blocks_per_cycle,4
-tcx_eco2,bench_cycles,16728
-tcx_eco2,bench_idle_end_ns,5088
-tcx_eco2,bench_idle_start_ns,1088.4
-tcx_eco2,bench_load_end_ns,15089.5
-tcx_eco2,bench_load_start_ns,11249.5
-tcx_eco2,cell_area_um2,7263.93
-tcx_eco2,core_area_um2,23442.7
-tcx_eco2,core_aspect,1.5951
-tcx_eco2,die_area_um2,24820.5
-tcx_eco2,excepted_endpoints,316
-tcx_eco2,exceptions,17
-tcx_eco2,hold_slack_ns,0.012125
-tcx_eco2,max_delays_ns,1
-tcx_eco2,period_ns,1
-tcx_eco2,power_mw,39.6077
-tcx_eco2,setup_slack_ns,0.059924
-tcx_eco2,synth_cells,41139
-tcx_eco2,timed_endpoints,39930
-tcx_eco2,wire_length_um,487714
