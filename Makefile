@@ -171,8 +171,9 @@ check-overflow-case: $(OVERFLOW_LOG) scripts/check_overflow.py tests/cases/overf
 		--report $(OVERFLOW_CASE_DIR)/congestion_post_recover_power.rpt,OVERFLOW,^adjustment M6 is 0.35)
 
 # standard-cell power of a sign-off power run by group, checked against the
-# sign-off's own figures, and the bad case of a power_mw 0.1 mW off; the
-# defaults are the whole sign-off run of the final layout
+# sign-off's own figures, and the bad cases of a power_mw 0.1 mW off and of the
+# densities at the input or the output pins raised tenfold; the defaults are
+# the whole sign-off run of the final layout
 BREAKDOWN_DIR ?= $(CHECKS_DIR)/power_breakdown
 BREAKDOWN_RUN ?= build/signoff/tcx
 BREAKDOWN_DEF ?= $(FINAL)/tcx.def
@@ -181,25 +182,34 @@ BREAKDOWN_SPEF ?= $(FINAL)/tcx.spef
 BREAKDOWN_SPARES ?= build/handoff/tcx_spares.tsv
 BREAKDOWN_LEFS := $(addprefix $(KIT_PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)
-BREAKDOWN = python3 scripts/power_breakdown.py --power $(BREAKDOWN_RUN)/power --def $(BREAKDOWN_DEF) \
+BREAKDOWN = python3 scripts/power_breakdown.py --def $(BREAKDOWN_DEF) \
 	--netlist $(BREAKDOWN_NETLIST) --lef $(BREAKDOWN_LEFS) --spares $(BREAKDOWN_SPARES) \
-	--hold-table $(BREAKDOWN_DIR)/hold.tsv --slews $(BREAKDOWN_DIR)/clock_slews.tsv
+	--hold-table $(BREAKDOWN_DIR)/hold.tsv --slews $(BREAKDOWN_DIR)/clock_slews.tsv --net-caps $(BREAKDOWN_DIR)/net_caps.tsv
 
 .PHONY: power-breakdown
 
 power-breakdown: scripts/power_breakdown.py scripts/power_breakdown.tcl scripts/hold_classes.py scripts/hold_classes.tcl \
-		scripts/check_spares.py tests/cases/power/breakdown_mismatch.py
+		scripts/check_spares.py tests/cases/power/breakdown_mismatch.py tests/cases/power/scale_pin_activity.py
 	mkdir -p $(BREAKDOWN_DIR)
 	LIBERTY_FILES="$(FF_LIBERTY)" DEF_IN=$(BREAKDOWN_DEF) SPEF_IN=$(BREAKDOWN_SPEF) TABLE_OUT=$(BREAKDOWN_DIR)/hold.tsv \
 		$(HOLD_CLASSES) > $(BREAKDOWN_DIR)/hold.log 2>&1 || { tail -5 $(BREAKDOWN_DIR)/hold.log; exit 1; }
-	POWER_DIR=$(BREAKDOWN_RUN)/power SLEWS_OUT=$(BREAKDOWN_DIR)/clock_slews.tsv \
+	POWER_DIR=$(BREAKDOWN_RUN)/power SLEWS_OUT=$(BREAKDOWN_DIR)/clock_slews.tsv CAPS_OUT=$(BREAKDOWN_DIR)/net_caps.tsv \
 		openroad -exit -no_init -threads 1 scripts/power_breakdown.tcl > $(BREAKDOWN_DIR)/clock_slews.log 2>&1 \
 		|| { tail -5 $(BREAKDOWN_DIR)/clock_slews.log; exit 1; }
-	$(BREAKDOWN) --signoff-report $(BREAKDOWN_RUN)/report.json --report $(BREAKDOWN_DIR)/report.txt \
-		--rst $(BREAKDOWN_DIR)/table.rst > $(BREAKDOWN_DIR)/breakdown.log; status=$$?; \
-		grep '^POWER BREAKDOWN' $(BREAKDOWN_DIR)/breakdown.log; exit $$status
+	$(BREAKDOWN) --power $(BREAKDOWN_RUN)/power --signoff-report $(BREAKDOWN_RUN)/report.json \
+		--report $(BREAKDOWN_DIR)/report.txt --rst $(BREAKDOWN_DIR)/table.rst > $(BREAKDOWN_DIR)/breakdown.log; \
+		status=$$?; grep '^POWER BREAKDOWN' $(BREAKDOWN_DIR)/breakdown.log; exit $$status
 	python3 tests/cases/power/breakdown_mismatch.py $(BREAKDOWN_RUN)/report.json $(BREAKDOWN_DIR)/mismatch.json
-	$(call bad_case,power_breakdown,$(BREAKDOWN) --signoff-report $(BREAKDOWN_DIR)/mismatch.json,POWER BREAKDOWN,power_mw - macro_power_mw is)
+	$(call bad_case,power_breakdown,$(BREAKDOWN) --power $(BREAKDOWN_RUN)/power \
+		--signoff-report $(BREAKDOWN_DIR)/mismatch.json,POWER BREAKDOWN,power_mw - macro_power_mw is)
+	python3 tests/cases/power/scale_pin_activity.py $(BREAKDOWN_RUN)/power $(BREAKDOWN_DIR)/net_caps.tsv \
+		$(BREAKDOWN_DIR)/input_pins --pins inputs
+	$(call bad_case,power_removable,$(BREAKDOWN) --power $(BREAKDOWN_DIR)/input_pins \
+		--signoff-report $(BREAKDOWN_RUN)/report.json,POWER BREAKDOWN,input pins on nets from standard cells switch)
+	python3 tests/cases/power/scale_pin_activity.py $(BREAKDOWN_RUN)/power $(BREAKDOWN_DIR)/net_caps.tsv \
+		$(BREAKDOWN_DIR)/output_pins --pins outputs
+	$(call bad_case,power_rebuilt,$(BREAKDOWN) --power $(BREAKDOWN_DIR)/output_pins \
+		--signoff-report $(BREAKDOWN_RUN)/report.json,POWER BREAKDOWN,switching rebuilt from pin and wire capacitance)
 
 # spare cells of the final layout, and their bad cases; CI gives the
 # placed layout

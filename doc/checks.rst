@@ -234,8 +234,12 @@ the check fails with the fault named. ``make checks-cases`` runs all of them.
      - the recovery stage's netlist with one NAND2 turned into an AND2
      - not equivalent (exit 1 of the equivalence checker)
    * - ``power-breakdown``
-     - a copy of the sign-off report with ``power_mw`` raised by 0.1 mW
-     - the groups no longer add up to the sign-off's figure
+     - a copy of the sign-off report with ``power_mw`` raised by 0.1 mW, and
+       two copies of the power folder whose activity has the density at every
+       cell input pin, or at every cell output pin, raised tenfold
+     - the groups no longer add up to the sign-off's figure, the input pins
+       switch more than the standard cells, the rebuilt switching misses the
+       power table
    * - ``eco-edits-case``
      - the roll-over change of release 1.1 (``tests/cases/eco/``) given to
        the edit search on the final netlist, which already rolls over
@@ -320,10 +324,17 @@ Revision 3.0
        tree, clock gates, flops with an estimate of their clock pins, hold
        cells by class, spares, repair buffers, inverters on flop outputs,
        other logic by unit), checked to add up to ``power_mw -
-       macro_power_mw`` within 0.001 mW and to give the sign-off's own split
+       macro_power_mw`` within 0.001 mW and to give the sign-off's own split.
+       Each row also gives the power that removing its cells would save
+       (internal, leakage and the switching of their own input pins), which
+       is never negative nor below the internal and leakage power, and the
+       input pins on nets from standard cells must switch no more than the
+       standard cells do. The pin capacitances, with the timer's wire
+       capacitance, must rebuild the switching power of the cells whose nets
+       reach standard-cell pins alone.
      - the sign-off run's power folder and report, final DEF and netlist,
-       hold classes, spare list
-     - sums within 0.001 mW and 0.01 mW
+       hold classes, spare list, the power run's Liberty and parasitics
+     - sums within 0.001 mW and 0.01 mW, rebuilt switching within 1%
 
 The checks that ECO 2 added on top (the edit list's forecast, the wiring,
 masks and clock comparisons against 2.0, the spare check with the edit

@@ -23,6 +23,9 @@ CLOCK_PORTS = ["clk", "ring_clk"]
 TOTAL_TOLERANCE_MW = 0.001
 SPLIT_TOLERANCE_MW = 0.01
 NOMINAL_SLEW_PS = 40.0
+CAPACITANCE_UNITS = {"ff": 1e-15, "pf": 1e-12}
+REBUILT_TOLERANCE = 0.01
+GROUP_NUMBER = {"tree": 1, "gate": 2, "flop": 3, "hold": 4, "spare": 5, "repair": 6, "flop_inverter": 7, "logic": 8}
 TOP_CELLS = 15
 
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
@@ -169,6 +172,9 @@ class Group:
 
 
 def parse_liberty(text):
+    # The INVBUF libraries end some simple attributes at the line end without a
+    # semicolon (area), which the timer accepts, so one is added here.
+    text = re.sub(r"^([ \t]*\w+[ \t]*:[^;{}\n]*?)[ \t]*$", r"\1;", text, flags=re.M)
     words = [word for word in LIBERTY_TOKEN.findall(text)
              if not (word.isspace() or word.startswith("/*") or word == "\\\n")]
     position = 0
@@ -243,10 +249,18 @@ class ClockPin:
 
 
 def library_cells(paths, wanted):
-    # ("register", its ClockPin) or ("gate", None) for the wanted cells that are either
+    # ("register", its ClockPin) or ("gate", None) for the wanted cells that are either,
+    # and the supply voltage and input pin capacitances of every wanted cell
     kinds = {}
+    inputs = {}
     for path in paths:
         text = read_text(path, "Liberty")
+        supplies = {name: float(volts) for name, volts in
+                    re.findall(r'voltage_map\s*\(\s*"?(\w+)"?\s*,\s*([-+.\deE]+)\s*\)', text)}
+        unit = re.search(r'capacitive_load_unit\s*\(\s*([.\d]+)\s*,\s*"?(\w+)"?\s*\)', text)
+        if not unit or unit.group(2).lower() not in CAPACITANCE_UNITS:
+            raise BreakdownError(f"{path} has no capacitive_load_unit in ff or pf")
+        farads = float(unit.group(1)) * CAPACITANCE_UNITS[unit.group(2).lower()]
         starts = [(match.start(), match.group(1))
                   for match in re.finditer(r'^\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', text, re.M)]
         templates = {}
@@ -258,15 +272,38 @@ def library_cells(paths, wanted):
                 template["variable_1"] = found.group(1)
             templates[match.group(1)] = template
         for number, (start, name) in enumerate(starts):
-            if name not in wanted or name in kinds:
+            if name not in wanted or name in inputs:
                 continue
             end = starts[number + 1][0] if number + 1 < len(starts) else len(text)
             body = text[start:end]
+            inputs[name] = input_pins(name, body, supplies, farads)
             if "clock_gating_integrated_cell" in body:
                 kinds[name] = ("gate", None)
             elif re.search(r"\b(ff|latch)\s*\(", body):
                 kinds[name] = ("register", clock_pin(name, body, templates))
-    return kinds
+    return kinds, inputs
+
+
+def input_pins(name, body, supplies, farads):
+    # (volts or None, {pin: capacitance in F}), the larger of rise and fall as the
+    # timer takes for its max load
+    cell = parse_liberty(body).all("cell")
+    if not cell:
+        raise BreakdownError(f"Liberty cell {name} is not parsed")
+    cell = cell[0]
+    power = [pin for pin in cell.all("pg_pin") if pin.attributes.get("pg_type") == "primary_power"]
+    volts = supplies.get(power[0].attributes.get("voltage_name")) if len(power) == 1 else None
+    pins = {}
+    for pin in cell.all("pin"):
+        attributes = pin.attributes
+        if attributes.get("direction") != "input":
+            continue
+        values = [attributes.get(key, attributes.get("capacitance")) for key in ("rise_capacitance", "fall_capacitance")]
+        try:
+            pins[pin.names[0]] = max(float(value) for value in values) * farads
+        except (TypeError, ValueError):
+            raise BreakdownError(f"Liberty cell {name}: input pin {pin.names[0]} has no capacitance")
+    return volts, pins
 
 
 def clock_pin(name, body, templates):
@@ -425,6 +462,23 @@ def read_clock_nets(path):
     return nets
 
 
+def read_net_caps(path):
+    # {(instance, output pin): (pin capacitance, wire capacitance) in F}
+    caps = {}
+    lines = read_text(path, "the net capacitances").splitlines()
+    if not lines or lines[0].split("\t") != ["instance", "pin", "pin_cap_ff", "wire_cap_ff"]:
+        raise BreakdownError(f"{path} has not the columns instance, pin, pin_cap_ff, wire_cap_ff")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            caps[(fields[0], fields[1])] = (float(fields[2]) * 1e-15, float(fields[3]) * 1e-15)
+        except (IndexError, ValueError):
+            raise BreakdownError(f"{path} line {number} is not parsed: {line[:80]!r}")
+    if not caps:
+        raise BreakdownError(f"{path} lists no output pin")
+    return caps
+
+
 def load_hold_table(path):
     # the hold class reader reports its own failure and exits
     captured = io.StringIO()
@@ -471,11 +525,13 @@ class Sum:
         self.count = 0
         self.area = 0.0
         self.parts = [0.0, 0.0, 0.0]
+        self.removable = 0.0
 
-    def add(self, area, parts, count=1):
+    def add(self, area, parts, pin_switching, count=1):
         self.count += count
         self.area += area
         self.parts = [total + part for total, part in zip(self.parts, parts)]
+        self.removable += parts[0] + parts[2] + pin_switching
 
     @property
     def total(self):
@@ -483,15 +539,16 @@ class Sum:
 
 
 class Breakdown:
-    def __init__(self, rows, areas):
+    def __init__(self, rows, areas, pin_switching):
         self.rows = rows
         self.areas = areas
+        self.pin_switching = pin_switching
         self.lines = []  # (depth, label, Sum)
 
     def sum(self, names):
         total = Sum()
         for name in names:
-            total.add(self.areas[name], self.rows[name][1:])
+            total.add(self.areas[name], self.rows[name][1:], self.pin_switching[name])
         return total
 
     def line(self, depth, label, names=None, total=None):
@@ -512,21 +569,21 @@ def milliwatts(watts):
 
 def table_text(lines, first="group"):
     header = (f"{first:<52} {'cells':>7} {'area um2':>10} {'internal mW':>12} {'switching mW':>12} "
-              f"{'leakage mW':>11} {'total mW':>10}")
+              f"{'leakage mW':>11} {'total mW':>10} {'removable mW':>13}")
     text = [header, "-" * len(header)]
     for depth, label, total in lines:
         area = "" if total.area is None else f"{total.area:10.2f}"
         count = "" if total.count is None else f"{total.count:7d}"
         internal, switching, leakage = (milliwatts(part) for part in total.parts)
         text.append(f"{'  ' * depth + label:<52} {count:>7} {area:>10} {internal:12.5f} {switching:12.5f} "
-                    f"{leakage:11.5f} {milliwatts(total.total):10.5f}")
+                    f"{leakage:11.5f} {milliwatts(total.total):10.5f} {milliwatts(total.removable):13.5f}")
     return text
 
 
 def rst_table(title, lines):
     table = [f".. list-table:: {title}", "   :header-rows: 1", "",
              "   * - group", "     - part", "     - cells", "     - area (um2)", "     - internal (mW)",
-             "     - switching (mW)", "     - leakage (mW)", "     - total (mW)"]
+             "     - switching (mW)", "     - leakage (mW)", "     - total (mW)", "     - removable (mW)"]
     for depth, label, total in lines:
         cells = [f"   * - {'' if depth else label}", f"     - {label if depth else ''}",
                  f"     - {'' if total.count is None else f'{total.count:,}'}",
@@ -534,6 +591,7 @@ def rst_table(title, lines):
         table += [cell.rstrip() for cell in cells]
         table += [f"     - {milliwatts(part):.4f}" for part in total.parts]
         table.append(f"     - {milliwatts(total.total):.4f}")
+        table.append(f"     - {milliwatts(total.removable):.4f}")
     return table
 
 
@@ -575,7 +633,7 @@ def run(args):
     cell_of = {name: row[0] for name, row in rows.items()}
 
     # cell kinds from Liberty
-    kinds = library_cells(settings["libs"], set(cell_of.values()))
+    kinds, inputs = library_cells(settings["libs"], set(cell_of.values()))
     registers = {name for name, cell in cell_of.items() if kinds.get(cell, ("",))[0] == "register"}
     gates = {name for name, cell in cell_of.items() if kinds.get(cell, ("",))[0] == "gate"}
     clock_pin_of = {name: kinds[cell_of[name]][1] for name in registers}
@@ -691,8 +749,68 @@ def run(args):
     quiet_error = max((abs(clock_pin_watts[name] - rows[name][1]) / rows[name][1] for name in quiet if rows[name][1]),
                       default=0.0)
 
+    # input pin switching
+    # A removed cell leaves the net it drove switching on the next driver, so it
+    # saves its internal power, its leakage and the charge of its own input pins.
+    pin_switching = {}
+    volts_of = {}
+    outside = 0.0
+    for name in components:
+        pin_switching[name] = 0.0
+        if name in macros or name in physical:
+            continue
+        volts, capacitances = inputs.get(cell_of[name], (None, {}))
+        if volts is None:
+            raise BreakdownError(f"no supply voltage in Liberty for {cell_of[name]}")
+        volts_of[name] = volts
+        for pin, farads in capacitances.items():
+            net = connectivity.net_of(instances[name], pin)
+            if net in (None, "constant"):
+                continue
+            if f"{name}.{pin}" not in activity:
+                raise BreakdownError(f"the activity has no entry for {name}/{pin}")
+            watts = 0.5 * farads * volts ** 2 * activity[f"{name}.{pin}"][0]
+            pin_switching[name] += watts
+            drivers = connectivity.drivers(net, instances[name])
+            if not any(owner != "port" and owner.name not in macros for owner, _, _ in drivers):
+                outside += watts
+
+    # switching rebuilt from pin and wire capacitance
+    net_caps = read_net_caps(args.net_caps)
+    rebuilt = {}
+    pin_caps = [0.0, 0.0]
+    for name, volts in volts_of.items():
+        instance = instances[name]
+        parts = []
+        for pin, entry in masters[cell_of[name]]["pins"].items():
+            net = connectivity.net_of(instance, pin) if entry["direction"] == "OUTPUT" else None
+            if net in (None, "constant"):
+                continue
+            if (name, pin) not in net_caps:
+                raise BreakdownError(f"{args.net_caps} has no capacitance for {name}/{pin}")
+            if f"{name}.{pin}" not in activity:
+                raise BreakdownError(f"the activity has no entry for {name}/{pin}")
+            loads = [(owner, load) for owner, load, _ in connectivity.loads(net, instance)]
+            if not loads or any(owner == "port" or load not in inputs.get(owner.cell, (None, {}))[1]
+                                for owner, load in loads):
+                parts = None
+                break
+            loads_cap = sum(inputs[owner.cell][1][load] for owner, load in loads)
+            parts.append((loads_cap, net_caps[(name, pin)], activity[f"{name}.{pin}"][0], volts))
+        if parts and rows[name][2] > 0:
+            rebuilt[name] = (parts, sum(0.5 * (pins + wire) * volts ** 2 * density
+                                        for pins, (_, wire), density, volts in parts))
+            pin_caps[0] += sum(pins for pins, _, _, _ in parts)
+            pin_caps[1] += sum(timer for _, (timer, _), _, _ in parts)
+    if not rebuilt:
+        raise BreakdownError("no cell drives only standard-cell pins, so the switching is not rebuilt")
+    rebuilt_total = sum(watts for _, watts in rebuilt.values())
+    timer_total = sum(rows[name][2] for name in rebuilt)
+    deviation = {name: watts / rows[name][2] - 1 for name, (_, watts) in rebuilt.items()}
+    worst = max(deviation, key=lambda name: abs(deviation[name]))
+
     # table
-    book = Breakdown(rows, areas)
+    book = Breakdown(rows, areas, pin_switching)
     book.line(0, "1 clock tree buffers and inverters", members["tree"])
     book.split(1, members["tree"], lambda name: tree[name][0], lambda parts: [port for port in CLOCK_PORTS if port in parts])
     book.line(0, "2 clock gates (ICG)", members["gate"])
@@ -705,6 +823,8 @@ def run(args):
     rest = Sum()
     rest.count, rest.area = flops.count, None
     rest.parts = [flops.parts[0] - estimate.parts[0], flops.parts[1], flops.parts[2]]
+    estimate.removable = estimate.total
+    rest.removable = flops.removable - estimate.removable
     book.line(1, "a clock pin internal (estimate)", total=estimate)
     book.line(1, "b data pins, output and leakage", total=rest)
     book.line(0, "4 hold cells", members["hold"])
@@ -796,6 +916,12 @@ def run(args):
                "adds the power that the design states for them. Fill, tap and decap cells have no Liberty power.",
                "The switching power of a clock tree cell includes the charge of the flop clock pins it drives, while",
                "the internal power of those pins stays with the flops (row 3a).",
+               "The removable column is what removing the cells would save: their internal power, their leakage and",
+               "the switching of their own input pins, which is half the pin capacitance times the square of the supply",
+               "voltage times the transition density at the pin. The nets that the cells drive keep switching on the",
+               "next driver. A group's removable power can exceed its total, because the charge of its input pins is",
+               "billed to the cells that drive them (the clock pins of flops and clock gates to group 1). Row 3a",
+               "counts the clock pin's internal power alone, so the switching of the flops' pins is in row 3b.",
                "",
                "Sign-off figures rebuilt from the groups, in mW:",
                "",
@@ -819,6 +945,62 @@ def run(args):
         report.append(f"{len(unmarked)} traced cells drive no USE CLOCK net: {', '.join(unmarked[:5])}.")
     if odd_tree:
         report.append(f"{len(odd_tree)} tree cells are neither buffers nor inverters: {', '.join(odd_tree[:5])}.")
+
+    # removable power
+    driven = milliwatts(sum(pin_switching.values()) - outside)
+    supplies = " and ".join(f"{volts:g} V" for volts in sorted(set(volts_of.values())))
+    report += ["",
+               f"Input pin capacitances are read from the power run's Liberty, the larger of rise and fall, at {supplies}.",
+               f"The input pins of the standard cells switch {milliwatts(sum(pin_switching.values())):.5f} mW, "
+               f"{driven:.5f} mW of it on nets driven by standard cells,",
+               f"within the {milliwatts(standard.parts[1]):.5f} mW switching of the standard cells, and "
+               f"{milliwatts(outside):.5f} mW on nets from ports and register files."]
+    if driven > milliwatts(standard.parts[1]):
+        failed.append(f"input pins on nets from standard cells switch {driven:.5f} mW, more than the "
+                      f"{milliwatts(standard.parts[1]):.5f} mW switching of the standard cells")
+    negative = [(label, total) for _, label, total in book.lines if total.removable < 0]
+    if negative:
+        label, total = negative[0]
+        failed.append(f"{len(negative)} rows have a negative removable power, such as '{label}' "
+                      f"({milliwatts(total.removable):.5f} mW)")
+    low = [(label, total) for _, label, total in book.lines
+           if total.removable < total.parts[0] + total.parts[2] - 1e-12]
+    if low:
+        label, total = low[0]
+        failed.append(f"{len(low)} rows have less removable power than internal and leakage power, such as "
+                      f"'{label}' ({milliwatts(total.removable):.5f} against "
+                      f"{milliwatts(total.parts[0] + total.parts[2]):.5f} mW)")
+
+    # switching rebuilt
+    difference = rebuilt_total / timer_total - 1
+    close = sum(abs(value) <= REBUILT_TOLERANCE for value in deviation.values())
+    report += ["",
+               "The same pin capacitances and the timer's wire capacitance rebuild the switching power of the "
+               f"{len(rebuilt)} cells",
+               "whose nets reach standard-cell pins alone, as half the net capacitance times the square of the voltage",
+               f"times the density at the driver. They give {milliwatts(rebuilt_total):.5f} mW and the power table "
+               f"{milliwatts(timer_total):.5f} mW ({100 * difference:+.3f}%, at most {100 * REBUILT_TOLERANCE:g}%).",
+               f"{close} cells are within {100 * REBUILT_TOLERANCE:g}%, and the farthest is {worst} "
+               f"({100 * deviation[worst]:+.2f}%), because the timer takes",
+               "the larger of rise and fall over the sum of a net's pins and this rebuild over each pin. Their nets' pins",
+               f"hold {pin_caps[0] * 1e15:.1f} fF here and {pin_caps[1] * 1e15:.1f} fF in the timer. "
+               "The cell of each group that switches most on a single output:",
+               "",
+               f"{'group':<6} {'instance':<40} {'cell':<22} {'pins fF':>8} {'wire fF':>8} {'per ns':>7} "
+               f"{'rebuilt uW':>11} {'table uW':>10} {'difference':>10}"]
+    for key in ("tree", "gate", "flop", "hold", "repair", "flop_inverter", "logic"):
+        single = [name for name in members[key] if name in rebuilt and len(rebuilt[name][0]) == 1]
+        if not single:
+            continue
+        name = max(single, key=lambda name: rows[name][2])
+        (pins, (_, wire), density, _), = rebuilt[name][0]
+        report.append(f"{GROUP_NUMBER[key]:<6} {name:<40} {base_cell(cell_of[name]):<22} {pins * 1e15:8.3f} "
+                      f"{wire * 1e15:8.3f} {density / 1e9:7.3f} {rebuilt[name][1] * 1e6:11.4f} {rows[name][2] * 1e6:10.4f} "
+                      f"{100 * deviation[name]:+9.2f}%")
+    if abs(difference) > REBUILT_TOLERANCE:
+        failed.append(f"switching rebuilt from pin and wire capacitance is {milliwatts(rebuilt_total):.5f} mW on "
+                      f"{len(rebuilt)} cells, the power table gives {milliwatts(timer_total):.5f} mW "
+                      f"({100 * difference:+.2f}%, at most {100 * REBUILT_TOLERANCE:g}%)")
 
     # flop clock pins
     source = "its propagated slew in the power session" if args.slews else f"{args.nominal_slew:g} ps"
@@ -862,7 +1044,7 @@ def run(args):
     # clock tree by size and level
     report += ["", "Clock tree by cell and by level. A level counts the stages from the port, clock gates included;",
                "the root buffer is level 1.", ""]
-    sizes = Breakdown(rows, areas)
+    sizes = Breakdown(rows, areas, pin_switching)
     for port in CLOCK_PORTS:
         names = [name for name in members["tree"] + members["gate"] if tree.get(name, ("",))[0] == port]
         sizes.line(0, port, names)
@@ -878,7 +1060,9 @@ def run(args):
         verdict = (f"POWER BREAKDOWN PASS: {len(cells)} standard cells in 8 groups and fill give "
                    f"{milliwatts(standard.total):.5f} mW, power_mw - macro_power_mw is "
                    f"{figures['power_mw'] - figures['macro_power_mw']:.5f} mW (within {TOTAL_TOLERANCE_MW:g}); "
-                   f"clock, sequential, combinational, leakage, internal and switching agree within {SPLIT_TOLERANCE_MW:g} mW")
+                   f"clock, sequential, combinational, leakage, internal and switching agree within {SPLIT_TOLERANCE_MW:g} mW; "
+                   f"removable power of every row at least its internal and leakage, input pins within the switching, "
+                   f"switching rebuilt within {100 * REBUILT_TOLERANCE:g}%")
     report += ["", f"run time {time.time() - started:.1f} s", verdict]
     text = "\n".join(report) + "\n"
     if args.report:
@@ -907,6 +1091,7 @@ def main():
     parser.add_argument("--spares", required=True, help="the hand-off spare list")
     parser.add_argument("--hold-table", required=True, help="hold class table of the same layout")
     parser.add_argument("--slews", help="clock pin slews from power_breakdown.tcl")
+    parser.add_argument("--net-caps", required=True, help="net capacitances at output pins from power_breakdown.tcl")
     parser.add_argument("--nominal-slew", type=float, default=NOMINAL_SLEW_PS,
                         help="clock pin slew in ps where no slew table is given")
     parser.add_argument("--report", help="plain text report")

@@ -3,7 +3,7 @@ proc fail_breakdown { message } {
   exit 1
 }
 
-foreach variable {POWER_DIR SLEWS_OUT} {
+foreach variable {POWER_DIR SLEWS_OUT CAPS_OUT} {
   if { ![info exists ::env($variable)] || $::env($variable) == "" } {
     fail_breakdown "$variable is not set"
   }
@@ -72,4 +72,29 @@ if { $count == 0 } {
   fail_breakdown "no register clock pin found"
 }
 puts "power breakdown: clock pin slews of $count registers in $::env(SLEWS_OUT)"
+
+# pin and wire capacitance in fF of the net at each output pin
+set scene [sta::cmd_scene]
+set stream [open $::env(CAPS_OUT) w]
+puts $stream "instance\tpin\tpin_cap_ff\twire_cap_ff"
+set count 0
+foreach instance [sta::network_leaf_instances] {
+  foreach pin [get_pins -quiet -of_objects $instance] {
+    if { [get_property $pin direction] != "output" } {
+      continue
+    }
+    set net [$pin net]
+    if { $net == "NULL" } {
+      continue
+    }
+    puts $stream [join [list [string map {\\ {}} [get_full_name $instance]] [get_property $pin lib_pin_name] \
+      [expr {[$net pin_capacitance $scene max] * 1e15}] [expr {[$net wire_capacitance $scene max] * 1e15}]] \t]
+    incr count
+  }
+}
+close $stream
+if { $count == 0 } {
+  fail_breakdown "no output pin on a net found"
+}
+puts "power breakdown: net capacitances at $count output pins in $::env(CAPS_OUT)"
 exit 0
