@@ -117,7 +117,7 @@ signoff: all frozen-start $(MACRO_VIEWS)
 		signoff-reset-final check-netlist-run signoff-stack check-feeds check-feeds-case \
 		check-spares check-spares-cases eco-edits-case check-ring-cdc check-ring-cdc-case \
 		check-feed-points check-feed-points-case check-overflow check-overflow-case recover-equivalence-case \
-		power-breakdown
+		power-breakdown check-macro-window check-macro-window-case flow-clock-cases
 
 # feed points and the M7 straps under them against release 2.1's
 FEED_POINTS_DEF ?= $(FINAL)/tcx.def
@@ -143,6 +143,39 @@ check-feed-points-case: $(FEED_POINTS_DEF) scripts/check_feed_points.py tests/ca
 	$(call bad_case,feed_strap_moved,$(FEED_POINTS) $(FEED_POINTS_CONFIG) $(FEED_POINTS_CASE_DIR)/tcx.def \
 		--reference $(FEED_POINTS_REFERENCE),FEED POINTS,VSS point (38.660$(comma) 62.775) lacks the reference)
 	rm -f $(FEED_POINTS_CASE_DIR)/tcx.def
+
+# register files' own hold and setup on the routed, extracted layout, each
+# corner in a session of its own
+WINDOW_DEF ?= $(FINAL)/tcx.def
+WINDOW_SPEF ?= $(FINAL)/tcx.spef
+WINDOW_DIR ?= $(CHECKS_DIR)/macro_window
+WINDOW_SETUP_FLOOR_PS := 50
+MACRO_WINDOW = PLATFORM_DIR=$(STACK_PLATFORM) SDC_IN=constraints/tcx_func.sdc WINDOWS_TCL=flow/macro_windows.tcl \
+	SETUP_FLOOR_PS=$(WINDOW_SETUP_FLOOR_PS) timeout $(CHECK_STA_SECONDS) openroad -exit -no_init -threads $(CHECK_THREADS) \
+	scripts/check_macro_window.tcl
+
+.PHONY: check-macro-window check-macro-window-case
+
+check-macro-window: $(WINDOW_DEF) $(WINDOW_SPEF) scripts/check_macro_window.tcl flow/macro_windows.tcl $(STACK_DONE)
+	mkdir -p $(WINDOW_DIR)
+	CORNER=FF LIBERTY_FILES="$(FF_LIBERTY)" DEF_IN=$(WINDOW_DEF) SPEF_IN=$(WINDOW_SPEF) TABLE_OUT=$(WINDOW_DIR)/FF.tsv \
+		$(MACRO_WINDOW) > $(WINDOW_DIR)/FF.log 2>&1; \
+	CORNER=SS LIBERTY_FILES="$(LIBERTY)" DEF_IN=$(WINDOW_DEF) SPEF_IN=$(WINDOW_SPEF) TABLE_OUT=$(WINDOW_DIR)/SS.tsv \
+		$(MACRO_WINDOW) > $(WINDOW_DIR)/SS.log 2>&1; \
+	status=0; for corner in FF SS; do \
+		grep -E '^MACRO WINDOW (PASS|FAIL)' $(WINDOW_DIR)/$$corner.log || echo "MACRO WINDOW FAIL: no verdict at $$corner"; \
+		grep -q '^MACRO WINDOW PASS' $(WINDOW_DIR)/$$corner.log || status=1; \
+	done; exit $$status
+
+# the clock nets of one ingress buffer macro as if routed on a long detour
+WINDOW_CASE_MACRO := u_ingress_buffer.g_ram[0].u_ram.u_macro
+
+check-macro-window-case: $(WINDOW_DEF) $(WINDOW_SPEF) scripts/check_macro_window.tcl tests/cases/clocks/slow_macro_clock.py
+	mkdir -p $(WINDOW_DIR)/case
+	python3 tests/cases/clocks/slow_macro_clock.py $(WINDOW_SPEF) $(WINDOW_DIR)/case/tcx.spef --instance '$(WINDOW_CASE_MACRO)'
+	$(call bad_case,macro_window_slow_clock,CORNER=FF LIBERTY_FILES="$(FF_LIBERTY)" DEF_IN=$(WINDOW_DEF) \
+		SPEF_IN=$(WINDOW_DIR)/case/tcx.spef TABLE_OUT=$(WINDOW_DIR)/case/FF.tsv $(MACRO_WINDOW),MACRO WINDOW,u_ingress_buffer.g_ram[^0-9]*0[^ ]*: hold)
+	rm -f $(WINDOW_DIR)/case/tcx.spef
 
 # gcell edges over capacity at the end of global routing, and the router's
 # layer adjustments and reserves against release 2.1's

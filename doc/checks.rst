@@ -194,6 +194,15 @@ the check fails with the fault named. ``make checks-cases`` runs all of them.
      - a copy of the DEF in which no net reaches the register files' clock
        pins
      - clock pins reached by no clock
+   * - ``check-macro-window-case``
+     - a copy of the final SPEF with the wire resistance of ingress buffer
+       macro 0's clock nets raised fifty times, as on a long detour
+     - hold of that macro at FF under 15 ps
+   * - ``flow-clock-cases``
+     - the tree stage's database with one register file's read clock fed
+       from the root gate, then with both its clock pins on a register's
+       leaf net
+     - the stage's check stops on each
    * - ``check-power-case``
      - the workload's activity given as the idle activity
      - ratio of 100%
@@ -335,6 +344,23 @@ Revision 3.0
      - the sign-off run's power folder and report, final DEF and netlist,
        hold classes, spare list, the power run's Liberty and parasitics
      - sums within 0.001 mW and 0.01 mW, rebuilt switching within 1%
+   * - ``check-macro-window``
+     - Each register file's worst hold and setup slack over every path
+       through its data pins, common path credited, and its clock lead over
+       the mean register arrival, at FF and at SS in a session of each
+       corner, with the sign-off's constraints and extraction
+     - final DEF and SPEF, the windows of ``flow/macro_windows.tcl``
+     - hold at least 15 ps at each corner, setup at least 50 ps, lead at SS
+       under the group's high end
+   * - ``flow-clock-cases`` (tree stage)
+     - The tree stage's own window check on the stage's database: the
+       register files' hold on their own pins at FF and SS at least -15 ps
+       with the flow's 10 ps of extra uncertainty on their clock pins, and
+       the lead at SS under the high end and its allowance of 30 ps. After
+       the stage's repair the flow asks 15 ps of hold and 40 ps of setup on
+       their own pins
+     - the clock tree stage's database
+     - the stage stops on a miss
 
 The checks that ECO 2 added on top (the edit list's forecast, the wiring,
 masks and clock comparisons against 2.0, the spare check with the edit

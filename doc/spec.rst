@@ -1704,15 +1704,34 @@ SS the read has 218 x 1.1 = 240 ps of clock-to-output and the budget table's
      - 24 ps
      - 920 - 752 - 10 = 158 ps
 
-The tree's delays at SS are about 1.82 times those at FF (mean register
-arrival 384.9 against 211.6 ps in R011), so the feed search of the tree aims
-each register file at the middle of its window as seen at FF, with the high
-end divided by 1.82: 39, 46 and 55 ps. The flow stops at the clock tree stage
-if any register file leads by less than the low end at FF or by more than the
-high end at SS. The windows are set in flow/macro_windows.tcl. The earlier
-plan of 50 +- 35 ps at FF for every group allowed leads of about 155 ps at
-SS, more than the ingress buffer's read addresses can give. The hold-buffer
-count of the routed block is recorded in runs/.
+The low end above holds for a register at the mean arrival that drives an
+input directly and shares no clock path with the register file. The flow
+judges each register file by its own pins instead, with the common path
+credited, at FF and at SS. Its inputs bound the lead from below, and the
+lead at SS and hold on its outputs bound it from above, since the register
+file's clock-to-output is the same at every corner while the registers that
+read it are clocked later at SS. On the routed, extracted layout
+(``make check-macro-window``, each corner in a session of its own) every
+register file must have at least the hold goal of 10 ps plus a margin of
+5 ps on its own pins at both corners, 50 ps of setup, and a lead at SS under
+the high end of its group.
+
+At the clock tree stage the register files' clock pins carry 10 ps more hold
+uncertainty, the margin for extraction (R011). Before the stage's repair a
+register file's own hold there must be at least -15 ps, which one delay cell
+on each pin short of it makes up, and its lead at SS at most 30 ps over the
+high end, which the repair can make up on its input paths. After the repair
+its own hold must be 15 ps and its own setup at SS the repair's 40 ps. The
+flow stops at the stage on a miss.
+
+The feed of each register file stays on a tree net that lies on the clock
+path of a register that writes or reads its group, so that the common path
+keeps its derate credit. The lead at SS does not follow the lead at FF by one
+ratio: it ranged from 1.1 times on long branches to 2.9 times on short ones.
+The search therefore judges every trial at both corners, and aims each
+register file at the lead at FF that leaves its low and high margins equal,
+by its own branch's ratio. The windows are set in flow/macro_windows.tcl.
+The hold-buffer count of the routed block is recorded in runs/.
 
 Cell count and CAL_DEPTH
 ------------------------

@@ -130,12 +130,6 @@ proc tcx_connect_feed { buffers stages net depth } {
   }
 }
 
-proc tcx_macro_ahead { inst_name mean scene } {
-  set rclk [tcx_clock_arrival [get_pins $inst_name/rclk] clk $scene]
-  set wclk [tcx_clock_arrival [get_pins $inst_name/wclk] clk $scene]
-  return [expr { $mean - ($rclk + $wclk) / 2.0 }]
-}
-
 # mean arrival over every sixteenth register, for the many trials below
 set ::tcx_mean_sample {}
 set index 0
@@ -149,11 +143,11 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   }
 }
 
-proc tcx_sampled_mean { } {
+proc tcx_sampled_mean { scene } {
   set total 0.0
   set count 0
   foreach pin $::tcx_mean_sample {
-    set arrival [tcx_clock_arrival $pin clk fast]
+    set arrival [tcx_clock_arrival $pin clk $scene]
     if { $arrival != "" } {
       set total [expr { $total + $arrival }]
       incr count
@@ -162,13 +156,13 @@ proc tcx_sampled_mean { } {
   return [expr { $total / $count }]
 }
 
-proc tcx_worst_excess { buffers mean { skip "" } } {
+proc tcx_worst_excess { buffers slow_mean { skip "" } } {
   set worst -1e9
   foreach inst_name [dict keys $buffers] {
     if { $inst_name == $skip } {
       continue
     }
-    set excess [tcx_macro_excess $inst_name [tcx_macro_ahead $inst_name $mean fast]]
+    set excess [tcx_macro_excess $inst_name $slow_mean]
     if { $excess > $worst } {
       set worst $excess
     }
@@ -176,76 +170,162 @@ proc tcx_worst_excess { buffers mean { skip "" } } {
   return $worst
 }
 
+# tree nets shared with each group's registers
+# A feed must lie on the clock path of a register that writes or reads the
+# group, so that the common path keeps its derate credit. The registers of
+# a group are the start points of its inputs and the end points of its
+# outputs, and every tree net above their clock pins qualifies.
+proc tcx_clock_ancestors { net } {
+  set found {}
+  while { $net != "NULL" && ![dict exists $found [$net getName]] } {
+    dict set found [$net getName] 1
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set input "NULL"
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
+        set input $iterm
+        break
+      }
+    }
+    if { $input == "NULL" } {
+      break
+    }
+    set net [$input getNet]
+  }
+  return [dict keys $found]
+}
+
+set group_nets {}
+dict for {inst_name pins} $macros {
+  regexp {^(u_[^.]+)\.} $inst_name -> group
+  set inputs {}
+  set outputs {}
+  foreach pin [tcx_macro_data_pins $inst_name] {
+    if { [get_property $pin direction] == "input" } {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  set ends [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]]
+  foreach pin $ends {
+    if { [catch { get_cells -of_objects $pin } cell] || [llength $cell] != 1 } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if { ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    if { $clock_iterm == "NULL" || [$clock_iterm getNet] == "NULL" } {
+      continue
+    }
+    set leaf [[$clock_iterm getNet] getName]
+    if { [dict exists $group_nets $group $leaf] } {
+      continue
+    }
+    foreach name [tcx_clock_ancestors [$clock_iterm getNet]] {
+      dict set group_nets $group $name 1
+    }
+  }
+}
+set shared_tree {}
+foreach candidate $tree {
+  foreach group [dict keys $group_nets] {
+    if { [dict exists $group_nets $group [[lindex $candidate 0] getName]] } {
+      dict lappend shared_tree $group $candidate
+    }
+  }
+}
+foreach group [dict keys $group_nets] {
+  puts [format "tcx clock: %s, %d of %d tree nets shared with its registers" $group \
+    [llength [dict get $shared_tree $group]] [llength $tree]]
+}
+
 # Feeds within 60 um of a macro's buffers are tried, or the three nearest,
 # because a long feed wire slows its whole branch. Each macro in turn keeps
-# the feed that comes nearest the middle of its window. Macros share feeds,
-# so two more passes revisit those that have drifted by over 5 ps. Up to
-# five further passes take a macro still 10 ps or more off to the eight
-# nearest feeds at any distance, the tree's root nets included, and to every
-# feed behind one or two stages, since those few early nets lie far from
-# the macros at the die's corners. There a feed
-# is taken only if it leaves every other macro 5 ps inside its window or no
-# worse than before, against the mean as that
-# feed leaves it, because a feed that suits one macro can load a branch that
-# others hang on. A feed takes at most three macros directly: in R009
-# twelve piled onto one leaf net, which then came too late for four of them.
-# Behind a stage a macro loads the feed with one small input only, and a
-# feed takes at most six macros in all.
-# The trim below can only delay a macro's clock, by resizing its buffers,
-# so a feed that leaves the macro up to 10 ps early counts as exact.
-proc tcx_feed_miss { ahead lead } {
-  if { $ahead >= $lead } {
-    return [expr { max(0.0, $ahead - $lead - 10.0) }]
-  }
-  return [expr { $lead - $ahead }]
+# the feed that leaves it deepest inside its window, judged by its own hold
+# slack at both corners and its lead at SS. Macros share feeds, so two more
+# passes revisit those under 5 ps inside. Up to five further passes take a
+# macro still outside to the eight nearest feeds at any distance, the tree's
+# root nets included, and to every feed behind one or two stages, since
+# those few early nets lie far from the macros at the die's corners, and to
+# nets up to 25 ps later than the aim, since the trials are measured. There a
+# feed is taken only if it leaves every other macro 5 ps inside its window or
+# no worse than before, against the mean as that feed leaves it, because a
+# feed that suits one macro can load a branch that others hang on. A feed
+# takes at most three macros directly: in R009 twelve piled onto one leaf
+# net, which then came too late for four of them. Behind a stage a macro
+# loads the feed with one small input only, and a feed takes at most six
+# macros in all. The later passes allow four and twelve, since every trial
+# there is measured against the other macros. The trim below can delay a
+# macro's clock by up to about 10 ps, so a lead that far over the high side
+# counts as inside.
+proc tcx_feed_miss { inst_name slow_mean } {
+  lassign [tcx_macro_margins $inst_name $slow_mean] low high
+  return [expr { -min($low, $high + 10.0) }]
 }
 
 set feeds {}
 for { set pass 1 } { $pass <= 8 } { incr pass } {
   set mean [tcx_mean_arrival clk fast]
+  set slow_mean [tcx_mean_arrival clk slow]
   if { $pass > 1 } {
-    puts [format "tcx clock: pass %d, worst lead %.1f ps outside its window at its start" $pass \
-      [tcx_worst_excess $buffers $mean]]
+    puts [format "tcx clock: pass %d, worst macro %.1f ps outside its window at its start" $pass \
+      [tcx_worst_excess $buffers $slow_mean]]
   }
   if { $pass <= 3 } {
     set reach 60.0
     set nearest 3
-    set off 5.0
     set early 90.0
+    set late 0.0
+    set direct_cap 3
+    set total_cap 6
   } else {
-    if { [tcx_worst_excess $buffers $mean] < -5.0 } {
+    if { [tcx_worst_excess $buffers $slow_mean] < -5.0 } {
       break
     }
     set reach 0.0
     set nearest 8
-    set off 10.0
     set early 150.0
+    set late 25.0
+    set direct_cap 4
+    set total_cap 12
   }
   dict for {inst_name inst_buffers} $buffers {
-    set lead [tcx_macro_target $inst_name]
-    set target [expr { $mean - $lead }]
-    if { $pass > 1 && abs([tcx_macro_ahead $inst_name $mean fast] - $lead) < $off } {
+    if { $pass > 1 && [tcx_macro_excess $inst_name $slow_mean] <= -5.0 } {
       continue
     }
+    set target [expr { $mean - [tcx_macro_aim $inst_name $mean $slow_mean] }]
+    regexp {^(u_[^.]+)\.} $inst_name -> group
     set stage [dict get $stages $inst_name]
     lassign [[lindex $inst_buffers 0] getLocation] bx by
-    # A shallow tree can leave no net in the window, which then widens by
-    # steps of 60 ps toward the root.
+    # A shallow tree can leave no net in the range, which then widens by
+    # steps of 60 ps toward the root, and then by steps of 25 ps the other
+    # way.
     set near {}
-    for { set wider 0.0 } { [llength $near] == 0 && $wider <= 120.0 } { set wider [expr { $wider + 60.0 }] } {
-      foreach candidate $tree {
+    foreach {wider later} {0 0 60 0 120 0 120 25 120 50 120 100} {
+      foreach candidate [dict get $shared_tree $group] {
         lassign $candidate net arrival x y
         set distance [expr { (abs($x - $bx) + abs($y - $by)) / double($dbu) }]
         set reach_back [expr { $early + $wider }]
-        if { $arrival >= $target - $reach_back && $arrival <= $target - 10.0 } {
+        set reach_on [expr { $late + $later }]
+        if { $arrival >= $target - $reach_back && $arrival <= $target + $reach_on - 10.0 } {
           lappend near [list $net 1 $distance]
         }
-        if { $arrival >= $target - $reach_back - 30.0 && $arrival <= $target - 35.0 } {
+        if { $arrival >= $target - $reach_back - 30.0 && $arrival <= $target + $reach_on - 35.0 } {
           lappend near [list $net 2 $distance]
         }
-        if { $arrival >= $target - $reach_back - 60.0 && $arrival <= $target - 60.0 } {
+        if { $arrival >= $target - $reach_back - 60.0 && $arrival <= $target + $reach_on - 60.0 } {
           lappend near [list $net 3 $distance]
         }
+      }
+      if { [llength $near] > 0 } {
+        break
       }
     }
     set sharing {}
@@ -264,16 +344,22 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
     if { $pass > 3 && [dict exists $feeds $inst_name] } {
       lappend trials [dict get $feeds $inst_name]
     }
-    foreach candidate [lsort -real -index 2 $near] {
-      set name [[lindex $candidate 0] getName]
-      set direct [expr { [dict exists $sharing $name] ? [dict get $sharing $name] : 0 }]
-      set behind [expr { [dict exists $staged $name] ? [dict get $staged $name] : 0 }]
-      if { ([lindex $candidate 1] == 1 && $direct >= 3) || $direct + $behind >= 6 } {
-        continue
+    # Where every candidate is full, the nearest are tried all the same.
+    foreach capped {1 0} {
+      foreach candidate [lsort -real -index 2 $near] {
+        set name [[lindex $candidate 0] getName]
+        set direct [expr { [dict exists $sharing $name] ? [dict get $sharing $name] : 0 }]
+        set behind [expr { [dict exists $staged $name] ? [dict get $staged $name] : 0 }]
+        if { $capped && (([lindex $candidate 1] == 1 && $direct >= $direct_cap) || $direct + $behind >= $total_cap) } {
+          continue
+        }
+        if { [lindex $candidate 2] <= $reach || [llength $trials] < $nearest
+             || ($pass > 3 && [lindex $candidate 1] > 1) } {
+          lappend trials [lrange $candidate 0 1]
+        }
       }
-      if { [lindex $candidate 2] <= $reach || [llength $trials] < $nearest
-           || ($pass > 3 && [lindex $candidate 1] > 1) } {
-        lappend trials [lrange $candidate 0 1]
+      if { [llength $trials] > 0 } {
+        break
       }
     }
     set best ""
@@ -282,8 +368,8 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
       tcx_connect_feed $inst_buffers $stage {*}$trial
       estimate_parasitics -placement
       if { $pass > 3 } {
-        set trial_mean [tcx_sampled_mean]
-        set miss [tcx_feed_miss [tcx_macro_ahead $inst_name $trial_mean fast] $lead]
+        set trial_mean [tcx_sampled_mean slow]
+        set miss [tcx_feed_miss $inst_name $trial_mean]
         set others [tcx_worst_excess $buffers $trial_mean $inst_name]
         if { $best == "" } {
           set others_limit [expr { max($others, -5.0) }]
@@ -291,7 +377,7 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
           continue
         }
       } else {
-        set miss [tcx_feed_miss [tcx_macro_ahead $inst_name $mean fast] $lead]
+        set miss [tcx_feed_miss $inst_name $slow_mean]
       }
       if { $best == "" || $miss < [lindex $best 2] } {
         set best [concat $trial $miss]
@@ -307,44 +393,59 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
 }
 
 # trim
-# Each macro's clock buffers, and its stages, are resized to the sizes
-# whose lead comes nearest the middle of its window. Smaller buffers are
-# slower, so this can only take away lead.
-set buffer_sizes {BUFx12f BUFx8 BUFx6f BUFx4f BUFx3 BUFx2}
-set stage_sizes {BUFx4f BUFx3 BUFx2}
-set mean [tcx_mean_arrival clk fast]
+# Each macro's clock buffers, then its stages, are resized to the sizes that
+# leave it deepest inside its window. Larger ones take a few picoseconds off
+# a branch that lags, smaller ones add to one that leads too far.
+set buffer_sizes {BUFx16f BUFx12f BUFx8 BUFx6f BUFx4f BUFx3 BUFx2}
+set stage_sizes {BUFx12f BUFx8 BUFx6f BUFx4f BUFx3 BUFx2}
+set slow_mean [tcx_mean_arrival clk slow]
+proc tcx_trim_inside { inst_name slow_mean } {
+  estimate_parasitics -placement
+  lassign [tcx_macro_margins $inst_name $slow_mean] low high
+  return [expr { min($low, $high) }]
+}
 dict for {inst_name inst_buffers} $buffers {
-  set lead [tcx_macro_target $inst_name]
-  if { [tcx_macro_ahead $inst_name $mean fast] < $lead + 2.0 } {
+  lassign [tcx_macro_margins $inst_name $slow_mean] low high
+  if { abs($low - $high) < 2.0 } {
     continue
   }
   set depth [lindex [dict get $feeds $inst_name] 1]
   set inst_stages [lrange [dict get $stages $inst_name] 0 [expr { $depth - 2 }]]
-  set best ""
-  foreach stage_size [expr { [llength $inst_stages] ? $stage_sizes : {BUFx4f} }] {
-    foreach buffer_size $buffer_sizes {
-      foreach stage $inst_stages {
-        $stage swapMaster [[ord::get_db] findMaster ${stage_size}_ASAP7_75t_R]
-      }
-      foreach buffer $inst_buffers {
-        $buffer swapMaster [[ord::get_db] findMaster ${buffer_size}_ASAP7_75t_R]
-      }
-      estimate_parasitics -placement
-      set miss [expr { abs([tcx_macro_ahead $inst_name $mean fast] - $lead) }]
-      if { $best == "" || $miss < [lindex $best 2] } {
-        set best [list $stage_size $buffer_size $miss]
-      }
+  set best [list [[[lindex $inst_buffers 0] getMaster] getName] [tcx_trim_inside $inst_name $slow_mean]]
+  foreach size $buffer_sizes {
+    foreach buffer $inst_buffers {
+      $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+    }
+    set inside [tcx_trim_inside $inst_name $slow_mean]
+    if { $inside > [lindex $best 1] } {
+      set best [list ${size}_ASAP7_75t_R $inside]
     }
   }
-  lassign $best stage_size buffer_size
-  foreach stage $inst_stages {
-    $stage swapMaster [[ord::get_db] findMaster ${stage_size}_ASAP7_75t_R]
-  }
   foreach buffer $inst_buffers {
-    $buffer swapMaster [[ord::get_db] findMaster ${buffer_size}_ASAP7_75t_R]
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
   }
-  puts [format "tcx clock: %-44s trimmed to %s stages and %s buffers" $inst_name $stage_size $buffer_size]
+  set buffer_size [lindex $best 0]
+  set stage_size none
+  if { [llength $inst_stages] > 0 } {
+    set best [list [[[lindex $inst_stages 0] getMaster] getName] [tcx_trim_inside $inst_name $slow_mean]]
+    foreach size $stage_sizes {
+      foreach stage $inst_stages {
+        $stage swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+      }
+      set inside [tcx_trim_inside $inst_name $slow_mean]
+      if { $inside > [lindex $best 1] } {
+        set best [list ${size}_ASAP7_75t_R $inside]
+      }
+    }
+    foreach stage $inst_stages {
+      $stage swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    }
+    set stage_size [lindex $best 0]
+  }
+  puts [format "tcx clock: %-44s trimmed to %s stages and %s buffers, %.1f ps inside" $inst_name \
+    [regsub {_ASAP7.*} $stage_size {}] [regsub {_ASAP7.*} $buffer_size {}] [lindex $best 1]]
 }
+estimate_parasitics -placement
 
 # stages left out are removed, and what stays is kept from later repair
 dict for {inst_name inst_buffers} $buffers {
@@ -380,6 +481,10 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# register file windows again, with setup on their own pins
+set ::tcx_macro_check_repaired 1
+source [file join [file dirname [info script]] macro_clock_check.tcl]
 
 set ::tcx_stage cts
 source [file join [file dirname [info script]] timing_summary.tcl]

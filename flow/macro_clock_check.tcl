@@ -1,9 +1,14 @@
 source [file join [file dirname [info script]] clock_arrival.tcl]
 source [file join [file dirname [info script]] macro_windows.tcl]
 
-# Every register file's clock pins must lead the mean register arrival by
-# at least the low end of its group's window at FF and at most the high end
-# at SS.
+# Every register file must keep the hold floor on its own pins at FF and at
+# SS, and lead the mean register arrival by at most the high end at SS and
+# its allowance. Once the stage's repair has run, the floor is the goal with
+# its margin, and setup on its own pins at SS, which the high end stands for,
+# must keep the repair's margin.
+set check_repaired [expr { [info exists ::tcx_macro_check_repaired] && $::tcx_macro_check_repaired }]
+set check_hold_floor [expr { $check_repaired ? $::tcx_macro_hold_floor : $::tcx_macro_hold_start }]
+set check_setup_floor [expr { [info exists ::env(SETUP_SLACK_MARGIN)] ? double($::env(SETUP_SLACK_MARGIN)) : 40.0 }]
 foreach scene {slow fast} {
   set check_mean($scene) [tcx_mean_arrival clk $scene]
 }
@@ -21,19 +26,38 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     if { "" in $arrivals } {
       lappend check_misses "$name is not clocked by clk"
-      set ahead($scene) ""
+      set check_ahead($scene) ""
       continue
     }
-    set ahead($scene) [expr { $check_mean($scene) - ([lindex $arrivals 0] + [lindex $arrivals 1]) / 2.0 }]
-    append line [format " %s %.1f" $scene $ahead($scene)]
+    set check_ahead($scene) [expr { $check_mean($scene) - ([lindex $arrivals 0] + [lindex $arrivals 1]) / 2.0 }]
+    set check_hold($scene) [tcx_macro_scene_slack $name min $scene]
+    append line [format " %s lead %.1f hold %s" $scene $check_ahead($scene) \
+      [expr { $check_hold($scene) == "" ? "none" : [format %.1f $check_hold($scene)] }]]
   }
-  puts "$line ps ahead"
-  lassign [tcx_macro_window $name] low high
-  if { $ahead(fast) != "" && $ahead(fast) < $low } {
-    lappend check_misses [format "%s leads by %.1f ps at FF, under %.0f" $name $ahead(fast) $low]
+  if { $check_ahead(fast) == "" || $check_ahead(slow) == "" } {
+    puts $line
+    continue
   }
-  if { $ahead(slow) != "" && $ahead(slow) > $high } {
-    lappend check_misses [format "%s leads by %.1f ps at SS, over %.0f" $name $ahead(slow) $high]
+  if { abs($check_ahead(fast)) > 1.0 } {
+    append line [format " ratio %.2f" [expr { $check_ahead(slow) / $check_ahead(fast) }]]
+  }
+  if { $check_repaired } {
+    set check_setup [tcx_macro_scene_slack $name max slow]
+    append line [format " setup %s" [expr { $check_setup == "" ? "none" : [format %.1f $check_setup] }]]
+    if { $check_setup == "" || $check_setup < $check_setup_floor } {
+      lappend check_misses [format "%s has %s ps of setup at SS on its own pins, under %.0f" $name $check_setup $check_setup_floor]
+    }
+  }
+  puts "$line ps"
+  foreach scene {fast slow} corner {FF SS} {
+    if { $check_hold($scene) == "" || $check_hold($scene) < $check_hold_floor } {
+      lappend check_misses [format "%s has %s ps of hold at %s on its own pins, under %.0f" $name \
+        [expr { $check_hold($scene) == "" ? "no path" : [format %.1f $check_hold($scene)] }] $corner $check_hold_floor]
+    }
+  }
+  set check_high [expr { [tcx_macro_high $name] + $::tcx_macro_lead_allowance }]
+  if { !$check_repaired && $check_ahead(slow) > $check_high } {
+    lappend check_misses [format "%s leads by %.1f ps at SS, over %.0f" $name $check_ahead(slow) $check_high]
   }
 }
 foreach miss $check_misses {
