@@ -62,6 +62,19 @@ dict for {master count} $kept {
 # Clock gates that synthesis makes from register enables have their test
 # enable tied low. In shift every register must see the clock, so these
 # gates take scan_en as the gates of the RTL do.
+# The floorplan's timing repair can buffer scan_en on its way to a gate of
+# the RTL.
+proc tcx_buffered_from { net source } {
+  for { set depth 0 } { $depth < 4 && $net != "NULL" && $net != $source } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [expr { $net == $source }]
+}
+
 set opened 0
 foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } {
@@ -69,7 +82,7 @@ foreach inst [$block getInsts] {
   }
   set pin [$inst findITerm SE]
   set net [$pin getNet]
-  if { $net == $scan_en } {
+  if { [tcx_buffered_from $net $scan_en] } {
     continue
   }
   set driver [expr { $net == "NULL" ? "NULL" : [$net getFirstOutput] }]
