@@ -127,3 +127,63 @@ eqcheck: $(NETLIST) $(SYNTH_DIR)/tcx.v
 		"log_file: 'eqcheck.log'" > $(EQCHECK_JOB)
 	cd $$(realpath $(EQUIVALENCE_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 		grep 'Verdict' run.log || tail -5 run.log; exit $$status; }
+
+# RTL changes for power
+# The RTL's outputs must equal those of 2.1's RTL from reset. The chain runs
+# through the netlists: the reference RTL against its own netlist, that
+# netlist against this one register by register from every state, and this
+# RTL against its netlist (eqcheck above). The reference is read from git.
+RTL_REFERENCE ?= d2010a2
+RTL_PROOF_DIR ?= build/rtl_proof
+RTL_PROOF_SOURCES := $(RTL_PROOF_DIR)/reference
+RTL_PROOF_SYNTH := $(RTL_PROOF_DIR)/synth
+
+# $(1) is the folder, $(2) the command that writes this design's netlist and
+# $(3) the exit status required
+define netlist_proof
+	rm -rf $(1) && mkdir -p $(1)/in
+	perl -0pe 's/^(module\s+tcx\s*\([^;]*?),\s*scan_out\b/$$1/m or s/^(module\s+tcx\s*\([^;]*?)\bscan_out\s*,\s*/$$1/m or die "no scan_out port\n"; \
+		s/^(\s*)output\s+\[7:0\]\s+scan_out\s*;/$${1}wire [7:0] scan_out;/m or die "no scan_out declaration\n"' \
+		$(RTL_PROOF_SYNTH)/tcx.v > $(1)/in/reference.v
+	$(2) $(SYNTH_DIR)/tcx.v | perl -0pe 's/^(module\s+tcx\s*\([^;]*?),\s*scan_out\b/$$1/m or s/^(module\s+tcx\s*\([^;]*?)\bscan_out\s*,\s*/$$1/m or die "no scan_out port\n"; \
+		s/^(\s*)output\s+\[7:0\]\s+scan_out\s*;/$${1}wire [7:0] scan_out;/m or die "no scan_out declaration\n"' > $(1)/in/design.v
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/reference.v']" \
+		"  - ['in/design.v']" \
+		"verilog_design1_top: 'tcx'" \
+		"verilog_design2_top: 'tcx'" \
+		"liberty_files: [$(subst $() ,$(comma) ,$(foreach file,$(LIBERTY),$(call quote,$(or $(realpath $(file)),$(error missing $(file))))))]" \
+		"mode: strict" \
+		"registers: paired" \
+		"clock: ['clk', 'ring_clk']" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"clock_gates: as_enables" \
+		"budget_wall_s: $(EQCHECK_WALL_SECONDS)" \
+		"threads: $(SYNTH_THREADS)" \
+		"report_json: 'report.json'" \
+		"log_file: 'eqcheck.log'" > $(1)/job.yaml
+	cd $$(realpath $(1)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		grep 'Verdict' run.log || tail -5 run.log; test $$status -eq $(3); }
+endef
+
+.PHONY: rtl-proof rtl-proof-case
+
+rtl-proof: $(SYNTH_DIR)/tcx.v
+	rm -rf $(RTL_PROOF_DIR) && mkdir -p $(RTL_PROOF_SOURCES)
+	git archive $(RTL_REFERENCE) $(FILES) | tar -x -C $(RTL_PROOF_SOURCES)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(RTL_PROOF_SYNTH) FILES="$(addprefix $(RTL_PROOF_SOURCES)/,$(FILES))"
+	$(MAKE) --no-print-directory eqcheck SYNTH_DIR=$(RTL_PROOF_SYNTH) FILES="$(addprefix $(RTL_PROOF_SOURCES)/,$(FILES))" \
+		EQUIVALENCE_DIR=$(RTL_PROOF_DIR)/reference_rtl
+	$(call netlist_proof,$(RTL_PROOF_DIR)/netlists,cat,0)
+	$(MAKE) --no-print-directory eqcheck EQUIVALENCE_DIR=$(RTL_PROOF_DIR)/design_rtl
+	@echo "rtl proof: the RTL's outputs equal those of $(RTL_REFERENCE) from reset"
+
+# The netlist proof must fail where the fetch gate of the counters is held
+# shut.
+RTL_PROOF_FAULT := perl -0pe '$$done ||= s/(u_counters\.u_fetch_gate\.u_cell\s*\([^;]*?\.ENA\()[^)]*\)/$${1}1\x27b0)/s; END { $$done or die "no fetch gate\n" }'
+
+rtl-proof-case: rtl-proof
+	$(call netlist_proof,$(RTL_PROOF_DIR)/netlists_case,$(RTL_PROOF_FAULT),1)
+	@echo "rtl proof case: a gate held shut failed as required"
