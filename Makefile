@@ -117,7 +117,7 @@ signoff: all frozen-start $(MACRO_VIEWS)
 		signoff-reset-final check-netlist-run signoff-stack check-feeds check-feeds-case \
 		check-spares check-spares-cases eco-edits-case check-ring-cdc check-ring-cdc-case \
 		check-feed-points check-feed-points-case check-overflow check-overflow-case recover-equivalence-case \
-		power-breakdown check-macro-window check-macro-window-case flow-clock-cases
+		power-breakdown check-macro-window check-macro-window-case flow-clock-cases rtl-proof rtl-proof-case
 
 # feed points and the M7 straps under them against release 2.1's
 FEED_POINTS_DEF ?= $(FINAL)/tcx.def
