@@ -5,18 +5,18 @@ tcx,bench_idle_end_ns,5088
 tcx,bench_idle_start_ns,1088.4
 tcx,bench_load_end_ns,15089.5
 tcx,bench_load_start_ns,11249.5
-tcx,cell_area_um2,6894.98
-tcx,cell_power_mw,14.5335
+tcx,cell_area_um2,6848.33
+tcx,cell_power_mw,14.4883
 tcx,core_area_um2,23442.7
 tcx,core_aspect,1.5951
 tcx,die_area_um2,24820.5
 tcx,excepted_endpoints,316
 tcx,exceptions,17
-tcx,hold_slack_ns,0.013344
+tcx,hold_slack_ns,0.013319
 tcx,max_delays_ns,1
 tcx,period_ns,1
-tcx,power_mw,38.4355
-tcx,setup_slack_ns,0.079778
+tcx,power_mw,38.3871
+tcx,setup_slack_ns,0.078617
 tcx,synth_cells,37059
 tcx,timed_endpoints,40630
-tcx,wire_length_um,459392
+tcx,wire_length_um,457457
