@@ -706,3 +706,94 @@ sign-off figures. The review did not check whether 10% of standard-cell
 power is within reach, how far stitching can cut the scan-input hold cells
 in ``shift`` at FF, whether recovery moves the register files' clock window,
 or the drop at the register files' own pins.
+
+Revision 3.0, fourth attempt
+----------------------------
+
+The fourth attempt at revision 3.0 (power causes not yet touched, the
+register files' clock, the overflow, the release) was worked through the
+power bookkeeping, hold at FF after a removal, the register files' clock at
+both corners and the release rule, against the records of revision 3.0, the
+sign-off configuration and the clock tree, recovery and breakdown scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - RV4-1
+     - A forecast taken from a group's total credits a removed cell with
+       the switching of the net it drove, which stays. Removing every
+       flop-output inverter saves about 0.3 to 0.4 mW, not their 1.15 mW.
+     - serious
+     - The breakdown gives each group's removable share (internal power,
+       leakage and input-pin switching), and each forecast counts only that,
+       less what the measure adds.
+     - ``make power-breakdown`` with its removable column and bad cases;
+       forecast against result per candidate in the run record (R077,
+       R078, R081, R082)
+   * - RV4-2
+     - The inverter on a flop-to-flop hop is that hop's least delay, 8 to
+       15 ps at FF; without it about 1,780 hops sit under the hold margin,
+       and the hold cells that repair adds cost what the removal saves.
+     - serious
+     - An inverter goes only where the hop keeps the hold goal and its
+       margin without a hold cell, by the hold forecast at FF.
+     - not reached: the candidate was dropped at its equivalence gate (the
+       sign-off's ``rtl`` check, R077) before any hold forecast
+   * - RV4-3
+     - A register file's branch from the root loses the common path's derate
+       credit, about 15 ps at FF, which a lead judged midway between the
+       derates does not see.
+     - serious
+     - Each feed lies on the clock path of a register that writes or reads
+       its group, and each register file is judged by its own hold at FF
+       and SS and its own setup at SS, common path credited, with the hold
+       goal and a margin.
+     - tree-stage check before and after the stage's repair;
+       ``make check-macro-window`` at FF and SS on the routed layout with
+       its bad case; the tree-stage case of a feed from the root gate;
+       register-file hold cells in the run record
+   * - RV4-4
+     - One SS/FF ratio of 1.82 sets every branch, but a branch with more
+       wire scales less, and leads at FF of 6 to 30 ps came out of one SS
+       target.
+     - serious
+     - Every trial is judged at both corners, the search aims by each
+       branch's own measured ratio, and the check runs at the tree stage and
+       on the routed, extracted layout at both corners.
+     - window table of the release run at both stages and corners; the
+       placements of R052, R055 and R056 pass the stage (R079, R073, R074)
+   * - RV4-5
+     - The overflow had no attempt at its cause, so the claim of three
+       attempts was untrue for it, and a release clause could ship a goal
+       that the fourth attempt breaks.
+     - serious
+     - A release database meets every goal and own check that R063 met; a
+       miss is released as not signed off only with three measured attempts
+       at its cause, named by run; the README's claim is corrected.
+     - ``signoff/pending`` rows naming their runs (power R051, R054, R058
+       and the fourth attempt; overflow R064, R070, R075); the release run
+       R083 against R063's goals
+   * - RV4-6
+     - ``macro_power_mw`` holds the switching of the register files'
+       read-data nets, which a layout can load, so standard-cell power could
+       fall by moving switching into the macro column.
+     - minor
+     - ``macro_power_mw`` at most R063's 23.902 mW, and the record gives
+       ``power_mw`` beside the goal.
+     - goal ``macro_power_mw``; release run R083
+
+Checked and found sound: the gap of 0.44 mW and the goal of 14.09 mW; feed
+points, pins and outline unchanged; the equivalence checker has a setting
+that pairs registers of either polarity, though only with paired registers,
+which gave no answer on this design; the scan shift check does not depend on
+the stored polarity. The review did not check the scan flop's data against
+scan-input hold times, the root gate's arrival at FF, whether a local
+overflow cure eats the 55 ps setup reserve of the kept units,
+electromigration, or whether the faults of the main configuration still
+apply after changes to the load enables.

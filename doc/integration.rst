@@ -522,9 +522,10 @@ views to ``build/eco2/handoff/``. Against 2.0:
 Views of revision 3.0
 ~~~~~~~~~~~~~~~~~~~~~
 
-Revision 3.0 is a new base on all layers with the function of release 2.1,
-so every view is new, but nothing changes at the pins (run R062, against
-release 2.1's views of R042):
+Release 3.0 is a new base on all layers with the function of release 2.1,
+so every view is new, but nothing changes at the pins (run R083, against
+release 2.1's views of R042). It is released as not signed off (README,
+Status), and 2.1 stays the last signed-off release:
 
 - Pins, pin order, outline and the twelve feed points with the M7 straps
   under them are those of 2.1. The sign-off holds ports, pins, pin order and
@@ -534,13 +535,14 @@ release 2.1's views of R042):
 - The behaviour at the ports is 2.1's, UNPROVISIONED_WORDS cleared on read
   included.
 - The port times of the Liberty views moved with the new placement, clock
-  tree and sizes, all within their limits. The largest moves are at SS: the
-  setup time of ``ing_block`` from -133 to -89 ps and its hold time from 275
-  to 229 ps, and the latest clock to output of ``egr_client`` from 668 to
-  711 ps (limit 891).
-- The block draws less power: 14.53 mW of standard cells at full load
+  tree and sizes, all within their limits. Against 2.1 the largest moves are
+  at SS: the setup time of ``ing_block`` from -133 to -91 ps and its hold
+  time from 275 to 239 ps, and the latest clock to output of ``egr_client``
+  from 668 to 709 ps (limit 897). Against the 3.0 layout of R063 no port time
+  moved by more than 24 ps (``ing_client`` setup at SS from -95 to -119 ps).
+- The block draws less power: 14.49 mW of standard cells at full load
   against 15.66 mW in 2.1, with the register files' 23.4 mW as before. The
-  static drop is VDD 2.41% and VSS 2.63% at the feed points (2.1: 2.58% and
+  static drop is VDD 2.40% and VSS 2.63% at the feed points (2.1: 2.58% and
   2.98%).
 - The scan chains keep their ports and their flop counts, but not their
   order: the pattern generator must take the order of 3.0's
@@ -764,14 +766,14 @@ Known weaknesses
 ----------------
 
 These come from the design reviews (``doc/design_review.rst``) and from the
-sign-off of runs R017 (1.0), R022 (1.1), R037 (2.0), R042 (2.1) and R062
+sign-off of runs R017 (1.0), R022 (1.1), R037 (2.0), R042 (2.1) and R083
 (3.0). The README gives the status of each.
 
-- Hold at FF keeps 13.3 ps beyond the 8 ps hold uncertainty in revision 3.0
-  (R062; 12.1 ps in 2.0 and 2.1), of which flat timing of the chip may take
+- Hold at FF keeps 13.3 ps beyond the 8 ps hold uncertainty in release 3.0
+  (R083; 12.1 ps in 2.0 and 2.1), of which flat timing of the chip may take
   4 to 6 ps and a later metal-only fix up to 4 ps. In 1.0 it was 1.6 ps and
   in 1.1 7.6 ps.
-- Revision 3.0 is not signed off: its standard-cell power and its global
+- Release 3.0 is not signed off: its standard-cell power and its global
   routing miss their targets (README, Open points). Its timing, drop and
   area are within their limits.
 - The Liberty views leave out the sign-off's derates (Port timing).

@@ -590,6 +590,206 @@ each run that decided something.
      - 0
      - 44,496 placed
      - 6,895.0 cells; 23,443 core
+   * - R064
+     - working copy of cf58f0f
+     - clock tree search with own-pin hold; soft blockage of 45% over R063's edges; global routing
+     - -
+     - -
+     - -
+     - 11
+     - -
+     - -
+     - -
+   * - R065
+     - working copy of cf58f0f
+     - R055's tree aim (stock), an earlier search; global routing
+     - -
+     - -
+     - -
+     - 2
+     - -
+     - -
+     - -
+   * - R066
+     - working copy of cf58f0f
+     - R056's soft band, an earlier search; global routing
+     - -
+     - -
+     - -
+     - 47
+     - -
+     - -
+     - -
+   * - R067
+     - working copy of cf58f0f
+     - R052's placement pricing power; stopped at the tree stage (counter macro 2, -24.2 ps of hold at SS on its outputs)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R068
+     - working copy of cf58f0f
+     - the head with the search judging inputs and outputs apart; global routing
+     - -
+     - -
+     - -
+     - 3
+     - -
+     - -
+     - -
+   * - R069
+     - working copy of cf58f0f
+     - R052's placement, lead allowance and wider candidates; global routing
+     - -
+     - -
+     - -
+     - 19
+     - -
+     - -
+     - -
+   * - R070
+     - working copy of cf58f0f
+     - one free site either side of the register unit's cells; global routing
+     - -
+     - -
+     - -
+     - 17
+     - -
+     - -
+     - -
+   * - R071
+     - working copy of cf58f0f
+     - soft blockages over R064's two hotspots; stopped at the tree stage (no candidate feed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R072
+     - working copy of cf58f0f
+     - R071 with the later passes' caps raised; stopped at the tree stage (context macros 0 and 3)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R073
+     - working copy of f431375
+     - R055's tree aim with the committed search; global routing
+     - -
+     - -
+     - -
+     - 11
+     - -
+     - -
+     - -
+   * - R074
+     - working copy of f431375
+     - R056's soft band with the committed search; global routing
+     - -
+     - -
+     - -
+     - 15
+     - -
+     - -
+     - -
+   * - R075
+     - working copy of f431375
+     - soft blockages over both hotspots of the new base; global routing
+     - -
+     - -
+     - -
+     - 3
+     - -
+     - -
+     - -
+   * - R076
+     - working copy of f431375
+     - the new base to the final layout, 4 threads; power, drop, slack
+     - +78.6
+     - 0
+     - +13.3 (FF), +25.1 (SS)
+     - 3
+     - 0
+     - 43,779 placed
+     - 6,848.3 cells
+   * - R077
+     - working copy of d2010a2
+     - synthesis storing registers complemented; logic checks on the placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R078
+     - working copy of d2010a2
+     - setup repair to 25 ps, 4 threads; power, slack
+     - +78.3
+     - 0
+     - +13.1 (FF), +25.3 (SS)
+     - 17
+     - 0
+     - -
+     - -
+   * - R079
+     - working copy of f431375
+     - R052's placement with the committed search; global routing
+     - -
+     - -
+     - -
+     - 19
+     - -
+     - -
+     - -
+   * - R080
+     - 1a8f465
+     - ``make signoff`` from a clean checkout without the lock beside it: SIGNOFF OPEN (power goal), own chain 22 of 23 (overflow)
+     - +78.6
+     - 0
+     - +13.3 (FF), +25.1 (SS)
+     - 3
+     - 0
+     - 43,779 placed
+     - 6,848.3 cells; 23,443 core
+   * - R081
+     - working copy of 1a8f465
+     - narrower load enables in the RTL, 4 threads; power, drop, slack
+     - +80.5
+     - 0
+     - +13.0 (FF), +25.2 (SS)
+     - 25
+     - 0
+     - 44,966 placed
+     - 6,946.6 cells
+   * - R082
+     - working copy of 1a8f465
+     - R081 without the compares on read data; power, drop, slack
+     - +76.6
+     - 0
+     - +13.3 (FF), +30.5 (SS)
+     - 9
+     - 0
+     - 45,139 placed
+     - 6,933.9 cells
+   * - R083
+     - 8bcdab1
+     - ``make signoff`` from a clean checkout: SIGNOFF OPEN (power goal), own chain 24 of 25 (overflow), 60.0 min; layout identical to R080's
+     - +78.6
+     - 0
+     - +13.3 (FF), +25.1 (SS)
+     - 3
+     - 0
+     - 43,779 placed
+     - 6,848.3 cells; 23,443 core
 
 Records
 -------
@@ -606,8 +806,9 @@ Records
 - `R024 to R038 revision 2.0 <r024-revision2.rst>`_
 - `R039 to R043 ECO 2 and release 2.1 <r039-eco2.rst>`_
 - `R044 to R063 revision 3.0 <r044-revision3.rst>`_
+- `R064 to R083 revision 3.0, fourth attempt and release <r064-revision3-fourth.rst>`_
 
-``runs/signoff.csv`` holds the main figures of revision 3.0 (``tcx``) as
-the sign-off command wrote them with ``--record`` in R062; later whole runs
+``runs/signoff.csv`` holds the main figures of release 3.0 (``tcx``) as
+the sign-off command wrote them with ``--record`` in R083; later whole runs
 are held to them within 2%. Releases 1.0, 1.1 and 2.1 keep theirs at their
 own commits.
