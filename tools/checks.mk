@@ -1,4 +1,4 @@
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(GRADE_DIR)/checks
 CHECK_THREADS ?= 4
 CHECK_SEED ?= 1
 CHECK_SIM_SECONDS ?= 900
@@ -15,11 +15,11 @@ LAYOUT_LEFS := $(addprefix $(STACK_PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.le
 # The final layout is taken once it exists, the placed one until then. The
 # placed DEF and its chain report are copied first, because the flow may
 # rewrite them at any time, and the netlist is written from the copy.
-FINAL_DEF := build/flow/final/tcx.def
-FINAL_NETLIST := build/flow/final/tcx.v
+FINAL_DEF := $(GRADE_DIR)/flow/final/tcx.def
+FINAL_NETLIST := $(GRADE_DIR)/flow/final/tcx.v
 PLACED_COPY := $(CHECKS_DIR)/placed
 CHECK_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_COPY)/tcx.def)
-SCAN_CHAINS ?= $(if $(wildcard $(FINAL_NETLIST)),build/flow/scan_chains.txt,$(PLACED_COPY)/scan_chains.txt)
+SCAN_CHAINS ?= $(if $(wildcard $(FINAL_NETLIST)),$(GRADE_DIR)/flow/scan_chains.txt,$(PLACED_COPY)/scan_chains.txt)
 SPEF ?=
 
 # NETLIST from the command line or the environment wins. The default of the
@@ -39,9 +39,9 @@ checks: check-reset check-scan check-gating check-vt check-clocks check-power
 
 checks-cases: check-reset-case check-reset-ports-case check-scan-case check-gating-case check-vt-case check-clocks-case check-power-case
 
-$(PLACED_COPY)/tcx.def: build/flow/tcx_3_place.def build/flow/scan_chains.txt
+$(PLACED_COPY)/tcx.def: $(GRADE_DIR)/flow/tcx_3_place.def $(GRADE_DIR)/flow/scan_chains.txt
 	mkdir -p $(@D)
-	cp build/flow/scan_chains.txt $(@D)/scan_chains.txt
+	cp $(GRADE_DIR)/flow/scan_chains.txt $(@D)/scan_chains.txt
 	cp $< $@.part
 	tail -1 $@.part | grep -q '^END DESIGN' || { echo "checks: $< ends early"; rm -f $@.part; exit 1; }
 	mv $@.part $@
@@ -65,7 +65,7 @@ $(CELL_MODELS_NO_GATES): scripts/cell_models.py
 	$(PYTHON_EXE) scripts/cell_models.py --kit $(CELL_MODELS_KIT) --out $(@D) --without 'ICG*'
 
 # A bench passes on a clean exit with its PASS line, and fails on anything
-# else, a time-out included. $(1) is the run below build/checks, $(2) the
+# else, a time-out included. $(1) is the run below $(GRADE_DIR)/checks, $(2) the
 # top, $(3) the label of the verdict lines, $(4) more options.
 define simulate
 	timeout $(CHECK_SIM_SECONDS) poppy sim -f $(CHECKS_DIR)/$(1).f --top $(2) --seed $(CHECK_SEED) \

@@ -3,8 +3,8 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_PNR ?= /usr/local/bin/laypnr
 FLOW_VIEWER ?= openroad
 FLOW_CORES ?= 8
-FLOW_WORK := $(FLOW_ROOT)/build/flow
-FLOW_NETLIST ?= $(FLOW_ROOT)/build/synth/tcx.v
+FLOW_WORK := $(FLOW_ROOT)/$(GRADE_DIR)/flow
+FLOW_NETLIST ?= $(FLOW_ROOT)/$(GRADE_DIR)/synth/tcx.v
 FLOW_SDC ?= $(FLOW_ROOT)/constraints/tcx_func.sdc
 FLOW_PLATFORM ?= $(FLOW_ROOT)/build/platform/asap7_m7
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/tcx/base
@@ -179,7 +179,7 @@ flow-export: flow-eco
 # $(1) is the views' folder, $(2) the flow's make command for the layout's
 # variant, $(3) the exported layout, $(4) the check logs' folder, $(5) a work
 # folder, $(6) the variant's log folder and $(7) options of the spare list
-HANDOFF := $(FLOW_ROOT)/build/handoff
+HANDOFF := $(FLOW_ROOT)/$(GRADE_DIR)/handoff
 HANDOFF_STA = SLOW_LIB_FILES="$(LIBERTY)" FAST_LIB_FILES="$(subst _SS_,_FF_,$(LIBERTY))" \
 	sta -no_init -exit -threads $(FLOW_CORES)
 

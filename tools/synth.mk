@@ -4,7 +4,7 @@ KIT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 STACK_PLATFORM ?= build/platform/asap7_m7
 STACK_TOP_LAYER ?= M7
 LIBRARY_DIR ?= $(KIT_PLATFORM)/lib/NLDM
-SYNTH_DIR ?= build/synth
+SYNTH_DIR ?= $(GRADE_DIR)/synth
 SYNTH_THREADS ?= 8
 SYNTH_SDC ?= constraints/tcx_func.sdc
 NETLIST ?= $(SYNTH_DIR)/tcx.v
@@ -134,7 +134,7 @@ eqcheck: $(NETLIST) $(SYNTH_DIR)/tcx.v
 # netlist against this one register by register from every state, and this
 # RTL against its netlist (eqcheck above). The reference is read from git.
 RTL_REFERENCE ?= d2010a2
-RTL_PROOF_DIR ?= build/rtl_proof
+RTL_PROOF_DIR ?= $(GRADE_DIR)/rtl_proof
 RTL_PROOF_SOURCES := $(RTL_PROOF_DIR)/reference
 RTL_PROOF_SYNTH := $(RTL_PROOF_DIR)/synth
 
