@@ -1,5 +1,25 @@
 SHELL := /bin/bash
-CONFIG := signoff/tcx.toml
+
+# The grade: tcx_g11 is the 1.1 GHz grade and tcx the 1.0 GHz grade, built
+# from one RTL and one flow, each with its own configuration and settings
+# (Design specification, section Grades). Each grade builds below
+# build/GRADE; the derived platform, the register file views and the frozen
+# start are shared. make signoff builds and judges the 1.1 GHz grade;
+# make signoff GRADE=tcx the 1.0 GHz grade.
+GRADE ?= tcx_g11
+ifeq ($(GRADE),tcx_g11)
+TCX_CLK_PS := 909
+TCX_RING_PS := 3636
+else ifeq ($(GRADE),tcx)
+TCX_CLK_PS := 1000
+TCX_RING_PS := 4000
+else
+$(error GRADE is tcx_g11 (1.1 GHz) or tcx (1.0 GHz), not $(GRADE))
+endif
+export TCX_GRADE := $(GRADE)
+export TCX_CLK_PS TCX_RING_PS
+GRADE_DIR := build/$(GRADE)
+CONFIG := signoff/$(GRADE).toml
 SIGNOFF := signoff
 SIGNOFF_CORES ?= 8
 
@@ -13,7 +33,7 @@ include tools/checks.mk
 $(FLOW_NETLIST): $(SYNTH_DIR)/tcx.v ;
 $(FLOW_RESULTS)/1_2_yosys.v: $(STACK_DONE)
 
-PLACED_DEF := build/flow/tcx_3_place.def
+PLACED_DEF := $(GRADE_DIR)/flow/tcx_3_place.def
 PLACED_NETLIST := $(FLOW_WORK)/tcx_3_place.v
 
 .PHONY: picture all handoff frozen-start placed-spares bench function early placed-equivalence floorplan-check floorplan-cases ci signoff clean \
@@ -24,13 +44,13 @@ PLACED_NETLIST := $(FLOW_WORK)/tcx_3_place.v
 all: stack synth flow-place flow-def flow-export handoff
 
 # GDS, abstract LEF, slow and fast timing views, netlist, parasitics and
-# constraints of the final layout, in build/handoff
+# constraints of the final layout, in $(GRADE_DIR)/handoff
 handoff: flow-handoff
 
 # the README's pictures, palette copies of the placed and the routed layout
 picture: flow-picture flow-route-picture
-	convert build/flow/tcx_place.png -colors 8 doc/images/tcx_place.png
-	convert build/flow/tcx_route.png -colors 8 doc/images/tcx_route.png
+	convert $(GRADE_DIR)/flow/tcx_place.png -colors 8 doc/images/$(GRADE)_place.png
+	convert $(GRADE_DIR)/flow/tcx_route.png -colors 8 doc/images/$(GRADE)_route.png
 
 # register file views for sign-off, without the power that the requirements replace
 MACRO_VIEWS := $(addprefix build/macro_views/,fakeregfile_64x64.lib fakeregfile_128x64.lib)
@@ -43,22 +63,22 @@ macro-views: $(MACRO_VIEWS)
 
 # testbench and coverage
 bench: $(MACRO_VIEWS)
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(GRADE)_bench -j $(SIGNOFF_CORES)
 
 function: $(MACRO_VIEWS)
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(GRADE)_function -j $(SIGNOFF_CORES)
 
 # constraints and taps on the placed layout
 early: $(PLACED_DEF) $(MACRO_VIEWS)
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/$(GRADE)_early -j $(SIGNOFF_CORES)
 
 # the last netlist of the placement flow against the RTL
 placed-equivalence: $(PLACED_NETLIST)
-	$(MAKE) --no-print-directory equivalence NETLIST=$(PLACED_NETLIST) EQUIVALENCE_DIR=build/equivalence_placed
+	$(MAKE) --no-print-directory equivalence NETLIST=$(PLACED_NETLIST) EQUIVALENCE_DIR=$(GRADE_DIR)/equivalence_placed
 
 # hold buffers of the final layout by endpoint class, with the change of
 # hold slack from the clock tree's estimate to the extractions
-HOLD_DIR := build/hold_classes
+HOLD_DIR := $(GRADE_DIR)/hold_classes
 HOLD_CLASSES = PLATFORM_DIR=$(STACK_PLATFORM) SDC_IN=constraints/tcx_func.sdc \
 	openroad -exit -no_init -threads 4 scripts/hold_classes.tcl
 FF_LIBERTY = $(subst _SS_,_FF_,$(LIBERTY))
@@ -76,8 +96,8 @@ hold-classes: $(FLOW_WORK)/tcx_4_cts.def
 		--log $(ECO_LOGS)/6_0_eco.log --report $(HOLD_DIR)/report.txt --rst $(HOLD_DIR)/table.rst
 
 # feed points of the sign-off configuration on the abstract's M7 pins
-FEED_LEF ?= build/handoff/tcx.lef
-FEED_CASE_DIR ?= build/checks/feeds_case
+FEED_LEF ?= $(GRADE_DIR)/handoff/tcx.lef
+FEED_CASE_DIR ?= $(GRADE_DIR)/checks/feeds_case
 
 .PHONY: check-feeds check-feeds-case
 
@@ -106,11 +126,11 @@ ci:
 # the spare check and its bad cases on the placed layout
 placed-spares: $(PLACED_DEF) $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory check-spares check-spares-cases SPARES_DEF=$(PLACED_DEF) \
-		SPARES_NETLIST=$(PLACED_NETLIST) SPARES_DIR=build/checks/spares_placed
+		SPARES_NETLIST=$(PLACED_NETLIST) SPARES_DIR=$(GRADE_DIR)/checks/spares_placed
 
 # the whole sign-off run with its record, then the own checks on the final
 # layout; every step runs, and the chain fails if any of them failed
-FINAL := build/flow/final
+FINAL := $(GRADE_DIR)/flow/final
 
 signoff: all frozen-start $(MACRO_VIEWS)
 	CHECK_LABEL=signoff scripts/ci.sh signoff-run flow-check floorplan-check-routed signoff-checks \
@@ -149,9 +169,8 @@ check-feed-points-case: $(FEED_POINTS_DEF) scripts/check_feed_points.py tests/ca
 WINDOW_DEF ?= $(FINAL)/tcx.def
 WINDOW_SPEF ?= $(FINAL)/tcx.spef
 WINDOW_DIR ?= $(CHECKS_DIR)/macro_window
-WINDOW_SETUP_FLOOR_PS := 50
 MACRO_WINDOW = PLATFORM_DIR=$(STACK_PLATFORM) SDC_IN=constraints/tcx_func.sdc WINDOWS_TCL=flow/macro_windows.tcl \
-	SETUP_FLOOR_PS=$(WINDOW_SETUP_FLOOR_PS) timeout $(CHECK_STA_SECONDS) openroad -exit -no_init -threads $(CHECK_THREADS) \
+	timeout $(CHECK_STA_SECONDS) openroad -exit -no_init -threads $(CHECK_THREADS) \
 	scripts/check_macro_window.tcl
 
 .PHONY: check-macro-window check-macro-window-case
@@ -208,11 +227,11 @@ check-overflow-case: $(OVERFLOW_LOG) scripts/check_overflow.py tests/cases/overf
 # densities at the input or the output pins raised tenfold; the defaults are
 # the whole sign-off run of the final layout
 BREAKDOWN_DIR ?= $(CHECKS_DIR)/power_breakdown
-BREAKDOWN_RUN ?= build/signoff/tcx
+BREAKDOWN_RUN ?= build/signoff/$(GRADE)
 BREAKDOWN_DEF ?= $(FINAL)/tcx.def
 BREAKDOWN_NETLIST ?= $(FINAL)/tcx.v
 BREAKDOWN_SPEF ?= $(FINAL)/tcx.spef
-BREAKDOWN_SPARES ?= build/handoff/tcx_spares.tsv
+BREAKDOWN_SPARES ?= $(GRADE_DIR)/handoff/tcx_spares.tsv
 BREAKDOWN_LEFS := $(addprefix $(KIT_PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)
 BREAKDOWN = python3 scripts/power_breakdown.py --def $(BREAKDOWN_DEF) \
@@ -246,7 +265,7 @@ power-breakdown: scripts/power_breakdown.py scripts/power_breakdown.tcl scripts/
 
 # spare cells of the final layout, and their bad cases; CI gives the
 # placed layout
-SPARES_DIR ?= build/checks/spares
+SPARES_DIR ?= $(GRADE_DIR)/checks/spares
 SPARES_DEF ?= $(FINAL)/tcx.def
 SPARES_NETLIST ?= $(FINAL)/tcx.v
 SPARES_ARGS ?=
@@ -284,7 +303,7 @@ check-spares-cases: $(SPARES_DEF) $(SPARES_NETLIST) scripts/check_spares.py scri
 
 # functional edits on the final layout, from spares where gates are needed:
 # make eco-edits ECO_CHANGE=FILE.py
-ECO_EDITS_DIR ?= build/eco_edits
+ECO_EDITS_DIR ?= $(GRADE_DIR)/eco_edits
 
 .PHONY: eco-edits eco-edits-case
 
@@ -377,7 +396,7 @@ floorplan-check-routed:
 		--config flow/config.mk
 
 # the sign-off's extraction at SS where the whole run left one, else the flow's
-SIGNOFF_SPEF := build/signoff/tcx/parasitics/SS.spef
+SIGNOFF_SPEF := build/signoff/$(GRADE)/parasitics/SS.spef
 
 signoff-checks:
 	@if [ -s $(SIGNOFF_SPEF) ]; then echo "checks: parasitics of the sign-off's extraction, $(SIGNOFF_SPEF)"; \
@@ -395,7 +414,7 @@ signoff-stack:
 # HOLD_FORECAST_ARGS=--stacked forecasts a flow's repair to a higher target
 HOLD_TARGET ?= 10
 HOLD_FORECAST_ARGS ?=
-HOLD_FORECAST_DIR := build/hold_forecast
+HOLD_FORECAST_DIR := $(GRADE_DIR)/hold_forecast
 HOLD_TABLE := $(HOLD_FORECAST_DIR)/func_FF.tsv
 
 .PHONY: hold-forecast hold-forecast-case grt-overflow
@@ -426,7 +445,7 @@ hold-forecast-case: $(HOLD_TABLE) scripts/hold_forecast.py tests/cases/hold/deep
 # overflowing gcell edges of global routing by cluster, with the macros and
 # units around them, after the first route and at the end of the stage,
 # after its repair and rerouting
-GRT_OVERFLOW_DIR := build/grt_overflow
+GRT_OVERFLOW_DIR := $(GRADE_DIR)/grt_overflow
 GRT_REPORTS := $(FLOW_WORK)/reports/asap7/tcx/base
 GRT_GUIDE := $(FLOW_RESULTS)/route.guide
 GRT_EDGES = python3 scripts/congestion_edges.py --guide $(GRT_GUIDE) --def $(FINAL)/tcx.def \
@@ -441,4 +460,4 @@ grt-overflow: $(GRT_REPORTS)/congestion.rpt $(GRT_REPORTS)/congestion_post_recov
 		--text $(GRT_OVERFLOW_DIR)/stage_end.txt --svg $(GRT_OVERFLOW_DIR)/stage_end.svg
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/equivalence_placed build/floorplan_cases build/macro_views build/start
+	rm -rf build/synth $(GRADE_DIR)/flow build/signoff $(GRADE_DIR)/equivalence_placed build/floorplan_cases build/macro_views build/start

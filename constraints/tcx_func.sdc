@@ -1,6 +1,18 @@
+# The grade's periods in ps: 1000 and 4000 for the 1.0 GHz grade (tcx), 909
+# and 3636 for the 1.1 GHz grade (tcx_g11), where the ring is timed at the
+# four core periods that the bench gives it (Design specification, section
+# Grades). Every reader of this file sets both; none is assumed.
+foreach grade_period {TCX_CLK_PS TCX_RING_PS} {
+    if {![info exists ::env($grade_period)]} {
+        error "constraints: $grade_period is not set, so the grade is unknown"
+    }
+}
+set clk_period $::env(TCX_CLK_PS)
+set ring_period $::env(TCX_RING_PS)
+
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
-create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -setup 120 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
@@ -64,15 +76,15 @@ set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 # rst_n and ring_rst_n are asynchronous and reach only the first stage of
 # their two-flop synchronizers, so only that delay is bounded
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # clock crossings
 # clk and ring_clk are asynchronous and every crossing ends in a synchronizer
 # or a held handshake word, so the path is bounded to one clk period
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # the same bound towards the core
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # an asynchronous capture has no hold relation to the launching clock
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # the same towards the core

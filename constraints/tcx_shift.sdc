@@ -1,3 +1,11 @@
+# The grade's core period in ps bounds the crossings and the resets as in
+# normal operation: 1000 for tcx, 909 for tcx_g11 (Design specification,
+# section Grades). Every reader of this file sets it; none is assumed.
+if {![info exists ::env(TCX_CLK_PS)]} {
+    error "constraints: TCX_CLK_PS is not set, so the grade is unknown"
+}
+set clk_period $::env(TCX_CLK_PS)
+
 # clocks
 # the tester drives both clocks at 10 ns, each shifting its own chains
 create_clock -name clk -period 10000 [get_ports clk]
@@ -57,15 +65,15 @@ set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 # rst_n and ring_rst_n still reach the synchronizers' first stages while
 # scan_mode holds the internal resets, so only that delay is bounded
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # clock crossings
 # the chains never cross between clk and ring_clk, and the functional
 # crossings keep their bound of one clk period from normal operation
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # the same bound towards the core
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # an asynchronous capture has no hold relation to the launching clock
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # the same towards the core

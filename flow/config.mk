@@ -1,13 +1,19 @@
 TCX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TCX_FLOW := $(TCX_ROOT)/flow
 
+# The grade comes from the project's make: tcx_g11 for 1.1 GHz, tcx for
+# 1.0 GHz, with the clock periods that the constraints read.
+ifeq ($(filter tcx tcx_g11,$(TCX_GRADE)),)
+$(error TCX_GRADE is tcx or tcx_g11; run the flow through the project's make)
+endif
+
 export DESIGN_NAME = tcx
 export DESIGN_NICKNAME = tcx
 export PLATFORM = asap7
 export PLATFORM_DIR ?= $(TCX_ROOT)/build/platform/asap7_m7
 
 # netlist and constraints from synthesis
-export SYNTH_NETLIST_FILES ?= $(TCX_ROOT)/build/synth/tcx.v
+export SYNTH_NETLIST_FILES ?= $(TCX_ROOT)/build/$(TCX_GRADE)/synth/tcx.v
 export SDC_FILE ?= $(TCX_ROOT)/constraints/tcx_func.sdc
 
 # the block is signed off at SS, 0.63 V and 100 C, and the platform's default corner is the fast one

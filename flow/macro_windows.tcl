@@ -15,10 +15,51 @@ set ::tcx_macro_hold_start -15.0
 # some picoseconds on their input paths, so the lead may pass the high end
 # by up to 30 ps before the repair.
 set ::tcx_macro_lead_allowance 30.0
-set ::tcx_macro_windows {
-  u_ingress_buffer 99.0
-  u_context 123.0
-  u_counters 158.0
+# High ends at SS by grade: 920 - D - 10 at 1.0 ns and 829 - D - 10 at
+# 0.909 ns, with D the longest input path of the group (Design
+# specification, section Register file clock window). The routed check
+# holds each group to its own setup bar at SS: 50 ps at 1.0 GHz; at 1.1 GHz
+# 50 ps for the counters, where functional fixes land, and 20 ps elsewhere.
+if { ![info exists ::env(TCX_GRADE)] } {
+  error "TCX_GRADE is not set, so the register file windows are unknown"
+}
+switch -- $::env(TCX_GRADE) {
+  tcx {
+    set ::tcx_macro_windows {
+      u_ingress_buffer 99.0
+      u_context 123.0
+      u_counters 158.0
+    }
+    set ::tcx_macro_setup_bars {
+      u_ingress_buffer 50.0
+      u_context 50.0
+      u_counters 50.0
+    }
+  }
+  tcx_g11 {
+    set ::tcx_macro_windows {
+      u_ingress_buffer 8.0
+      u_context 32.0
+      u_counters 67.0
+    }
+    set ::tcx_macro_setup_bars {
+      u_ingress_buffer 20.0
+      u_context 20.0
+      u_counters 50.0
+    }
+  }
+  default {
+    error "TCX_GRADE $::env(TCX_GRADE): no register file windows"
+  }
+}
+
+proc tcx_macro_setup_bar { inst_name } {
+  foreach {prefix bar} $::tcx_macro_setup_bars {
+    if { [string match "${prefix}.*" $inst_name] } {
+      return $bar
+    }
+  }
+  error "$inst_name: no register file setup bar"
 }
 
 # The tree's delays at SS over those at FF, which only sets the range of

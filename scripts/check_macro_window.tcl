@@ -29,13 +29,15 @@ if { ![file isdirectory $platform/lef] } {
   fail_window "PLATFORM_DIR must name the platform, with its LEF files in lef/"
 }
 set corner $::env(CORNER)
-set setup_floor [input_number SETUP_FLOOR_PS]
 
-# the flow's windows: the hold floor at each corner, and the high end of the
-# lead, which binds at SS
+# the flow's windows for the grade: the hold floor at each corner, each
+# group's own setup bar at SS, and the high end of the lead at SS, which the
+# 1.0 GHz grade judges; at 1.1 GHz the bars on the register files' own
+# slack are the specification's, and the lead is reported beside its high end
 source [input_file WINDOWS_TCL]
 set hold_floor $::tcx_macro_hold_floor
 set lead_high {}
+set lead_judged [expr { $::env(TCX_GRADE) == "tcx" }]
 if { $corner == "SS" } {
   set lead_high $::tcx_macro_windows
 }
@@ -170,12 +172,17 @@ foreach macro $macros {
   if { $hold < $hold_floor } {
     lappend misses [format "%s: hold %.1f ps at %s, under %.0f" $name $hold $corner $hold_floor]
   }
+  set setup_floor [tcx_macro_setup_bar $name]
   if { $setup < $setup_floor } {
     lappend misses [format "%s: setup %.1f ps at %s, under %.0f" $name $setup $corner $setup_floor]
   }
   regexp {^(u_[^.]+)\.} $name -> group
   if { [dict exists $lead_high $group] && $lead > [dict get $lead_high $group] } {
-    lappend misses [format "%s: lead %.1f ps at %s, over %.0f" $name $lead $corner [dict get $lead_high $group]]
+    if { $lead_judged } {
+      lappend misses [format "%s: lead %.1f ps at %s, over %.0f" $name $lead $corner [dict get $lead_high $group]]
+    } else {
+      puts [format "%s: lead %.1f ps at %s, over the high end of %.0f (reported)" $name $lead $corner [dict get $lead_high $group]]
+    }
   }
 }
 close $table
@@ -183,5 +190,5 @@ close $table
 if { [llength $misses] > 0 } {
   fail_window "[llength $misses] misses at $corner: [join $misses {; }]"
 }
-puts [format "MACRO WINDOW PASS: %d register files at %s, hold at least %.0f ps and setup at least %.0f ps on their own pins" \
-  [llength $macros] $corner $hold_floor $setup_floor]
+puts [format "MACRO WINDOW PASS: %d register files at %s (grade %s), hold at least %.0f ps and setup at least its group's bar (%s) on their own pins" \
+  [llength $macros] $corner $::env(TCX_GRADE) $hold_floor [join [lmap {group bar} $::tcx_macro_setup_bars { format "%s %.0f ps" $group $bar }] ", "]]

@@ -203,7 +203,7 @@ def order(name):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("handoff", nargs="?", default="build/handoff", help="folder of the hand-off views")
+    parser.add_argument("handoff", help="folder of the hand-off views (build/GRADE/handoff)")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--slew", type=float, default=20.0, help="clock and data transition at the ports in ps")
     args = parser.parse_args()

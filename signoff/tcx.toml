@@ -3,7 +3,7 @@ design = "design.json"
 
 # the layout under judgement; -D layout=... names an earlier stage's DEF
 [vars]
-layout = "build/flow/final/tcx"
+layout = "build/tcx/flow/final/tcx"
 
 # Ports, pins, pin order and outline are those of releases 1.0 and 1.1, so
 # that the neighbours' pin orders and the chip's floorplan still hold. The
@@ -61,17 +61,19 @@ figure = "setup_slack_func_SS_ns"
 min = 0.050
 
 [files]
-synth = "build/synth/tcx.v"
+synth = "build/tcx/synth/tcx.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/tcx_func.sdc"]
+vars = { TCX_CLK_PS = "1000", TCX_RING_PS = "4000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tcx_shift.sdc"]
+vars = { TCX_CLK_PS = "1000", TCX_RING_PS = "4000" }
 
 [platform]
 lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
