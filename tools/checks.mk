@@ -88,15 +88,20 @@ define bad_case
 	@echo "case $(1): failed as required ($(4))"
 endef
 
-# the ring crossing alone, over core resets at every ring_clk phase: the
-# core must never take a request while core ready is low
+# the ring crossing alone, over core resets at every ring_clk phase, for the
+# clk and ring_clk periods of both grades up to their bounds: the core must
+# never take a request while core ready is low, nor one that the ring side
+# abandoned
 RING_CDC_FILES := tb/models/ICGx1_ASAP7_75t_R.sv rtl/tcx_sync.sv rtl/tcx_clock_gate.sv rtl/tcx_ring_cdc.sv \
 	tests/unit/ring_cdc_tb.sv
 RING_CDC_CASE := $(CHECKS_DIR)/ring_cdc_case
 RING_CDC_PATCH := tests/cases/unit/take_without_core_ready.patch
 ring_cdc_fault := take without core ready
+RING_CDC_BOUND_CASE := $(CHECKS_DIR)/ring_cdc_bound_case
+RING_CDC_BOUND_PERIODS := tests/cases/unit/ring_period_beyond_bound.f
+ring_cdc_bound_fault := abandoned request taken after core reset
 
-.PHONY: check-ring-cdc check-ring-cdc-case
+.PHONY: check-ring-cdc check-ring-cdc-case check-ring-cdc-bound-case
 
 check-ring-cdc: CHECK_SIM_SECONDS := 120
 check-ring-cdc: $(RING_CDC_FILES)
@@ -115,6 +120,16 @@ check-ring-cdc-case: $(RING_CDC_FILES) $(RING_CDC_PATCH)
 	if [ $$status -ne 0 ] || ! grep -q '^RING CDC FAIL: $(ring_cdc_fault)' $(RING_CDC_CASE)/sim.log; then \
 		echo "case ring_cdc: the check did not fail as required (exit $$status)"; exit 1; fi
 	@echo "case ring_cdc: failed as required ($(ring_cdc_fault))"
+
+check-ring-cdc-bound-case: $(RING_CDC_FILES) $(RING_CDC_BOUND_PERIODS)
+	rm -rf $(RING_CDC_BOUND_CASE) && mkdir -p $(RING_CDC_BOUND_CASE)
+	printf '%s\n' $(RING_CDC_FILES) > $(RING_CDC_BOUND_CASE)/case.f
+	timeout 120 poppy sim -f $(RING_CDC_BOUND_CASE)/case.f -f $(RING_CDC_BOUND_PERIODS) --top ring_cdc_tb \
+		--seed $(CHECK_SEED) --threads 1 > $(RING_CDC_BOUND_CASE)/sim.log 2>&1; status=$$?; \
+	grep -E '^RING CDC (PASS|FAIL)' $(RING_CDC_BOUND_CASE)/sim.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^RING CDC FAIL: $(ring_cdc_bound_fault)' $(RING_CDC_BOUND_CASE)/sim.log; then \
+		echo "case ring_cdc_bound: the check did not fail as required (exit $$status)"; exit 1; fi
+	@echo "case ring_cdc_bound: failed as required ($(ring_cdc_bound_fault))"
 
 # reset from unknown
 RESET_BENCH := tests/reset/closed_clock_gates.sv tests/reset/reset_check_tb.sv
