@@ -885,13 +885,48 @@ posted read becomes lost. Core ready falls at the first edge after TA and
 rises at the eighth edge after T0, so it stays low for T0 - TA + 7 cycles. A
 reset of the minimum 16 ``clk`` cycles can give T0 - TA = 15 when its fall is
 seen at the third edge and its rise at the second, so core ready is low for at
-least 22 ns. The ring side needs at most 15 ns from TA to a dropped request
-at the core side: the first ``clk`` edge after TA (1 ns), two ``ring_clk``
-samples to see core ready low through its synchronizer (8 ns), the request
-register (4 ns) and the request's own synchronizer into the core (2 ns). It
-has therefore dropped its request 8 ns before the core can take a request
-again, and this holds for ``ring_clk`` periods up to 6.6 ns (3P + 3 ns at
-most 23 ns).
+least 22 cycles and the core can take a request again from edge TA + 23. With
+a ``clk`` period T and a ``ring_clk`` period P, the ring side needs at most
+3T + 3P from TA to a dropped request at the core side: the first ``clk`` edge
+after TA (T), two ``ring_clk`` samples to see core ready low through its
+synchronizer (2P), the request register (P) and the request's own
+synchronizer into the core (2T). An abandoned request is therefore gone before
+the core can take it as long as 3T + 3P is at most 23T, which bounds P at
+20T / 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk`` period
+     - largest ``ring_clk`` period
+     - drop ahead of the first take at 4.0 ns
+   * - ``tcx``
+     - 1.0 ns
+     - 6.67 ns
+     - 8.0 ns
+   * - ``tcx_g11``
+     - 0.909 ns
+     - 6.06 ns
+     - 6.2 ns
+
+Beyond the bound a reset of the minimum length lets the core take, once it is
+ready, a request that the ring side has already reported as NOT_READY, so
+that a CREDIT_COUNT write, for example, lands after all. The drop falls on a
+``clk`` edge, so the zero-delay RTL holds for P up to just below 7T (6.36 ns
+and 7.0 ns). The bound leaves that last ``clk`` cycle as margin for the setup
+windows and clock-to-output delays of the synchronizer flops.
+
+The unit run of the crossing (Own checks, ``check-ring-cdc``) takes each grade
+at the ring's 4.0 ns, at four ``clk`` periods and at ``ring_clk`` periods up
+to the bound (5.0, 5.6, 6.0 and 6.06 ns against 0.909 ns, 5.0, 5.6, 6.0, 6.6
+and 6.666 ns against 1.0 ns). At each it cuts core resets of T0 - TA = 15,
+16, 17 and 24 cycles, and shorter ones, at 64 ``ring_clk`` phases into
+accesses. It fails a take while core ready is low, an access reported
+NOT_READY that the core performs after TA, and an access reported OK that the
+core never performs. Its bad case, ``check-ring-cdc-bound-case``, runs
+``ring_clk`` at 6.4 ns against 0.909 ns and must fail on an abandoned request
+taken after the core reset.
 
 On a ring reset the core side finishes the access it has taken. The request
 word cannot change under the core side while it may still take it. The word

@@ -1,13 +1,19 @@
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module ring_cdc_tb;
 
-  localparam real CLK_NS = 1.0;
-  localparam real RING_NS = 4.0;
   localparam int PHASES = 64;
   localparam int SNAPSHOT_LATENCY = 23;
-  localparam real DROP_LIMIT_NS = 15.0;
   localparam int MINIMUM_SPAN = 15;
+
+  // clock pairs
+  // The femtosecond precision keeps the half period of 0.909 ns exact.
+  // +clk_ns and +ring_ns replace the list by one pair.
+  real pair_clk_ns[$] = '{0.909, 0.909, 0.909, 0.909, 0.909, 0.909, 1.0, 1.0, 1.0, 1.0, 1.0, 1.0};
+  real pair_ring_ns[$] = '{4.0, 3.636, 5.0, 5.6, 6.0, 6.06, 4.0, 5.0, 5.6, 6.0, 6.6, 6.666};
+
+  real clk_ns = 1.0;
+  real ring_ns = 4.0;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -78,16 +84,28 @@ module ring_cdc_tb;
   // ring_clk slips by a 64th of its period before every trial, so the trials of a sweep meet every phase
   real ring_slip = 0.0;
 
-  initial forever #(CLK_NS / 2.0) clk = ~clk;
+  initial forever #(clk_ns / 2.0) clk = ~clk;
 
+  // The slip is read at the falling edge, half a period after the trial sets
+  // it at a rising edge, so the generator never races the trial for it.
   initial begin
     #0.37;
     forever begin
-      #(RING_NS / 2.0) ring_clk = 1'b1;
-      #(RING_NS / 2.0 + ring_slip) ring_clk = 1'b0;
+      #(ring_ns / 2.0) ring_clk = 1'b1;
+      #(ring_ns / 2.0) ring_clk = 1'b0;
+      #(ring_slip);
       ring_slip = 0.0;
     end
   end
+
+  // accesses
+  // Each access carries its serial number as write data and address, and the
+  // register unit answers a read with the same number.
+  int serial = 0;
+  int current = 0;
+  int take_count[int];
+  realtime take_time[int];
+  byte outcome[int];
 
   // register unit: done in the cycle after the start, or SNAPSHOT_LATENCY cycles later for a counter word 0
   int latency = 0;
@@ -102,6 +120,8 @@ module ring_cdc_tb;
       access_done <= 1'b0;
       if (access_start) begin
         core_takes++;
+        take_count[int'(access_data)]++;
+        take_time[int'(access_data)] = $realtime;
         access_read_data <= {9'h0, access_data};
         if (latency == 0) access_done <= 1'b1;
         else remaining <= latency;
@@ -147,7 +167,18 @@ module ring_cdc_tb;
 
   always @(negedge clk) begin
     if (watching && dut.request_core === 1'b1) seen_up = 1'b1;
-    if (watching && seen_up && dut.request_core === 1'b0 && drop_ns == 0) drop_ns = $realtime - CLK_NS / 2.0 - ta_time;
+    if (watching && seen_up && dut.request_core === 1'b0 && drop_ns == 0) drop_ns = $realtime - clk_ns / 2.0 - ta_time;
+  end
+
+  // first ring_clk edge after the core has seen its reset, as a fraction of the ring period
+  logic phase_armed = 1'b0;
+  bit phase_met[PHASES];
+
+  always @(posedge ring_clk) begin
+    if (phase_armed && $realtime > ta_time + clk_ns) begin
+      phase_met[int'($floor(($realtime - ta_time - clk_ns) / ring_ns * PHASES)) % PHASES] = 1'b1;
+      phase_armed = 1'b0;
+    end
   end
 
   // ring side, which starts an access only while it sees the link idle and the core ready
@@ -161,10 +192,12 @@ module ring_cdc_tb;
     ring_start = 1'b0;
     if (want_start && !ring_rst) begin
       if (ring_idle && ring_core_ready) begin
+        serial++;
+        current = serial;
         ring_start = 1'b1;
-        ring_start_write = (starts % 2 == 0);
-        ring_start_address = 16'(starts);
-        ring_start_data = 23'(starts * 7919);
+        ring_start_write = (serial % 2 == 0);
+        ring_start_address = 16'(serial);
+        ring_start_data = 23'(serial);
         starts++;
       end else refused++;
       want_start = 1'b0;
@@ -172,8 +205,16 @@ module ring_cdc_tb;
   end
 
   always @(posedge ring_clk) begin
-    if (ring_done === 1'b1) completed++;
-    if (ring_abandoned === 1'b1) abandoned++;
+    if (ring_done === 1'b1) begin
+      completed++;
+      outcome[current] = "O";
+      if (ring_done_error !== 1'b0 || ring_done_data !== {9'h0, 23'(current)})
+        fail($sformatf("access %0d reported OK with read data %h", current, ring_done_data));
+    end
+    if (ring_abandoned === 1'b1) begin
+      abandoned++;
+      outcome[current] = "N";
+    end
   end
 
   task automatic wait_clk(input int count);
@@ -195,14 +236,42 @@ module ring_cdc_tb;
     fail($sformatf("link not idle 400 ring cycles after %s", where));
   endtask
 
+  // outcome against effect
+  // A NOT_READY access may have been performed by the core before TA, whose
+  // reset then clears it, but never by the core that comes out of the reset.
+  int legal_abandoned = 0;
+
+  task automatic check_accesses(input int first, input int span, input int delay);
+    string pair;
+    pair = $sformatf("span %0d, delay %0d, clk %0.3f ns, ring_clk %0.3f ns", span, delay, clk_ns, ring_ns);
+    for (int access = first; access <= serial; access++) begin
+      if (!outcome.exists(access)) fail($sformatf("access %0d without a result, %s", access, pair));
+      else if (outcome[access] == "O") begin
+        if (!take_count.exists(access)) fail($sformatf("access %0d reported OK but never performed, %s", access, pair));
+      end else if (span >= MINIMUM_SPAN) begin
+        legal_abandoned++;
+        if (take_count.exists(access) && take_time[access] > ta_time)
+          fail($sformatf("abandoned request taken after core reset, access %0d performed at TA + %0d, %s",
+                         access, int'((take_time[access] - ta_time) / clk_ns), pair));
+      end
+      if (span >= MINIMUM_SPAN && take_count.exists(access) && take_count[access] > 1)
+        fail($sformatf("access %0d performed %0d times, %s", access, take_count[access], pair));
+      outcome.delete(access);
+      take_count.delete(access);
+      take_time.delete(access);
+    end
+  endtask
+
   // one trial: an access asked for at the next ring_clk cycle and TA delay clk cycles later, or the access
   // asked for -delay cycles after TA, T0 span cycles after TA, then an access that must complete
   task automatic trial(input int span, input int delay, input int access_latency);
     int done_before;
+    int first;
     wait_link_idle("the last trial");
-    ring_slip = RING_NS / PHASES;
+    ring_slip = ring_ns / PHASES;
     wait_clk(3);
     latency = access_latency;
+    first = serial + 1;
     fork
       begin
         if (delay < 0) wait_clk(-delay);
@@ -216,6 +285,7 @@ module ring_cdc_tb;
         drop_ns = 0;
         seen_up = 1'b0;
         watching = 1'b1;
+        phase_armed = (span >= MINIMUM_SPAN);
         wait_clk(span);
         rst <= 1'b0;
       end
@@ -223,8 +293,9 @@ module ring_cdc_tb;
     wait_clk(40);
     watching = 1'b0;
     if (seen_up && drop_ns > worst_drop_ns && span >= MINIMUM_SPAN) worst_drop_ns = drop_ns;
-    if (seen_up && span >= MINIMUM_SPAN && (drop_ns == 0 || drop_ns > DROP_LIMIT_NS + 0.001))
-      fail($sformatf("request dropped at the core side %0.3f ns after TA, span %0d", drop_ns, span));
+    if (seen_up && span >= MINIMUM_SPAN && (drop_ns == 0 || drop_ns > 3.0 * (clk_ns + ring_ns) + 0.001))
+      fail($sformatf("request dropped at the core side %0.3f ns after TA, span %0d, ring_clk %0.3f ns",
+                     drop_ns, span, ring_ns));
 
     // the link recovers and the next access completes
     wait_link_idle("a core reset");
@@ -232,12 +303,71 @@ module ring_cdc_tb;
     access_at_next_ring_cycle();
     for (int cycle = 0; cycle < 40 && completed == done_before; cycle++) @(posedge ring_clk);
     if (completed == done_before) fail($sformatf("access after a core reset of %0d cycles never completed", span));
+    wait_link_idle("the access after a core reset");
+    check_accesses(first, span, delay);
   endtask
 
-  int spans[6] = '{3, 6, 9, 12, 15, 16};
+  // T0 - TA of 15 to 17 for a reset of the minimum 16 cycles, and a longer one, after four illegal spans
+  int spans[8] = '{3, 6, 9, 12, 15, 16, 17, 24};
   int trials = 0;
 
+  task automatic sweep_pair();
+    int pair_trials = 0;
+    int pair_starts = starts;
+    int pair_abandoned = abandoned;
+    int first_delay;
+    int last_delay;
+    int phases_met = 0;
+
+    // both domains reset with the new periods
+    worst_drop_ns = 0;
+    legal_abandoned = 0;
+    foreach (phase_met[phase]) phase_met[phase] = 1'b0;
+    @(posedge clk);
+    rst <= 1'b1;
+    @(negedge ring_clk);
+    ring_rst = 1'b1;
+    repeat (8) @(negedge ring_clk);
+    ring_rst = 1'b0;
+    @(posedge clk);
+    rst <= 1'b0;
+    wait_link_idle("the reset of both domains");
+
+    // from a reset that ends before the ring sees core ready low, to one cut in a completing access
+    first_delay = -int'($ceil((2.0 * ring_ns + clk_ns) / clk_ns)) - 2;
+    last_delay = int'($ceil((4.0 * ring_ns + 5.0 * clk_ns) / clk_ns));
+
+    foreach (spans[s])
+      for (int delay = first_delay; delay <= last_delay; delay++)
+        for (int snapshot = 0; snapshot < 2; snapshot++)
+          for (int phase = 0; phase < PHASES; phase++) begin
+            trial(spans[s], delay, snapshot ? SNAPSHOT_LATENCY : 0);
+            pair_trials++;
+          end
+    trials += pair_trials;
+
+    foreach (phase_met[phase]) phases_met += phase_met[phase];
+    if (phases_met < PHASES)
+      fail($sformatf("%0d of %0d ring_clk phases met, clk %0.3f ns, ring_clk %0.3f ns", phases_met, PHASES,
+                     clk_ns, ring_ns));
+    if (legal_abandoned == 0)
+      fail($sformatf("no request abandoned in a legal core reset, clk %0.3f ns, ring_clk %0.3f ns", clk_ns, ring_ns));
+    $display("ring crossing at clk %0.3f ns, ring_clk %0.3f ns: %0d core resets, %0d starts, %0d abandoned (%0d in legal resets), request low at the core side %0.3f ns after TA at most, core ready from %0.3f ns",
+             clk_ns, ring_ns, pair_trials, starts - pair_starts, abandoned - pair_abandoned, legal_abandoned,
+             worst_drop_ns, (MINIMUM_SPAN + 8) * clk_ns);
+  endtask
+
   initial begin
+    real clk_arg;
+    real ring_arg;
+    if ($value$plusargs("clk_ns=%f", clk_arg) && $value$plusargs("ring_ns=%f", ring_arg)) begin
+      pair_clk_ns = '{clk_arg};
+      pair_ring_ns = '{ring_arg};
+    end else if ($test$plusargs("clk_ns=") || $test$plusargs("ring_ns=")) begin
+      $display("RING CDC FAIL: +clk_ns and +ring_ns go together");
+      $finish;
+    end
+
     wait_clk(4);
     @(negedge ring_clk);
     ring_rst = 1'b0;
@@ -245,14 +375,11 @@ module ring_cdc_tb;
     rst <= 1'b0;
     wait_link_idle("the first reset");
 
-    // every span, request to TA delay, access length and ring_clk phase
-    foreach (spans[s])
-      for (int delay = -10; delay <= 14; delay++)
-        for (int snapshot = 0; snapshot < 2; snapshot++)
-          for (int phase = 0; phase < PHASES; phase++) begin
-            trial(spans[s], delay, snapshot ? SNAPSHOT_LATENCY : 0);
-            trials++;
-          end
+    foreach (pair_clk_ns[p]) begin
+      clk_ns = pair_clk_ns[p];
+      ring_ns = pair_ring_ns[p];
+      sweep_pair();
+    end
 
     // shorter spans than the minimum leave the request up after T0, so only the take's own condition holds the
     // core side back; without such cycles the sweep would prove nothing
@@ -260,16 +387,16 @@ module ring_cdc_tb;
     if (abandoned == 0 || core_takes == 0) fail("no access abandoned or none taken");
     $display("ring crossing: %0d core resets, %0d starts, %0d refused, %0d completed, %0d abandoned, %0d takes",
              trials, starts, refused, completed, abandoned, core_takes);
-    $display("ring crossing: %0d cycles with the request up while core ready was low, request dropped at most %0.3f ns after TA",
-             exposed_cycles, worst_drop_ns);
+    $display("ring crossing: %0d cycles with the request up while core ready was low", exposed_cycles);
     if (failures == 0)
-      $display("RING CDC PASS: no take without core ready in %0d core resets at %0d ring_clk phases", trials, PHASES);
+      $display("RING CDC PASS: no take without core ready and no abandoned request taken in %0d core resets, %0d clock pairs, %0d ring_clk phases",
+               trials, pair_clk_ns.size(), PHASES);
     else $display("RING CDC FAIL: %s (%0d failures)", first_failure, failures);
     $finish;
   end
 
   initial begin
-    #20000000;
+    #200000000;
     $display("RING CDC FAIL: time-out at %0.1f ns", $realtime);
     $finish;
   end
