@@ -36,7 +36,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(STACK_DONE)
 PLACED_DEF := $(GRADE_DIR)/flow/tcx_3_place.def
 PLACED_NETLIST := $(FLOW_WORK)/tcx_3_place.v
 
-.PHONY: picture all handoff frozen-start placed-spares bench function early placed-equivalence floorplan-check floorplan-cases ci signoff clean \
+.PHONY: picture all handoff frozen-start placed-spares bench bench-other-grade function early placed-equivalence floorplan-check floorplan-cases ci signoff clean \
 	signoff-run floorplan-check-routed signoff-checks signoff-reset-final signoff-stack hold-classes \
 	macro-views
 
@@ -118,10 +118,17 @@ floorplan-check: flow-check
 floorplan-cases: stack
 	python3 tests/cases/floorplan/run_cases.py --platform $(STACK_PLATFORM)
 
+# lock, design and bench of the other grade's configuration
+OTHER_GRADE := $(if $(filter tcx,$(GRADE)),tcx_g11,tcx)
+
+bench-other-grade: $(MACRO_VIEWS)
+	$(SIGNOFF) run signoff/$(OTHER_GRADE).toml --only lock,design,bench --out build/signoff/$(OTHER_GRADE)_bench \
+		-j $(SIGNOFF_CORES)
+
 ci:
-	scripts/ci.sh stack stack-cases bench check-ring-cdc check-ring-cdc-case synth flow-place flow-def \
-		flow-check flow-check-cases floorplan-cases check-reset-ports check-reset-ports-case placed-equivalence early \
-		placed-spares
+	scripts/ci.sh stack stack-cases bench bench-other-grade check-ring-cdc check-ring-cdc-case check-ring-cdc-bound-case \
+		synth flow-place flow-def flow-check flow-check-cases floorplan-cases check-reset-ports check-reset-ports-case \
+		placed-equivalence early placed-spares
 
 # the spare check and its bad cases on the placed layout
 placed-spares: $(PLACED_DEF) $(PLACED_NETLIST)

@@ -2,6 +2,7 @@
 """Hold a floorplanned or placed tcx layout (DEF) to the floorplan and scan targets."""
 
 import argparse
+import os
 import pathlib
 import re
 import sys
@@ -9,6 +10,9 @@ import sys
 # floorplan targets of the design
 UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.02
+# the 1.1 GHz grade's window runs from the same low end up to the share that
+# its cell area goal and the macros take of the frozen core
+CELL_AREA_GOAL = {"tcx_g11": 7264.0}
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.05
 DIE = (0.0, 0.0, 197.694, 125.550)
@@ -319,9 +323,15 @@ def check(design, lef, settings, fp_settings, pin_folder, stage):
     utilization = (cell_area + macro_area) / (core_width * core_height)
     text = (f"{100 * utilization:.1f}% ({len(cells)} cells {cell_area:.0f} um2, {len(macros)} macros "
             f"{macro_area:.0f} um2, core {core_width:.3f} x {core_height:.3f} um)")
+    grade = os.environ.get("TCX_GRADE", "")
+    if grade not in ("tcx", "tcx_g11"):
+        raise InputError(f"TCX_GRADE is '{grade}', not tcx or tcx_g11")
+    low, high = UTILIZATION - UTILIZATION_TOLERANCE, UTILIZATION + UTILIZATION_TOLERANCE
+    if grade in CELL_AREA_GOAL:
+        high = (CELL_AREA_GOAL[grade] + macro_area) / (core_width * core_height)
     if stage == "floorplan":
-        report.item(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
-                    f"{text}, target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%")
+        report.item(low <= utilization <= high, "utilization",
+                    f"{text}, grade {grade} window {100 * low:.1f} to {100 * high:.1f}%")
     else:
         report.note("utilization", text)
     frozen = " ".join(f"{value:.3f}" for value in DIE + CORE)

@@ -82,6 +82,7 @@ if { $step == "write" } {
   close $channel
   set clocks {}
   set port_sets {}
+  set grade_values {}
   set lines {}
   set command ""
   foreach line $source {
@@ -92,8 +93,15 @@ if { $step == "write" } {
     }
     set text $command
     set command ""
+    foreach {name value} $grade_values {
+      set text [string map [list "\$$name " "$value "] $text]
+    }
     if { [regexp {^\s*(#.*)?$} $text] } {
       lappend lines $text
+    } elseif { [regexp {^foreach grade_period } $text] || [regexp {^if \{!\[info exists ::env\(} $text] } {
+      continue
+    } elseif { [regexp {^set (\w+) \$::env\((\w+)\)$} $text -> name variable] } {
+      lappend grade_values $name $::env($variable)
     } elseif { [regexp {^source } $text] } {
       lappend lines "# the delays below include the clock arrival at the register nearest the mean,"
       lappend lines [format "# late in -max and early in -min: clk %.1f and %.1f ps, ring_clk %.1f and %.1f ps" \
