@@ -144,7 +144,8 @@ signoff: all frozen-start $(MACRO_VIEWS)
 		signoff-reset-final check-netlist-run signoff-stack check-feeds check-feeds-case \
 		check-spares check-spares-cases eco-edits-case check-ring-cdc check-ring-cdc-case \
 		check-feed-points check-feed-points-case check-overflow check-overflow-case recover-equivalence-case \
-		power-breakdown check-macro-window check-macro-window-case flow-clock-cases rtl-proof rtl-proof-case
+		power-breakdown check-macro-window check-macro-window-case flow-clock-cases rtl-proof rtl-proof-case \
+		check-ring-cdc-bound-case check-unit-setup check-unit-setup-case
 
 # feed points and the M7 straps under them against release 2.1's
 FEED_POINTS_DEF ?= $(FINAL)/tcx.def
@@ -465,6 +466,56 @@ grt-overflow: $(GRT_REPORTS)/congestion.rpt $(GRT_REPORTS)/congestion_post_recov
 		--text $(GRT_OVERFLOW_DIR)/first_route.txt --svg $(GRT_OVERFLOW_DIR)/first_route.svg
 	$(GRT_EDGES) --report $(GRT_REPORTS)/congestion_post_recover_power.rpt \
 		--text $(GRT_OVERFLOW_DIR)/stage_end.txt --svg $(GRT_OVERFLOW_DIR)/stage_end.svg
+
+# setup at SS in mode func on every path from or to the register unit, the
+# counters with their register files, the calendar and the ring crossing,
+# on the sign-off run's own extraction and tied to its figures and rows
+UNIT_SETUP_RUN ?= build/signoff/$(GRADE)
+UNIT_SETUP_DEF ?= $(FINAL)/tcx.def
+UNIT_SETUP_SPEF ?= $(UNIT_SETUP_RUN)/parasitics/SS.spef
+UNIT_SETUP_UNITS ?= u_regs u_counters u_calendar u_ring_cdc
+UNIT_SETUP_BAR_PS ?= 50
+UNIT_SETUP_DIR ?= $(CHECKS_DIR)/unit_setup
+UNIT_SETUP = PLATFORM_DIR=$(STACK_PLATFORM) SDC_IN=constraints/tcx_func.sdc LIBERTY_FILES="$(LIBERTY)" \
+	DEF_IN=$(UNIT_SETUP_DEF) UNITS="$(UNIT_SETUP_UNITS)" SETUP_BAR_PS=$(UNIT_SETUP_BAR_PS) \
+	timeout $(CHECK_STA_SECONDS) openroad -exit -no_init -threads $(CHECK_THREADS) scripts/check_unit_setup.tcl
+
+.PHONY: check-unit-setup check-unit-setup-case worst-paths
+
+check-unit-setup: $(UNIT_SETUP_DEF) $(UNIT_SETUP_SPEF) scripts/check_unit_setup.tcl $(STACK_DONE)
+	mkdir -p $(UNIT_SETUP_DIR)
+	SPEF_IN=$(UNIT_SETUP_SPEF) SIGNOFF_RUN=$(UNIT_SETUP_RUN) TABLE_OUT=$(UNIT_SETUP_DIR)/SS.tsv \
+		$(UNIT_SETUP) > $(UNIT_SETUP_DIR)/SS.log 2>&1; status=$$?; \
+	grep -E '^UNIT SETUP (PASS|FAIL)' $(UNIT_SETUP_DIR)/SS.log; \
+	if [ $$status -eq 124 ]; then echo "UNIT SETUP FAIL: time-out after $(CHECK_STA_SECONDS) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q '^UNIT SETUP PASS' $(UNIT_SETUP_DIR)/SS.log; then \
+		grep -q '^UNIT SETUP FAIL' $(UNIT_SETUP_DIR)/SS.log || \
+			{ tail -5 $(UNIT_SETUP_DIR)/SS.log; echo "UNIT SETUP FAIL: openroad exit $$status"; }; \
+		exit 1; fi
+
+# a register's output net in the counters loaded with 40 fF, then the
+# calendar's worst sign-off row made 10 ps worse than any path the session finds
+UNIT_SETUP_CASE_PIN := u_counters.modify_data[104]$$_DFF_P_/QN
+
+check-unit-setup-case: $(UNIT_SETUP_DEF) $(UNIT_SETUP_SPEF) scripts/check_unit_setup.tcl tests/cases/timing/load_net.py \
+		tests/cases/timing/worse_row.py $(STACK_DONE)
+	mkdir -p $(UNIT_SETUP_DIR)/case
+	python3 tests/cases/timing/load_net.py $(UNIT_SETUP_SPEF) $(UNIT_SETUP_DIR)/case/SS.spef \
+		--pin '$(UNIT_SETUP_CASE_PIN)' --extra-ff 40
+	$(call bad_case,unit_setup_loaded_net,SPEF_IN=$(UNIT_SETUP_DIR)/case/SS.spef SIGNOFF_RUN=$(UNIT_SETUP_RUN) \
+		TABLE_OUT=$(UNIT_SETUP_DIR)/case/loaded_net.tsv $(UNIT_SETUP),UNIT SETUP,^UNIT SETUP FAIL: u_counters from slack .* under)
+	rm -f $(UNIT_SETUP_DIR)/case/SS.spef
+	python3 tests/cases/timing/worse_row.py $(UNIT_SETUP_RUN) $(UNIT_SETUP_DIR)/case/run --unit u_calendar --by-ps 10
+	$(call bad_case,unit_setup_worse_row,SPEF_IN=$(UNIT_SETUP_SPEF) SIGNOFF_RUN=$(UNIT_SETUP_DIR)/case/run \
+		TABLE_OUT=$(UNIT_SETUP_DIR)/case/worse_row.tsv $(UNIT_SETUP),UNIT SETUP,^UNIT SETUP FAIL: u_calendar to: 1 of)
+	rm -rf $(UNIT_SETUP_DIR)/case/run
+
+# the five worst setup paths at SS and hold paths at FF of each mode of a
+# sign-off run, as a block for its run record
+WORST_PATHS_RUN ?= build/signoff/$(GRADE)
+
+worst-paths: scripts/worst_paths.py
+	python3 scripts/worst_paths.py $(WORST_PATHS_RUN)
 
 clean:
 	rm -rf build/synth $(GRADE_DIR)/flow build/signoff $(GRADE_DIR)/equivalence_placed build/floorplan_cases build/macro_views build/start
