@@ -30,13 +30,27 @@ set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports {scan_in[7]}]
 set setup_margin 0
 set hold_margin 14
 
+# The router's timer leaves out the slew of nets that case analysis holds,
+# where the sign-off's counts it: an INVx1 on scan_mode drove three pins at
+# 342 to 361 ps at SS against 320 (R084). Slew, capacitance and fanout are
+# checked and repaired with scan_mode free, and timing with it held again.
+proc tcx_eco_free_scan_mode { } {
+  unset_case_analysis [get_ports scan_mode]
+}
+
+proc tcx_eco_hold_scan_mode { } {
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
 proc tcx_eco_state { } {
   set state {}
   foreach scene {slow fast} {
     dict set state $scene setup [worst_slack -max -scene $scene]
     dict set state $scene hold [worst_slack -min -scene $scene]
   }
+  tcx_eco_free_scan_mode
   with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+  tcx_eco_hold_scan_mode
   dict set state electrical [regexp -all -line {\(VIOLATED\)} $text]
   return $state
 }
@@ -81,7 +95,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 if { $electrical_miss } {
+  tcx_eco_free_scan_mode
   repair_design
+  tcx_eco_hold_scan_mode
 }
 if { $setup_miss } {
   repair_timing -setup -setup_margin $setup_margin
