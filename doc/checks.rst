@@ -366,3 +366,77 @@ The checks that ECO 2 added on top (the edit list's forecast, the wiring,
 masks and clock comparisons against 2.0, the spare check with the edit
 list) are those of release 2.1, commit 284e48d, where ``make signoff`` runs
 them.
+
+Revision 4.0
+------------
+
+Every check takes the grade from ``GRADE`` (``tcx_g11`` by default, ``tcx``
+for the 1.0 GHz grade), which sets the clock periods that the constraints
+read and the build folder ``build/GRADE``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - target
+     - measures
+     - input
+     - limit
+   * - ``check-unit-setup``
+     - The worst setup slack at SS in ``func`` over every path that starts
+       or ends in ``u_regs``, ``u_counters`` (its register files included),
+       ``u_calendar`` or ``u_ring_cdc``, found from the units' clock pins and
+       from their endpoints in a session of its own. The session's worst
+       slack must equal the sign-off's ``setup_slack_func_SS_ns`` within
+       2 ps, and no endpoint row of the sign-off's timing in a unit may lie
+       more than 2 ps below the session's figure for that unit.
+     - the sign-off run's extraction at SS, its timing rows and report,
+       final DEF
+     - 50 ps in each unit
+   * - ``check-macro-window``
+     - As in revision 3.0, with the grade's bars on the register files' own
+       setup at SS: 50 ps in each group at 1.0 GHz; at 1.1 GHz 50 ps for the
+       counters and 20 ps for the context and the ingress buffer. The lead
+       is judged against its high end at 1.0 GHz and reported at 1.1 GHz.
+     - final DEF and SPEF, the windows of ``flow/macro_windows.tcl``
+     - hold at least 15 ps at each corner
+   * - ``check-ring-cdc``
+     - The unit run of the ring crossing at the periods of both grades up to
+       their ring bound (Design specification, section Control ring)
+     - RTL of the crossing
+     - no take without core ready, no abandoned request taken
+   * - ``flow-check``
+     - The floorplan check takes the grade's utilization window: 44 to 48%
+       at 1.0 GHz, and at 1.1 GHz from 44% up to the share of the frozen
+       core that the area goal of 7,264 um2 and the macros take (49.0%).
+       At 1.1 GHz the south macro row is turned upside down (FS and S).
+     - floorplan and placed DEF
+     - the window
+
+The tree stage's window check reports each register file outside its window
+and lets the run go on to routing, so that the routed check judges the
+final layout. ``flow-clock-cases`` sets the check to stop on a miss and keeps
+its two faults.
+
+.. list-table:: Bad cases of revision 4.0
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - target
+     - faulty input
+     - expected failure
+   * - ``check-unit-setup-case``
+     - a copy of the sign-off's SPEF with 40 fF more on the output net of
+       ``u_counters.modify_data[104]``, and a copy of the sign-off's timing
+       rows with the calendar's worst row made 10 ps worse than any path
+       the session finds
+     - ``u_counters`` under 50 ps; a calendar row below the session's
+       figure
+   * - ``check-ring-cdc-bound-case``
+     - the unit run with ``ring_clk`` at 6.4 ns against ``clk`` at 0.909 ns,
+       beyond the 1.1 GHz grade's bound of 6.06 ns
+     - an abandoned request taken after the core reset
+
+The sign-off chain of revision 4.0 adds ``check-ring-cdc-bound-case``,
+``check-unit-setup`` and ``check-unit-setup-case``. ``make signoff GRADE=tcx``
+runs the same chain on the 1.0 GHz grade.

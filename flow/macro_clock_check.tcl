@@ -8,7 +8,8 @@ source [file join [file dirname [info script]] macro_windows.tcl]
 # must keep the repair's margin, or the group's own bar where that is lower.
 # A miss is reported for each register file and the run goes on, so that a
 # layout outside its windows still reaches routing and is measured; the
-# routed check (make check-macro-window) judges the final layout.
+# routed check (make check-macro-window) judges the final layout. Its bad
+# cases set ::tcx_macro_check_stops, so that a miss stops the session.
 set check_repaired [expr { [info exists ::tcx_macro_check_repaired] && $::tcx_macro_check_repaired }]
 set check_hold_floor [expr { $check_repaired ? $::tcx_macro_hold_floor : $::tcx_macro_hold_start }]
 set check_setup_floor [expr { [info exists ::env(SETUP_SLACK_MARGIN)] ? double($::env(SETUP_SLACK_MARGIN)) : 40.0 }]
@@ -67,7 +68,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 foreach miss $check_misses {
   puts "tcx clock: $miss"
 }
-if { [llength $check_misses] > 0 } {
+if { [llength $check_misses] > 0 && [info exists ::tcx_macro_check_stops] && $::tcx_macro_check_stops } {
+  error [format "%d register files are clocked outside their windows" [llength $check_misses]]
+} elseif { [llength $check_misses] > 0 } {
   puts [format "tcx clock: %d misses of the register file windows %s; the run goes on to routing" \
     [llength $check_misses] [expr { $check_repaired ? "after the repair" : "before the repair" }]]
 } else {

@@ -5,6 +5,7 @@ load_design 4_cts.odb 4_cts.sdc
 estimate_parasitics -placement
 
 set check [file join $::env(TCX_ROOT) flow macro_clock_check.tcl]
+set ::tcx_macro_check_stops 1
 set mismatches 0
 
 proc run_check { case_name verdict } {
