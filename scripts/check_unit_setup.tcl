@@ -124,6 +124,11 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
   read_lef $platform/lef/$macro.lef
 }
 read_def $layout
+
+# The port budgets take their reference register from the timing when the
+# constraints are read, so the extraction comes first, as in the sign-off
+# run, and is read again for the loads that the constraints set.
+read_spef $spef_file
 set ::clock_tree_built 1
 read_sdc $sdc_file
 read_spef $spef_file
