@@ -4,7 +4,7 @@ estimate_parasitics -placement
 
 # The macros' Liberty power is a placeholder, so they take the figures of
 # the sign-off limits. The cells run at the default activity.
-set limits [file join [file dirname [info script]] .. signoff tcx.limits.toml]
+set limits [file join [file dirname [info script]] .. signoff $::env(TCX_GRADE).limits.toml]
 set stream [open $limits]
 set macro_power {}
 foreach line [split [read $stream] "\n"] {

@@ -26,7 +26,8 @@ set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports {scan_in[7]}]
 # margin. On the layout of release 2.0 the flow's extraction gave every
 # endpoint within 200 ps of the worst at least 3 ps less setup slack at SS
 # than the sign-off's, and no endpoint more than 7.0 ps more.
-set setup_margin 57
+# At 1.1 GHz the goal is 20 ps, and 50 ps in the units below.
+set setup_margin [expr { $::env(TCX_GRADE) == "tcx_g11" ? 27 : 57 }]
 
 # the hold margin of the ECO stage, for the count of ends it will repair
 set hold_margin 14
@@ -35,7 +36,7 @@ set hold_margin 14
 # joins that cost up to 55 ps. Every path through them keeps that much more
 # setup slack, or what it had where that was less.
 set kept_units {u_regs u_counters u_calendar u_ring_cdc}
-set fix_cost 55
+set fix_cost [expr { $::env(TCX_GRADE) == "tcx_g11" ? 30 : 55 }]
 
 # The wires of a net are routed again where a cell on it changes its pin
 # shapes, which moved the endpoints within 100 ps of the margin by up to
