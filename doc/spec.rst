@@ -805,6 +805,59 @@ switch, length, entry and credit writes last one cycle. A CLIENT_CONFIG write
 drives ``restart_valid`` with the client number and a 20-bit one-hot strobe, and
 a read of counter word 0 drives a 20-bit one-hot snapshot request.
 
+Grades
+------
+
+The block is built in two grades from one RTL and one flow. Each grade has
+its own sign-off configuration, design file and locked limits, and make
+selects it with ``GRADE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - configuration
+     - ``clk``
+     - ``ring_clk`` as timed
+     - use
+   * - 1.0 GHz
+     - ``tcx`` (``design.json``)
+     - 1.000 ns
+     - 4.0 ns
+     - releases 1.0 to 3.0
+   * - 1.1 GHz
+     - ``tcx_g11`` (``design_g11.json``)
+     - 0.909 ns
+     - 3.636 ns
+     - 2.1 Tb/s in eight engines, 264 Gb/s each
+
+The 1.1 GHz grade keeps the ports, pins, pin order, outline, feed points and
+M7 straps under them, the spare clusters, the eight scan chains, CAL_DEPTH
+and the four blocks a cycle. Its port budgets are those of the 1.0 GHz grade
+(ingress 400 ps, credit return 450 ps, egress 500 ps, ring 1.8 ns, scan
+4 ns), since the neighbours' clock-to-output and the wiring between the two
+slots do not shrink with the clock. Every port is registered at the edge, so
+909 - 400 - 30 = 479 ps remain inside. Crossings and the asynchronous reset
+inputs are bounded by one core period, 909 ps.
+
+The testbench runs the ring at four core periods, so at 1.1 GHz every
+simulation toggles ``ring_clk`` at 3.636 ns, and the grade's constraints time
+it there. The product's 250 MHz ring is covered by the unit run of the
+crossing (see Control ring, which gives the bound on the ring period of each
+grade). The design file of the 1.1 GHz grade sets the simulator's time
+precision to 100 fs: at 1 ps the testbench's half period of 0.4545 ns rounds
+to 0.455 ns, its clock runs at 0.910 ns against its own timing of 0.909 ns,
+and the core and ring reset runs fail after 20 us.
+
+The constraints read the periods from ``TCX_CLK_PS`` and ``TCX_RING_PS``,
+which make exports and the sign-off configuration sets for each mode. A
+reader that sets neither stops.
+
+The register files' windows are derived again at 0.909 ns in Register file
+clock window. The flow takes the grade from ``TCX_GRADE``, and the settings
+that differ by grade are the windows and the orientation of the south macro
+row (see Floorplan).
+
 Clocks, resets and modes
 ------------------------
 
@@ -1738,6 +1791,42 @@ SS the read has 218 x 1.1 = 240 ps of clock-to-output and the budget table's
      - 752 ps
      - 24 ps
      - 920 - 752 - 10 = 158 ps
+
+At 0.909 ns an input path has 909 - 30 - 50 = 829 ps, so every high end
+falls by 91 ps. The low end does not depend on the period. The register
+files' own setup at SS, common path credited, must keep 50 ps in the
+counters, where functional fixes land, and 20 ps in the context and the
+ingress buffer.
+
+.. list-table:: Windows of the clock lead at 1.1 GHz
+   :header-rows: 1
+
+   * - group
+     - D at SS (R011)
+     - low end at FF
+     - high end at SS
+     - own setup at SS
+   * - ``u_ingress_buffer``
+     - 811 ps
+     - 24 ps
+     - 829 - 811 - 10 = 8 ps
+     - 20 ps
+   * - ``u_context``
+     - 787 ps
+     - 24 ps
+     - 829 - 787 - 10 = 32 ps
+     - 20 ps
+   * - ``u_counters``
+     - 752 ps
+     - 24 ps
+     - 829 - 752 - 10 = 67 ps
+     - 50 ps
+
+The ingress buffer's window is empty at R011's D, and its inputs must come
+down to about 765 ps. The flow's repair at 0.909 ns shortens them, so the
+windows are set in the flow as derived and judged on the routed layout by
+the register files' own slack. The tree stage reports a register file outside
+its window and goes on to routing.
 
 The low end above holds for a register at the mean arrival that drives an
 input directly and shares no clock path with the register file. The flow
