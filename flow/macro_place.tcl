@@ -25,6 +25,26 @@ set groups {
   {u_context fakeregfile_64x64 north 22 138 {R0 A-MY C-R0 A-MY C-R0 A-MY C-R0 A-MY C-R0}}
 }
 
+# The register files hold their read and write data pins at the bottom of
+# the pin edge. The north row has them next to the logic below it, but in
+# the south row they face the core edge, and their wires run up to 30 um
+# along the pin edge before they reach the logic: at 1.1 GHz the last
+# counter macro and the first ingress macro overflowed at their write data
+# pins (R085). The 1.1 GHz grade turns the south row upside down, which
+# keeps each pin edge on its side.
+if { $::env(TCX_GRADE) == "tcx_g11" } {
+  set flipped {R0 MX MY R180}
+  set south_groups {}
+  foreach group $groups {
+    lassign $group pattern master_name edge span_lx span_ux slots
+    if { $edge == "south" } {
+      set slots [lmap slot $slots { regsub {(R0|MY)$} $slot [dict get $flipped [regsub {^.*-} $slot {}]] }]
+    }
+    lappend south_groups [list $pattern $master_name $edge $span_lx $span_ux $slots]
+  }
+  set groups $south_groups
+}
+
 set channels {}
 set rows {}
 foreach group $groups {

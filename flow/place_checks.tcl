@@ -77,7 +77,12 @@ foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] ni {FIRM LOCKED COVER} } {
     lappend failures "macro $name is [$inst getPlacementStatus], not fixed"
   }
-  if { [$inst getOrient] ni {R0 MY} } {
+  # the 1.1 GHz grade turns the south row upside down
+  set orients {R0 MY}
+  if { [$box yMin] + [$box yMax] < [$core yMin] + [$core yMax] && $::env(TCX_GRADE) == "tcx_g11" } {
+    set orients {MX R180}
+  }
+  if { [$inst getOrient] ni $orients } {
     lappend failures "macro $name is turned [$inst getOrient]"
   }
   if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]

@@ -20,6 +20,8 @@ CORE = (2.160, 2.160, 195.534, 123.390)
 HALO = 2.0
 MIN_CHANNEL = 8.0
 MACRO_ORIENTS = {"N": "R0", "FN": "MY"}
+# the 1.1 GHz grade turns the south row upside down, data pins to the north
+SOUTH_ORIENTS = {"tcx": MACRO_ORIENTS, "tcx_g11": {"FS": "MX", "S": "R180"}}
 MIN_LAYER = "M2"
 MAX_LAYER = "M7"
 STACK_ABOVE_M7 = {"V7", "M8", "V8", "M9", "V9", "Pad"}
@@ -355,11 +357,12 @@ def check(design, lef, settings, fp_settings, pin_folder, stage):
         if component["status"] != "FIXED":
             report.item(False, "macro placement", f"{name} is {component['status']}, not FIXED")
             continue
-        report.item(component["orient"] in MACRO_ORIENTS, "macro orientation",
-                    f"{name} {component['orient']}")
         box = outline(component, masters[component["master"]])
         south = abs(box[1] - core[1]) < row_height
         north = abs(core[3] - box[3]) < row_height
+        orients = SOUTH_ORIENTS[os.environ.get("TCX_GRADE", "")] if south else MACRO_ORIENTS
+        report.item(component["orient"] in orients, "macro orientation",
+                    f"{name} {component['orient']}, {' or '.join(orients)} in its row")
         inside = contains(core, box)
         report.item(inside and (south or north), "macro flush",
                     f"{name} at {box[0]:.3f} {box[1]:.3f}, "
