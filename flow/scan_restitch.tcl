@@ -18,10 +18,21 @@ array unset ::tcx_cost_cache
 # early and late arrival of the rising clock edge at a pin
 proc tcx_clock_window { pin scene } {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-  if { ![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+  if { ![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late] } {
     error "no rising clock arrival at [get_full_name $pin] in scene $scene"
   }
   return [list $early $late]
+}
+
+# A tree node without an arrival in a scene gives its hops no credit, which
+# only makes their hold estimate more cautious.
+proc tcx_node_credit { pin scene } {
+  if { [catch { tcx_clock_window $pin $scene } window] } {
+    puts "tcx scan: no credit at [get_full_name $pin] in scene $scene: $window"
+    return 0.0
+  }
+  lassign $window early late
+  return [expr { $late - $early }]
 }
 
 # hold slack of every SI pin by scene, keyed by instance
@@ -105,8 +116,7 @@ foreach chain [dict keys $chains] {
     while { ![dict exists $parent_of $node] } {
       set node_inst [$block findInst [lindex [split $node /] 0]]
       foreach scene $::tcx_scenes {
-        lassign [tcx_clock_window [get_pins $node] $scene] early late
-        dict set ::tcx_credit $node $scene [expr { $late - $early }]
+        dict set ::tcx_credit $node $scene [tcx_node_credit [get_pins $node] $scene]
       }
       set input [tcx_clock_input $node_inst]
       set driver "NULL"
