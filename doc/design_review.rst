@@ -797,3 +797,88 @@ scan-input hold times, the root gate's arrival at FF, whether a local
 overflow cure eats the 55 ps setup reserve of the kept units,
 electromigration, or whether the faults of the main configuration still
 apply after changes to the load enables.
+
+Revision 4.0: the 1.1 GHz grade
+-------------------------------
+
+The plan of the 1.1 GHz grade (configuration ``tcx_g11``, ``clk`` at
+0.909 ns) was worked through its clocks, port budgets, crossings, goals and
+windows, against the locked limits of the grade, the testbench's clocking and
+the records of release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - RG-1
+     - The sign-off adds the first clock's period to every bench run, and the
+       testbench runs ``ring_clk`` at four core periods, 3.636 ns. Timed at
+       4.0 ns, no run would apply the ring's period and the power run would
+       have a clock faster than the constraints'.
+     - serious
+     - The grade's design file and constraints time ``ring_clk`` at
+       3.636 ns, within the locked longest period of 4.0 ns, with the ring's
+       budgets and uncertainty kept; the product's 250 MHz is shown by the
+       unit run of the crossing.
+     - the bench and power checks of every sign-off run of the grade (R084
+       on); ``check-ring-cdc``
+   * - RG-2
+     - Cell power of 17.5 mW and 26.3 mW of register files would give about
+       2.99% of drop on VSS against a goal of 2.90%, on a grid whose M7
+       straps under the feed points are frozen.
+     - serious
+     - Cell power at most 16.5 mW; the drop is read with every measure, and
+       a grid measure names its layer, width, pitch and tracks before it
+       runs.
+     - goals ``cell_power_mw`` and ``ir_drop_pct``; drop per rail of each
+       run in the run record
+   * - RG-3
+     - At 0.909 ns the ingress buffer's window is empty at R011's D
+       (high end 8 ps against a low end of 24 ps), and the tree stage's stop
+       would keep a gap run from reaching routing.
+     - serious
+     - Windows derived again at 0.909 ns (Design specification, section
+       Register file clock window) and set in the flow; a miss at the tree
+       stage is reported per macro and the run goes on; the routed check
+       holds each group to its own setup bar (20 ps, counters 50 ps).
+     - the gap run's window table (R084); ``check-macro-window`` at the
+       grade's bars with its bad case
+   * - RG-4
+     - Port budgets scaled with the period would shorten the neighbours'
+       time and leave a flat miss that the block's sign-off cannot see.
+     - serious
+     - The grade keeps the requirements' 400, 450 and 500 ps, 1.8 ns and
+       4 ns; every port is registered at the edge.
+     - the grade's locked limits, judged by the sign-off's ``sdc`` and
+       ``slack`` checks
+   * - RG-5
+     - The crossing's reset argument allowed ring periods up to 6.6 ns at
+       1.0 ns; at 0.909 ns the bound is 20 core periods over 3, 6.06 ns.
+     - serious
+     - The Design specification gives the bound for each grade; the unit
+       run goes up to each bound and has a bad case beyond it.
+     - ``check-ring-cdc`` (12 clock pairs) and ``check-ring-cdc-bound-case``
+       (6.4 ns against 0.909 ns)
+   * - RG-6
+     - Port skew was planned as an own check at 50 ps, where the sign-off
+       judges it at 5% of the period.
+     - minor
+     - Port skew is the sign-off's figure alone.
+     - the sign-off's ``clocks`` check
+   * - RG-7
+     - The floorplan check's window of 46 +/- 2% fails a synthesis at
+       0.909 ns that grows by about 6% while meeting the area goal.
+     - minor
+     - The grade's window runs from 44% to the share that the area goal of
+       7,264 um2 and the macros take of the frozen core (49.0%).
+     - ``flow-check`` of the grade in CI
+
+Not checked in this round: whether proofs from reset close for logic moved
+across stages (no RTL measure was taken, since the gap run met setup in every
+path class); electromigration at the grade's currents; SLVT leakage against
+the idle ratio; synchronizer MTBF at 1.1 GHz.

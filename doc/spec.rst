@@ -1475,7 +1475,8 @@ Macro rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Macros sit flush with their core edge in R0 or MY only, so their pins stay on
-a vertical edge on M4. Neighbours either face each other across a channel or
+a vertical edge on M4. The 1.1 GHz grade turns the south row upside down (MX
+in place of R0, R180 in place of MY), which keeps each pin edge on its side. Neighbours either face each other across a channel or
 abut back to back. No row lies within 2 um of a macro (the halo). The
 remaining width of each row is shared equally by its channels, and the
 placement script stops if a channel falls under 8 um.
@@ -1512,6 +1513,17 @@ it faced west with the row reaching x 142, and 256 of its 297 wires crossed
 it on M6 (R028). The last buffer macro
 and the first counter macro face each other across the gap between their rows
 (10 um planned, 9.87 um on the core of R002), which is a channel as well.
+
+A register file holds its read data pins at the bottom of its pin edge and
+its write data pins above them. In the north row they lie next to the logic
+below, but in the south row they face the core edge, and their wires run
+along the pin edge for up to 30 um before they reach the logic. At 1.1 GHz
+the south row is turned upside down, so that the data pins lie next to the
+logic there too. On the same netlist the register files' figure fell from
+26.340 to 26.210 mW and the drop on VSS from 2.93% to 2.84% (R085 against
+R086), while global routing moved its few edges over capacity from the pin
+edges into the central band and ended with more of them. The 1.0 GHz grade
+keeps release 3.0's row.
 
 Channels are placement blockages over the macro height and halo. A soft
 blockage 9 um deep under the whole context row lets global placement fill it
