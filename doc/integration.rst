@@ -17,10 +17,11 @@ Clocks and resets
    * - input
      - the chip provides
    * - ``clk``
-     - 1.0 GHz in ``func``, 100 MHz from the tester in ``shift``
+     - 1.0 GHz (grade ``tcx``) or 1.1 GHz (grade ``tcx_g11``) in ``func``,
+       100 MHz from the tester in ``shift``
    * - ``ring_clk``
      - 250 MHz in ``func``, asynchronous to ``clk``, 100 MHz from the tester
-       in ``shift``
+       in ``shift``; at least 150 MHz (``tcx``) or 165 MHz (``tcx_g11``)
    * - ``rst_n``
      - active low, asserted at any time, held for at least 16 ``clk`` cycles
        with ``clk`` running
@@ -398,8 +399,13 @@ order, so that the buses between them and the block do not cross.
 Hand-off views
 --------------
 
-The views are built from the final layout under build/handoff/ by ``make
-handoff``, which runs after the flow in ``make``.
+The views are built from the final layout under build/GRADE/handoff/ by
+``make handoff``, which runs after the flow in ``make``: ``make`` builds the
+1.1 GHz grade (``tcx_g11``) and ``make GRADE=tcx`` the 1.0 GHz grade. Both
+grades have the same ports, pins, pin order, outline and feed points, so
+either fits the same slot. The 1.1 GHz grade's constraints time ``clk`` at
+0.909 ns and ``ring_clk`` at 3.636 ns, four core periods as in the testbench;
+its port budgets are those of the 1.0 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -781,10 +787,12 @@ sign-off of runs R017 (1.0), R022 (1.1), R037 (2.0), R042 (2.1) and R083
   abstracts without layout.
 - A ring reset relies on the 4:1 ratio of the clock periods for the request
   word to stay stable while the core may take it (DR2-5).
-- A minimum core reset leaves 8 ns between the ring side dropping an
-  abandoned request and the core becoming ready again, for ``ring_clk``
-  periods up to 6.6 ns (DR3-1, RV2-6). The testbench cannot show this
-  margin, since it simulates without delays.
+- A minimum core reset leaves 8 ns at 1.0 GHz, and 6.2 ns at 1.1 GHz,
+  between the ring side dropping an abandoned request and the core becoming
+  ready again, for ``ring_clk`` periods up to 6.67 ns and 6.06 ns (DR3-1,
+  RV2-6, RG-5). The testbench cannot show this margin, since it simulates
+  without delays; the unit run of the crossing covers both grades up to
+  their bounds.
 - After a core reset of the engine alone, CREDIT_COUNT may be loaded only
   once the mapper has drained (Credits and latency).
 - Capture cycles (``scan_mode`` 1, ``scan_en`` 0) are not constrained as a

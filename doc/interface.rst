@@ -19,15 +19,17 @@ Clocks, resets and modes
      - period (``shift``)
      - ports on it
    * - ``clk``
-     - 1.0 ns
+     - 1.0 ns (``tcx``), 0.909 ns (``tcx_g11``)
      - 10 ns
      - ``ing_*``, ``egr_*``, ``rst_n``, scan chains 0 to 6
    * - ``ring_clk``
-     - 4.0 ns
+     - 4.0 ns, at most 6.67 ns (``tcx``) or 6.06 ns (``tcx_g11``)
      - 10 ns
      - ``ring_*``, scan chain 7
 
-The two clocks are asynchronous to each other. Every register samples on the
+The block comes in two grades with the same ports and behaviour in cycles:
+``tcx`` at 1.0 GHz and ``tcx_g11`` at 1.1 GHz. The two clocks are
+asynchronous to each other. Every register samples on the
 rising edge.
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are

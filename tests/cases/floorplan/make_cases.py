@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write small placed DEFs of tcx for the floorplan check: one good, the rest with one fault each."""
 
+import os
 import pathlib
 import sys
 
@@ -22,6 +23,8 @@ GROUPS = [
      "R0 MY C-R0 MY C-R0 MY C-R0 MY C-R0"),
 ]
 DEF_ORIENT = {"R0": "N", "MY": "FN"}
+# the 1.1 GHz grade turns the south row upside down
+SOUTH_ORIENT = {"tcx": DEF_ORIENT, "tcx_g11": {"R0": "FS", "MY": "S"}}
 
 
 def um(value):
@@ -45,7 +48,10 @@ def macros():
                 channels.append((x, x + channel, edge, height))
                 x += channel
             name = f"{group}.g_ram\\[{index}\\].u_ram.u_macro"
-            placed.append((name, master, x, y, slot[-2:]))
+            orient = slot[-2:]
+            if edge == "south":
+                orient = SOUTH_ORIENT[os.environ["TCX_GRADE"]][orient]
+            placed.append((name, master, x, y, orient))
             x += width
         if group == "u_ingress_buffer":
             ingress_ux = x
