@@ -106,9 +106,9 @@ CAL_DEPTH). The specification sets no limit on skew or insertion delay, so
 Inputs
 ------
 
-The layout checks take the final layout once ``build/flow/final/`` holds it,
+The layout checks take the final layout once ``build/GRADE/flow/final/`` holds it,
 and the placed layout until then. The placed DEF and the chain report are
-copied into ``build/checks/placed/`` first, because the flow may rewrite them,
+copied into ``build/GRADE/checks/placed/`` first, because the flow may rewrite them,
 and the netlist is written from that copy. Each check names the netlist or
 DEF it read, and the power and clock figures say whether parasitics were
 read. Without a SPEF the clock report estimates wire parasitics from the
@@ -141,7 +141,7 @@ Gate-level runs
 
 The netlist benches use the kit's behavioural cell models, which cover the
 RVT cells only. The LVT and SLVT models are derived from them at build time
-under ``build/checks/cells/``, since the flavours behave the same. Timing
+under ``build/GRADE/checks/cells/``, since the flavours behave the same. Timing
 checks in the models are switched off, and the register files use the
 project's models.
 
@@ -257,7 +257,7 @@ the check fails with the fault named. ``make checks-cases`` runs all of them.
      - a copy of the hold endpoint table with the worst endpoint at -20 ps
      - a deficit beyond the delay of one hold buffer
 
-The faulty inputs are generated into ``build/checks/`` by the scripts under
+The faulty inputs are generated into ``build/GRADE/checks/`` by the scripts under
 ``tests/cases/``. The RTL fault is a patch.
 
 Bench run on the final netlist
@@ -282,7 +282,7 @@ each of these in turn and fails at the end if any of them failed: the whole
 sign-off run with ``--record``, the floorplan check of the floorplan and the
 placed layout, the floorplan check of the routed layout (outline and
 utilization), ``make checks`` with the sign-off's own extraction at SS
-(``build/signoff/tcx/parasitics/SS.spef``, or the flow's if that is missing,
+(``build/signoff/GRADE/parasitics/SS.spef``, or the flow's if that is missing,
 which the output says), the reset check on the final netlist, the bench run
 on the final netlist, the stack check of the derived technology and the
 final GDS, and the feed-point check.
@@ -412,6 +412,11 @@ read and the build folder ``build/GRADE``.
        At 1.1 GHz the south macro row is turned upside down (FS and S).
      - floorplan and placed DEF
      - the window
+
+The idle-power check simulates the final netlist with the testbench at its
+own default period of 1.0 ns in both grades, since the simulator's 1 ps
+precision would round the 1.1 GHz grade's half period. Its figure is the
+ratio of idle to full-load power, and both runs count the same cycles.
 
 The tree stage's window check reports each register file outside its window
 and lets the run go on to routing, so that the routed check judges the
