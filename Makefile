@@ -10,9 +10,15 @@ GRADE ?= tcx_g11
 ifeq ($(GRADE),tcx_g11)
 TCX_CLK_PS := 909
 TCX_RING_PS := 3636
+# the own checks' bench runs on the final netlist run at the grade's period,
+# with the precision that its half period needs (design file's bench timescale)
+BENCH_PERIOD_NS := 0.909
+BENCH_TIMESCALE := 1ns/100fs
 else ifeq ($(GRADE),tcx)
 TCX_CLK_PS := 1000
 TCX_RING_PS := 4000
+BENCH_PERIOD_NS := 1
+BENCH_TIMESCALE :=
 else
 $(error GRADE is tcx_g11 (1.1 GHz) or tcx (1.0 GHz), not $(GRADE))
 endif

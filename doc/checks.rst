@@ -413,10 +413,12 @@ read and the build folder ``build/GRADE``.
      - floorplan and placed DEF
      - the window
 
-The idle-power check simulates the final netlist with the testbench at its
-own default period of 1.0 ns in both grades, since the simulator's 1 ps
-precision would round the 1.1 GHz grade's half period. Its figure is the
-ratio of idle to full-load power, and both runs count the same cycles.
+The idle-power check and the netlist run simulate the final netlist with the
+testbench at the grade's period (0.909 or 1.0 ns). At 1.1 GHz the simulator
+runs at a precision of 100 fs, as the grade's design file sets for the
+sign-off's bench, since at 1 ps the half period of 0.4545 ns rounds. The
+idle check's figure is the ratio of idle to full-load power, and both runs
+count the same cycles.
 
 The tree stage's window check reports each register file outside its window
 and lets the run go on to routing, so that the routed check judges the
