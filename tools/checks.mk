@@ -233,6 +233,10 @@ check-clocks-case: $(CHECK_DEF) scripts/clock_report.tcl $(STACK_DONE) tests/cas
 	$(PYTHON_EXE) tests/cases/clocks/cut_macro_clocks.py $(CHECK_DEF) $(CHECKS_DIR)/clocks_case/tcx.def
 	$(call bad_case,clocks,DEF_IN=$(CHECKS_DIR)/clocks_case/tcx.def $(CLOCK_REPORT),CLOCK REPORT,reached by no single clock)
 
+# the bench at the grade's period (BENCH_PERIOD_NS and BENCH_TIMESCALE from the
+# Makefile); the simulator's precision is set only where the grade asks for it
+BENCH_GRADE_FLAGS = $(if $(BENCH_TIMESCALE),--timescale-override $(BENCH_TIMESCALE)) +period_ns=$(BENCH_PERIOD_NS)
+
 # idle power
 # Each bench run goes twice: in full, which must pass and gives the window
 # from its FIGURE lines, and again up to the window end with the activity
@@ -266,14 +270,14 @@ $(POWER_DIR)/power.f: $(POWER_DIR)/netlist.txt $(CELL_MODELS) $(MACRO_MODELS) $(
 
 $(POWER_DIR)/%.full.log: $(POWER_DIR)/power.f
 	timeout $(CHECK_SIM_SECONDS) poppy sim -f $< --top tcx_tb --top activity_window --seed $(CHECK_SEED) \
-		--threads $(CHECK_THREADS) -nospecify +test=$* > $@.part 2>&1 \
+		--threads $(CHECK_THREADS) -nospecify $(BENCH_GRADE_FLAGS) +test=$* > $@.part 2>&1 \
 		|| { tail -20 $@.part; echo "IDLE POWER FAIL: the $* run failed on $(CHECK_NETLIST)"; exit 1; }
 	mv $@.part $@
 
 $(POWER_DIR)/%.vcd: $(POWER_DIR)/%.full.log scripts/bench_window.py
 	$(PYTHON_EXE) scripts/bench_window.py window $< $(window_$*) $(POWER_DIR)/$*.window.f
 	timeout $(CHECK_SIM_SECONDS) poppy sim -f $(POWER_DIR)/power.f -f $(POWER_DIR)/$*.window.f --top tcx_tb \
-		--top activity_window --seed $(CHECK_SEED) --threads $(CHECK_THREADS) -nospecify +test=$* \
+		--top activity_window --seed $(CHECK_SEED) --threads $(CHECK_THREADS) -nospecify $(BENCH_GRADE_FLAGS) +test=$* \
 		+activity_vcd=$@.part > $(POWER_DIR)/$*.dump.log 2>&1 \
 		|| { tail -20 $(POWER_DIR)/$*.dump.log; echo "IDLE POWER FAIL: the $* dump run failed"; exit 1; }
 	$(PYTHON_EXE) scripts/bench_window.py replay $< $(POWER_DIR)/$*.dump.log
@@ -302,7 +306,7 @@ checks-clean:
 NETLIST_RUN ?= +test=clients
 check-netlist-run: $(POWER_DIR)/power.f
 	timeout $(CHECK_SIM_SECONDS) poppy sim -f $(POWER_DIR)/power.f --top tcx_tb --seed $(CHECK_SEED) \
-		--threads $(CHECK_THREADS) -nospecify $(NETLIST_RUN) +period_ns=1 > $(CHECKS_DIR)/netlist_run.log 2>&1; \
+		--threads $(CHECK_THREADS) -nospecify $(NETLIST_RUN) $(BENCH_GRADE_FLAGS) > $(CHECKS_DIR)/netlist_run.log 2>&1; \
 	status=$$?; tail -1 $(CHECKS_DIR)/netlist_run.log; \
 	if [ $$status -ne 0 ] || [ "$$(tail -1 $(CHECKS_DIR)/netlist_run.log)" != "BENCH PASS" ]; then \
 		echo "NETLIST RUN FAIL: $(NETLIST_RUN) on $(CHECK_NETLIST), exit $$status"; exit 1; fi; \
