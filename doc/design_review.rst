@@ -826,7 +826,7 @@ the records of release 3.0.
        budgets and uncertainty kept; the product's 250 MHz is shown by the
        unit run of the crossing.
      - the bench and power checks of every sign-off run of the grade (R084
-       on); ``check-ring-cdc``
+       on; release run R095); ``check-ring-cdc``
    * - RG-2
      - Cell power of 17.5 mW and 26.3 mW of register files would give about
        2.99% of drop on VSS against a goal of 2.90%, on a grid whose M7
@@ -835,8 +835,8 @@ the records of release 3.0.
      - Cell power at most 16.5 mW; the drop is read with every measure, and
        a grid measure names its layer, width, pitch and tracks before it
        runs.
-     - goals ``cell_power_mw`` and ``ir_drop_pct``; drop per rail of each
-       run in the run record
+     - goals ``cell_power_mw`` and ``ir_drop_pct`` (R095: 16.16 mW, VDD
+       2.52%, VSS 2.84%); drop per rail of each run in the run record
    * - RG-3
      - At 0.909 ns the ingress buffer's window is empty at R011's D
        (high end 8 ps against a low end of 24 ps), and the tree stage's stop
@@ -846,8 +846,9 @@ the records of release 3.0.
        Register file clock window) and set in the flow; a miss at the tree
        stage is reported per macro and the run goes on; the routed check
        holds each group to its own setup bar (20 ps, counters 50 ps).
-     - the gap run's window table (R084); ``check-macro-window`` at the
-       grade's bars with its bad case
+     - the gap run's window table (R084) and the release run's at both
+       stages (R095); ``check-macro-window`` at the grade's bars with its
+       bad case
    * - RG-4
      - Port budgets scaled with the period would shorten the neighbours'
        time and leave a flat miss that the block's sign-off cannot see.
@@ -869,7 +870,7 @@ the records of release 3.0.
        judges it at 5% of the period.
      - minor
      - Port skew is the sign-off's figure alone.
-     - the sign-off's ``clocks`` check
+     - the sign-off's ``clocks`` check (R095: 20.0 ps against 45.5 ps)
    * - RG-7
      - The floorplan check's window of 46 +/- 2% fails a synthesis at
        0.909 ns that grows by about 6% while meeting the area goal.

@@ -790,6 +790,143 @@ each run that decided something.
      - 0
      - 43,779 placed
      - 6,848.3 cells; 23,443 core
+   * - R084
+     - after 708c2af (3.0's netlist)
+     - gap run: 3.0's netlist and flow at 0.909 ns; slack, power, drop, electrical
+     - +76.8
+     - 0
+     - +10.8 (FF), +29.8 (SS)
+     - 32
+     - 0
+     - 45,042 placed
+     - 6,939.4 cells
+   * - R085
+     - after 753fbd6
+     - base of the grade: synthesis at 0.909 ns, ECO slew with scan_mode free
+     - +74.0
+     - 0
+     - +13.0 (FF), +33.4 (SS)
+     - 4
+     - 0
+     - 44,792 placed, 37,171 synthesized
+     - 6,914.8 cells
+   * - R086
+     - after 753fbd6
+     - R085's netlist, south row upside down; slack, power, drop
+     - +72.7
+     - 0
+     - +12.9 (FF)
+     - 32
+     - 0
+     - not counted
+     - not counted
+   * - R087
+     - after 753fbd6
+     - R085 with the grade's recovery margins
+     - +46.0
+     - 0
+     - +12.9 (FF), +33.9 (SS)
+     - 4
+     - 0
+     - 44,792 placed
+     - 6,901.6 cells
+   * - R088
+     - after 753fbd6
+     - R085's netlist, counter macros 0 and 1 sharing a channel; to global route
+     - +46.4 (flow)
+     - 0
+     - not judged
+     - 46
+     - not routed
+     - not counted
+     - not counted
+   * - R089
+     - after 753fbd6
+     - R085's netlist, soft keep-out in front of open pin edges; to global route
+     - not judged
+     - 0
+     - not judged
+     - 14
+     - not routed
+     - not counted
+     - not counted
+   * - R090
+     - after 2c28b9c
+     - R086 and R087 together; slack, power, drop, clocks, own chain in part
+     - +46.6
+     - 0
+     - +13.6 (FF), +28.6 (SS)
+     - 32
+     - 0
+     - 44,826 placed
+     - not counted
+   * - R091
+     - after 2c28b9c
+     - R085's netlist, only the ingress buffer row upside down; to global route
+     - not judged
+     - 0
+     - not judged
+     - 16
+     - not routed
+     - not counted
+     - not counted
+   * - R092
+     - 7339f4f
+     - ``make signoff`` from a clean checkout, 1.1 GHz grade; the final
+       layout equalled R090's byte for byte, and the machine stopped during
+       the sign-off run
+     - +46.6
+     - 0
+     - +13.6 (FF), +28.6 (SS)
+     - 32
+     - 0
+     - 44,826 placed
+     - not counted
+   * - R093
+     - 7339f4f
+     - ``make signoff GRADE=tcx`` in the same checkout, 1.0 GHz grade; final
+       DEF and netlist equal to R083's byte for byte; the machine stopped
+       during the own chain, after SIGNOFF OPEN as in R083
+     - +78.6
+     - 0
+     - +13.3 (FF), +25.1 (SS)
+     - 3
+     - 0
+     - 43,779 placed
+     - 6,848.3 cells; 23,443 core
+   * - R094
+     - 1375f1f
+     - ``make signoff`` from a clean checkout, 1.1 GHz grade, as a trial of
+       the whole chain: SIGNOFF PASS, 30 passed; own chain 27 passed, 1 failed (overflow)
+     - +46.6
+     - 0
+     - +13.6 (FF), +28.6 (SS)
+     - 32
+     - 0
+     - 44,826 placed
+     - 6,906.9 cells
+   * - R095
+     - 2e6dca5
+     - ``make signoff`` from a clean checkout, 1.1 GHz grade, release 4.0:
+       SIGNOFF PASS, 30 passed; own chain 27 passed, 1 failed (overflow)
+     - +46.6
+     - 0
+     - +13.6 (FF), +28.6 (SS)
+     - 32
+     - 0
+     - 44,826 placed
+     - 6,906.9 cells; 23,443 core
+   * - R096
+     - 2e6dca5
+     - ``make signoff GRADE=tcx`` in the same checkout, 1.0 GHz grade:
+       SIGNOFF OPEN, 29 passed, open: goals (``cell_power_mw``, as R083); own chain 27 passed, 1 failed (overflow, 3 edges); every recorded figure equal to R083's
+     - +78.6
+     - 0
+     - +13.3 (FF), +25.1 (SS)
+     - 3
+     - 0
+     - 43,779 placed
+     - 6,848.3 cells; 23,443 core
 
 Records
 -------
@@ -807,8 +944,10 @@ Records
 - `R039 to R043 ECO 2 and release 2.1 <r039-eco2.rst>`_
 - `R044 to R063 revision 3.0 <r044-revision3.rst>`_
 - `R064 to R083 revision 3.0, fourth attempt and release <r064-revision3-fourth.rst>`_
+- `R084 to R096 revision 4.0, the 1.1 GHz grade, and release 4.0 <r084-revision4.rst>`_
 
-``runs/signoff.csv`` holds the main figures of release 3.0 (``tcx``) as
-the sign-off command wrote them with ``--record`` in R083; later whole runs
-are held to them within 2%. Releases 1.0, 1.1 and 2.1 keep theirs at their
-own commits.
+``runs/signoff.csv`` holds the main figures of the 1.0 GHz grade
+(``tcx``) as the sign-off command wrote them with ``--record`` in R083,
+which R096 wrote again unchanged, and those of release 4.0, the 1.1 GHz
+grade (``tcx_g11``), as R095 wrote them; later whole runs are held to them
+within 2%. Releases 1.0, 1.1, 2.1 and 3.0 keep theirs at their own commits.
