@@ -35,16 +35,22 @@ rising edge.
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
 active low and asynchronous to the clocks. Each passes through a two-flop
 synchronizer in its own domain on both edges, so that the domain's internal
-reset rises and falls only at rising edges of its clock. The internal reset
-rises at the second rising edge of the clock after the reset input falls and
-falls at the second rising edge after the input rises (in either case the
-third if the first edge falls inside the synchronizer's setup window). The
-edge at which it rises is called TA (core) or RA (ring), and the edge at which
-it falls T0 (core) or R0 (ring). Up to TA the domain works as usual. A reset
-must stay asserted for at least 16 cycles of ``clk`` (core) or 4 cycles of
-``ring_clk`` (ring), with the clock running. These lengths include the up to
-three edges before TA or RA, so that reset reaches every register behind a
-clock gate.
+reset rises and falls only at rising edges of its clock. The synchronizer's
+output changes at the second rising edge of the clock after the reset input
+changes, or at the third if the first edge falls inside the synchronizer's
+setup window. The ring's internal reset follows that output at once, and the
+core's 23 ``clk`` cycles later, so that the ring can refuse accesses before
+the core is in reset (section Reset behaviour). The edge at which the internal
+reset rises is called TA (core) or RA (ring), and the edge at which it falls
+T0 (core) or R0 (ring). TA is therefore the 25th rising edge of ``clk`` after
+``rst_n`` falls and T0 the 25th after it rises (the 26th in the case above),
+and RA and R0 are the second (or third) rising edge of ``ring_clk``. Up to TA
+the domain works as usual, except that the core takes no new ring access
+from TA - 22 on. A reset must stay asserted for at least 16 cycles of ``clk``
+(core) or 4 cycles of ``ring_clk`` (ring), with the clock running. These
+lengths are counted from the fall of the reset input and include the up to
+three edges of the synchronizer, so that reset reaches every register behind
+a clock gate.
 
 ``scan_mode`` holds both internal resets inactive and is 0 in normal
 operation. ``scan_en`` switches every scan flop to shift and opens every clock
@@ -629,12 +635,16 @@ a word or credit sampled at TA or later, up to the edge before T0, is ignored:
 the word is neither accepted nor counted. ``egr_valid`` and ``egr_last`` are 0
 from the first edge after TA on. Events of the words and blocks that crossed
 the ports in the 48 cycles before TA may be missing from the counters. The
-ring keeps running, and accesses that need the core get NOT_READY. An access
-in flight at TA is lost: a posted read then returns NOT_READY on collect, and
-a write may or may not have taken effect. The ring sees the reset through its
-synchronizer, so an access whose status byte passes up to one ``clk`` cycle
-plus two ``ring_clk`` cycles after TA may still return OK and is lost in the
-same way. From then on such accesses get NOT_READY, and nothing is executed.
+ring keeps running. Core ready falls at TA - 22, and from then on the core
+takes no new access. The ring sees core ready low through its synchronizer and
+answers NOT_READY, with nothing executed, to every access that needs the core
+and whose status byte passes more than one ``clk`` cycle plus three
+``ring_clk`` cycles after TA - 22. For every ``ring_clk`` period that section
+Clocks, resets and modes allows, that is before TA, so every such access whose
+status byte passes at TA or later gets NOT_READY. An access whose status byte
+passes after ``rst_n`` falls and before then, or that is in flight when
+``rst_n`` falls, may return OK and be lost: a posted read then returns
+NOT_READY on collect, and a write may or may not have taken effect.
 A read of UNPROVISIONED_WORDS that clears it in the same cycle as the core
 reset leaves the count at 0, since the reset wins.
 

@@ -32,6 +32,7 @@ module tcx #(
   localparam int LENGTH_WIDTH = $clog2(CAL_DEPTH + 1);
 
   logic                    rst;
+  logic                    rst_early;
   logic                    ring_rst;
   logic                    clk_root;
   logic                    root_enable;
@@ -159,18 +160,27 @@ module tcx #(
   logic [22:0]             ring_start_data;
 
   // resets
-  tcx_reset_sync u_core_reset (
-    .clk        (clk),
-    .reset_in_n (rst_n),
-    .scan_mode  (scan_mode),
-    .reset      (rst)
+  // The core reset takes effect 23 cycles after core ready falls, which
+  // covers three ring_clk cycles of the slowest ring and the crossing, so
+  // the ring refuses every access before the core is in reset.
+  tcx_reset_sync #(
+    .DELAY (23)
+  ) u_core_reset (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .reset       (rst),
+    .reset_early (rst_early)
   );
 
   tcx_reset_sync u_ring_reset (
-    .clk        (ring_clk),
-    .reset_in_n (ring_rst_n),
-    .scan_mode  (scan_mode),
-    .reset      (ring_rst)
+    .clk         (ring_clk),
+    .reset_in_n  (ring_rst_n),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .reset       (ring_rst),
+    .reset_early ()
   );
 
   // root clock gate
@@ -480,6 +490,7 @@ module tcx #(
     .ring_switch_pending (ring_switch_pending),
     .clk                (clk),
     .rst                (rst),
+    .rst_early          (rst_early),
     .scan_en            (scan_en),
     .access_pending     (access_pending),
     .access_start       (access_start),

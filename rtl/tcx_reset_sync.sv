@@ -1,8 +1,12 @@
-module tcx_reset_sync (
+module tcx_reset_sync #(
+  parameter int DELAY = 0
+) (
   input  logic clk,
   input  logic reset_in_n,
   input  logic scan_mode,
-  output logic reset
+  input  logic scan_en,
+  output logic reset,
+  output logic reset_early
 );
 
   logic released;
@@ -16,6 +20,34 @@ module tcx_reset_sync (
     .q   (released)
   );
 
-  assign reset = ~released & ~scan_mode;
+  generate
+    if (DELAY == 0) begin : g_direct
+      assign reset = ~released & ~scan_mode;
+      assign reset_early = reset;
+    end else begin : g_delayed
+      logic [DELAY-1:0] delayed;
+      logic             delay_enable;
+      logic             delay_clk;
+
+      // The reset follows the synchronizer by DELAY cycles, and the early
+      // copy rises at once, so that the other domain can see a reset coming
+      // before it takes effect. The line shifts only while it changes.
+      assign delay_enable = ~released | ~&delayed;
+
+      tcx_clock_gate u_delay_gate (
+        .clk       (clk),
+        .enable    (delay_enable),
+        .scan_en   (scan_en),
+        .gated_clk (delay_clk)
+      );
+
+      always_ff @(posedge delay_clk) begin
+        delayed <= {delayed[DELAY-2:0], released};
+      end
+
+      assign reset = ~delayed[DELAY-1] & ~scan_mode;
+      assign reset_early = ~(released & &delayed) & ~scan_mode;
+    end
+  endgenerate
 
 endmodule

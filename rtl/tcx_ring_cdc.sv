@@ -15,6 +15,7 @@ module tcx_ring_cdc (
 
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_early,
   input  logic        scan_en,
   output logic        access_pending,
   output logic        access_start,
@@ -182,8 +183,10 @@ module tcx_ring_cdc (
 
   assign access_pending = take | active;
 
-  // core ready, low in reset and for 8 cycles after it
-  assign ready_enable = rst | ~core_ready;
+  // core ready, low from the early reset to 8 cycles after the reset
+  // It falls 22 cycles ahead of the reset, so the core takes no new access
+  // from then on and the ring answers NOT_READY before the reset takes effect.
+  assign ready_enable = rst | rst_early | ~core_ready;
 
   tcx_clock_gate u_ready_gate (
     .clk       (clk),
@@ -198,7 +201,7 @@ module tcx_ring_cdc (
       core_ready <= 1'b0;
     end else begin
       ready_count <= ready_count + 3'd1;
-      core_ready <= ready_count == 3'd7;
+      core_ready <= ready_count == 3'd7 & ~rst_early;
     end
   end
 
