@@ -81,7 +81,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # clock crossings
 # clk and ring_clk are asynchronous and every crossing ends in a synchronizer
-# or a held handshake word, so the path is bounded to one clk period
+# or a held handshake word, so the path is bounded to one clk period. The
+# largest ring_clk period rests on that bound for core ready (Design
+# specification, section Resets).
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # the same bound towards the core
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]

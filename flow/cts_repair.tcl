@@ -10,10 +10,10 @@ source [file join [file dirname [info script]] shift_hold.sdc]
 estimate_parasitics -placement
 
 # register file clocks
-# The macros need 50 ps of hold at every corner, so their clock pins lead
-# the mean register arrival at FF, where hold binds. Reads gain the lead and
-# writes lose it, about 1.8 times as much at SS. Each macro aims at the
-# middle of its group's window.
+# The macros must keep the hold floor of 15 ps at every corner, so their
+# clock pins lead the mean register arrival at FF, where hold binds. Reads
+# gain the lead and writes lose it, about 1.8 times as much at SS. Each macro
+# aims at the middle of its group's window.
 source [file join [file dirname [info script]] macro_windows.tcl]
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set stage_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
