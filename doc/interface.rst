@@ -184,9 +184,11 @@ Block format
 ------------
 
 Each ingress lane carries one 66-bit block. In lane k, bits 66k+1 to 66k are
-the sync header and bits 66k+65 to 66k+2 the 64-bit payload. Payload bit 0 is
-the first payload bit on the line, and payload bits 7 to 0 hold the block type
-of a control block.
+the sync header and bits 66k+65 to 66k+2 the 64-bit payload. Bit 66k+1 holds
+the first sync-header bit on the line and bit 66k the second, so the codes
+below read as IEEE 802.3 clause 49 writes them. Payload bit 0 is the first
+payload bit on the line, and payload bits 7 to 0 hold the block type of a
+control block.
 
 .. list-table::
    :header-rows: 1
@@ -353,6 +355,9 @@ control blocks among the eight (0 to 8).
   whose bit 0 is 1 if another control block follows in a later field, bits 3
   to 1 are the block's position (0 to 7) among the eight, and bits 7 to 4 are
   its block type code.
+
+This format is the engine's own and is not the 513B code of ITU-T G.709
+Annex B, whose flag polarity and type codes differ.
 
 CRC
 ---
