@@ -129,11 +129,12 @@ eqcheck: $(NETLIST) $(SYNTH_DIR)/tcx.v
 		grep 'Verdict' run.log || tail -5 run.log; exit $$status; }
 
 # RTL changes for power
-# The RTL's outputs must equal those of 2.1's RTL from reset. The chain runs
+# The RTL's outputs must equal those of the reference RTL from reset, 2.1's
+# function with the core reset delayed behind core ready. The chain runs
 # through the netlists: the reference RTL against its own netlist, that
 # netlist against this one register by register from every state, and this
 # RTL against its netlist (eqcheck above). The reference is read from git.
-RTL_REFERENCE ?= d2010a2
+RTL_REFERENCE ?= 142e649
 RTL_PROOF_DIR ?= $(GRADE_DIR)/rtl_proof
 RTL_PROOF_SOURCES := $(RTL_PROOF_DIR)/reference
 RTL_PROOF_SYNTH := $(RTL_PROOF_DIR)/synth
