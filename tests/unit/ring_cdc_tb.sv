@@ -5,6 +5,8 @@ module ring_cdc_tb;
   localparam int PHASES = 64;
   localparam int SNAPSHOT_LATENCY = 23;
   localparam int MINIMUM_SPAN = 15;
+  localparam int RESET_DELAY = 23;
+  localparam int RESET_EDGES = RESET_DELAY + 2;
 
   // clock pairs
   // The femtosecond precision keeps the half period of 0.909 ns exact.
@@ -17,7 +19,9 @@ module ring_cdc_tb;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst = 1'b1;
+  logic rst_n = 1'b0;
+  wire rst;
+  wire rst_early;
   logic ring_rst = 1'b1;
 
   logic ring_start = 1'b0;
@@ -41,6 +45,17 @@ module ring_cdc_tb;
   logic access_error = 1'b0;
   logic [31:0] access_read_data = '0;
 
+  tcx_reset_sync #(
+    .DELAY (RESET_DELAY)
+  ) u_core_reset (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .scan_mode   (1'b0),
+    .scan_en     (1'b0),
+    .reset       (rst),
+    .reset_early (rst_early)
+  );
+
   tcx_ring_cdc dut (
     .ring_clk            (ring_clk),
     .ring_rst            (ring_rst),
@@ -57,6 +72,7 @@ module ring_cdc_tb;
     .ring_switch_pending (ring_switch_pending),
     .clk                 (clk),
     .rst                 (rst),
+    .rst_early           (rst_early),
     .scan_en             (1'b0),
     .access_pending      (access_pending),
     .access_start        (access_start),
@@ -105,6 +121,8 @@ module ring_cdc_tb;
   int current = 0;
   int take_count[int];
   realtime take_time[int];
+  realtime start_time[int];
+  realtime end_time[int];
   byte outcome[int];
 
   // register unit: done in the cycle after the start, or SNAPSHOT_LATENCY cycles later for a counter word 0
@@ -132,10 +150,19 @@ module ring_cdc_tb;
     end
   end
 
-  // core ready as specified: low from the first edge after TA, high from the eighth edge after T0
+  // core reset and core ready as specified
+  // TA is the 25th clk edge after rst_n falls and T0 the 25th after it rises.
+  // The early reset is high from the second edge after the fall up to T0, and
+  // core ready is low from the first edge after it (TA - 22) to the eighth
+  // edge after T0.
+  logic [RESET_EDGES-1:0] reset_samples = '0;
+  logic reset_model = 1'b1;
+  logic early_model = 1'b1;
   logic ready_model = 1'b0;
   logic ready_before = 1'b0;
   int ready_count = 0;
+  realtime ta_time = 0;
+  realtime ready_rise_time = 0;
 
   // cycles with the request up at the core side while core ready is low and no reset holds the core side
   int exposed_cycles = 0;
@@ -143,46 +170,83 @@ module ring_cdc_tb;
   always @(posedge clk) begin
     if (!rst && !ready_model && dut.request_core === 1'b1) exposed_cycles++;
     ready_before = ready_model;
-    if (rst) begin
+    if (early_model) begin
       ready_model = 1'b0;
       ready_count = 0;
     end else if (!ready_model) begin
       ready_count++;
       ready_model = (ready_count == 8);
+      if (ready_model) ready_rise_time = $realtime;
     end
+    reset_samples = {reset_samples[RESET_EDGES-2:0], rst_n};
+    if (!reset_model && !reset_samples[RESET_EDGES-1]) ta_time = $realtime;
+    reset_model = !reset_samples[RESET_EDGES-1];
+    early_model = !(&reset_samples[RESET_EDGES-1:1]);
+  end
+
+  // the reset path against the model
+  // The delay line has no reset of its own, so the core reset is unknown up
+  // to TA of the first reset, and the checks below start once it is high.
+  logic reset_known = 1'b0;
+
+  always @(negedge clk) begin
+    if (rst === 1'b1) reset_known = 1'b1;
+    if (reset_known && (rst !== reset_model || rst_early !== early_model))
+      fail($sformatf("core reset %b and early reset %b where the specification gives %b and %b",
+                     rst, rst_early, reset_model, early_model));
   end
 
   // a take shows as access_start in the next cycle, and needs core ready in its own
   always @(negedge clk) begin
-    if ($isunknown(access_start)) fail("access_start unknown");
-    else if (access_start && !ready_before) fail("take without core ready");
+    if (reset_known) begin
+      if ($isunknown(access_start)) fail("access_start unknown");
+      else if (access_start && !ready_before) fail("take without core ready");
+    end
   end
 
-  // request dropped at the core side after TA, at the edge before the falling edge that sees it low
-  realtime ta_time = 0;
-  realtime drop_ns = 0;
-  realtime worst_drop_ns = 0;
+  // request up at the core side before core ready rises again, and dropped at the edge before the falling edge
+  // that sees it low
+  realtime fall_time = 0;
+  realtime early_time = 0;
+  realtime drop_time = 0;
   logic watching = 1'b0;
   logic seen_up = 1'b0;
+  logic dropped = 1'b0;
 
   always @(negedge clk) begin
-    if (watching && dut.request_core === 1'b1) seen_up = 1'b1;
-    if (watching && seen_up && dut.request_core === 1'b0 && drop_ns == 0) drop_ns = $realtime - clk_ns / 2.0 - ta_time;
+    if (watching && ready_rise_time < early_time && dut.request_core === 1'b1) seen_up = 1'b1;
+    if (watching && seen_up && !dropped && dut.request_core === 1'b0) begin
+      dropped = 1'b1;
+      drop_time = $realtime - clk_ns / 2.0;
+    end
   end
 
-  // first ring_clk edge after the core has seen its reset, as a fraction of the ring period
+  // core ready of the unit, the edge at which it last rose
+  realtime unit_ready_time = 0;
+  logic unit_ready_before = 1'b0;
+
+  always @(negedge clk) begin
+    if (dut.core_ready === 1'b1 && !unit_ready_before) unit_ready_time = $realtime - clk_ns / 2.0;
+    unit_ready_before = (dut.core_ready === 1'b1);
+  end
+
+  // first ring_clk edge after core ready falls, as a fraction of the ring period
   logic phase_armed = 1'b0;
   bit phase_met[PHASES];
 
   always @(posedge ring_clk) begin
-    if (phase_armed && $realtime > ta_time + clk_ns) begin
-      phase_met[int'($floor(($realtime - ta_time - clk_ns) / ring_ns * PHASES)) % PHASES] = 1'b1;
+    if (phase_armed && $realtime > early_time + clk_ns) begin
+      phase_met[int'($floor(($realtime - early_time - clk_ns) / ring_ns * PHASES)) % PHASES] = 1'b1;
       phase_armed = 1'b0;
     end
   end
 
   // ring side, which starts an access only while it sees the link idle and the core ready
+  // The status of a try is taken at the rising edge after its decision, where
+  // the request register loads.
   logic want_start = 1'b0;
+  logic trying = 1'b0;
+  realtime try_times[$];
   int starts = 0;
   int refused = 0;
   int completed = 0;
@@ -191,6 +255,7 @@ module ring_cdc_tb;
   always @(negedge ring_clk) begin
     ring_start = 1'b0;
     if (want_start && !ring_rst) begin
+      trying = 1'b1;
       if (ring_idle && ring_core_ready) begin
         serial++;
         current = serial;
@@ -205,15 +270,22 @@ module ring_cdc_tb;
   end
 
   always @(posedge ring_clk) begin
+    if (trying) begin
+      try_times.push_back($realtime);
+      if (ring_start) start_time[current] = $realtime;
+      trying = 1'b0;
+    end
     if (ring_done === 1'b1) begin
       completed++;
       outcome[current] = "O";
+      end_time[current] = $realtime;
       if (ring_done_error !== 1'b0 || ring_done_data !== {9'h0, 23'(current)})
         fail($sformatf("access %0d reported OK with read data %h", current, ring_done_data));
     end
     if (ring_abandoned === 1'b1) begin
       abandoned++;
       outcome[current] = "N";
+      end_time[current] = $realtime;
     end
   end
 
@@ -236,37 +308,69 @@ module ring_cdc_tb;
     fail($sformatf("link not idle 400 ring cycles after %s", where));
   endtask
 
+  function automatic string from_ta(input real offset);
+    if (offset < 0.0) return $sformatf("TA - %0.3f ns", -offset);
+    return $sformatf("TA + %0.3f ns", offset);
+  endfunction
+
   // outcome against effect
-  // A NOT_READY access may have been performed by the core before TA, whose
-  // reset then clears it, but never by the core that comes out of the reset.
+  // An access whose status passed after rst_n fell, or that was in flight
+  // then, may be reported OK and lost. A NOT_READY access may have been
+  // performed by the core before TA, whose reset then clears it, but never by
+  // the core that comes out of the reset.
   int legal_abandoned = 0;
 
-  task automatic check_accesses(input int first, input int span, input int delay);
+  task automatic check_accesses(input int first, input int span, input int lead);
     string pair;
-    pair = $sformatf("span %0d, delay %0d, clk %0.3f ns, ring_clk %0.3f ns", span, delay, clk_ns, ring_ns);
+    logic late;
+    logic performed;
+    pair = $sformatf("span %0d, lead %0d, clk %0.3f ns, ring_clk %0.3f ns", span, lead, clk_ns, ring_ns);
     for (int access = first; access <= serial; access++) begin
       if (!outcome.exists(access)) fail($sformatf("access %0d without a result, %s", access, pair));
-      else if (outcome[access] == "O") begin
-        if (!take_count.exists(access)) fail($sformatf("access %0d reported OK but never performed, %s", access, pair));
-      end else if (span >= MINIMUM_SPAN) begin
-        legal_abandoned++;
-        if (take_count.exists(access) && take_time[access] > ta_time)
-          fail($sformatf("abandoned request taken after core reset, access %0d performed at TA + %0d, %s",
-                         access, int'((take_time[access] - ta_time) / clk_ns), pair));
+      else begin
+        late = start_time[access] >= ta_time && start_time[access] < ready_rise_time;
+        performed = take_count.exists(access);
+        if (late)
+          fail($sformatf("access reported OK after TA, access %0d started at %s, %s", access,
+                         from_ta(start_time[access] - ta_time), pair));
+        if (!performed && !late && (outcome[access] == "O" || end_time[access] <= fall_time))
+          fail($sformatf("access %0d reported OK but never performed, %s", access, pair));
+        if (outcome[access] == "N" && span >= MINIMUM_SPAN) begin
+          legal_abandoned++;
+          if (performed && take_time[access] > ta_time)
+            fail($sformatf("abandoned request taken after core reset, access %0d performed at TA + %0d, %s",
+                           access, int'((take_time[access] - ta_time) / clk_ns), pair));
+        end
       end
       if (span >= MINIMUM_SPAN && take_count.exists(access) && take_count[access] > 1)
         fail($sformatf("access %0d performed %0d times, %s", access, take_count[access], pair));
       outcome.delete(access);
       take_count.delete(access);
       take_time.delete(access);
+      start_time.delete(access);
+      end_time.delete(access);
     end
   endtask
 
-  // one trial: an access asked for at the next ring_clk cycle and TA delay clk cycles later, or the access
-  // asked for -delay cycles after TA, T0 span cycles after TA, then an access that must complete
-  task automatic trial(input int span, input int delay, input int access_latency);
+  // measures of a clock pair
+  realtime worst_drop_ns = 0;
+  logic drop_measured = 1'b0;
+  realtime first_ready_ns = 0;
+  logic ready_measured = 1'b0;
+  int tries_before_ta = 0;
+  int tries_after_ta = 0;
+
+  // one trial: an access asked for at a fixed ring_clk edge, rst_n low from lead clk cycles into the trial for
+  // span cycles, so that T0 - TA = span, then an access that must complete
+  // The ask counts ring_clk edges and the reset clk edges, so that the start
+  // moves against TA in steps of a clk cycle as the lead grows. An ask timed
+  // in clk cycles would meet TA at one ring_clk phase only.
+  int ask_cycles = 0;
+
+  task automatic trial(input int span, input int lead, input int access_latency);
     int done_before;
     int first;
+    realtime drop_limit;
     wait_link_idle("the last trial");
     ring_slip = ring_ns / PHASES;
     wait_clk(3);
@@ -274,37 +378,63 @@ module ring_cdc_tb;
     first = serial + 1;
     fork
       begin
-        if (delay < 0) wait_clk(-delay);
+        repeat (ask_cycles) @(posedge ring_clk);
         access_at_next_ring_cycle();
       end
       begin
-        if (delay > 0) wait_clk(delay);
-        @(posedge clk);
-        rst <= 1'b1;
-        ta_time = $realtime;
-        drop_ns = 0;
+        wait_clk(lead);
+        #(clk_ns / 4.0) rst_n = 1'b0;
+        fall_time = $realtime;
+        wait_clk(2);
+        early_time = $realtime;
         seen_up = 1'b0;
+        dropped = 1'b0;
         watching = 1'b1;
         phase_armed = (span >= MINIMUM_SPAN);
-        wait_clk(span);
-        rst <= 1'b0;
+        wait_clk(span - 2);
+        #(clk_ns / 4.0) rst_n = 1'b1;
+        wait_clk(RESET_EDGES);
       end
     join
     wait_clk(40);
     watching = 1'b0;
-    if (seen_up && drop_ns > worst_drop_ns && span >= MINIMUM_SPAN) worst_drop_ns = drop_ns;
-    if (seen_up && span >= MINIMUM_SPAN && (drop_ns == 0 || drop_ns > 3.0 * (clk_ns + ring_ns) + 0.001))
-      fail($sformatf("request dropped at the core side %0.3f ns after TA, span %0d, ring_clk %0.3f ns",
-                     drop_ns, span, ring_ns));
+
+    // The request falls at the core side within 3T + 3P of the synchronizer's
+    // edge at TA - 23: core ready, two ring_clk samples, the request register
+    // and the synchronizer into the core.
+    drop_limit = 3.0 * (clk_ns + ring_ns) - (RESET_EDGES - 2) * clk_ns;
+    if (seen_up && span >= MINIMUM_SPAN) begin
+      if (!dropped)
+        fail($sformatf("request still up at the core side 40 cycles after T0, span %0d, ring_clk %0.3f ns", span,
+                       ring_ns));
+      else begin
+        if (!drop_measured || drop_time - ta_time > worst_drop_ns) worst_drop_ns = drop_time - ta_time;
+        drop_measured = 1'b1;
+        if (drop_time - ta_time > drop_limit + 0.001)
+          fail($sformatf("request dropped at the core side at %s, span %0d, ring_clk %0.3f ns",
+                         from_ta(drop_time - ta_time), span, ring_ns));
+      end
+    end
 
     // the link recovers and the next access completes
     wait_link_idle("a core reset");
+    if (span >= MINIMUM_SPAN && (!ready_measured || unit_ready_time - ta_time < first_ready_ns)) begin
+      first_ready_ns = unit_ready_time - ta_time;
+      ready_measured = 1'b1;
+    end
     done_before = completed;
     access_at_next_ring_cycle();
     for (int cycle = 0; cycle < 40 && completed == done_before; cycle++) @(posedge ring_clk);
     if (completed == done_before) fail($sformatf("access after a core reset of %0d cycles never completed", span));
     wait_link_idle("the access after a core reset");
-    check_accesses(first, span, delay);
+
+    // tries next to TA, where a start with status OK would be late
+    foreach (try_times[index]) begin
+      if (try_times[index] >= ta_time - 2.0 * ring_ns && try_times[index] < ta_time) tries_before_ta++;
+      if (try_times[index] >= ta_time && try_times[index] < ta_time + 2.0 * ring_ns) tries_after_ta++;
+    end
+    try_times.delete();
+    check_accesses(first, span, lead);
   endtask
 
   // T0 - TA of 15 to 17 for a reset of the minimum 16 cycles, and a longer one, after four illegal spans
@@ -315,33 +445,37 @@ module ring_cdc_tb;
     int pair_trials = 0;
     int pair_starts = starts;
     int pair_abandoned = abandoned;
-    int first_delay;
-    int last_delay;
+    int last_lead;
     int phases_met = 0;
 
     // both domains reset with the new periods
-    worst_drop_ns = 0;
+    drop_measured = 1'b0;
+    ready_measured = 1'b0;
+    tries_before_ta = 0;
+    tries_after_ta = 0;
     legal_abandoned = 0;
     foreach (phase_met[phase]) phase_met[phase] = 1'b0;
     @(posedge clk);
-    rst <= 1'b1;
+    #(clk_ns / 4.0) rst_n = 1'b0;
     @(negedge ring_clk);
     ring_rst = 1'b1;
     repeat (8) @(negedge ring_clk);
     ring_rst = 1'b0;
-    @(posedge clk);
-    rst <= 1'b0;
+    wait_clk(RESET_EDGES);
+    #(clk_ns / 4.0) rst_n = 1'b1;
     wait_link_idle("the reset of both domains");
+    try_times.delete();
 
-    // from a reset that ends before the ring sees core ready low, to one cut in a completing access
-    first_delay = -int'($ceil((2.0 * ring_ns + clk_ns) / clk_ns)) - 2;
-    last_delay = int'($ceil((4.0 * ring_ns + 5.0 * clk_ns) / clk_ns));
+    // from a try 2P + 3T after TA, through accesses cut by core ready falling, to one that completes before
+    // rst_n falls
+    ask_cycles = int'($ceil((RESET_EDGES + 6) * clk_ns / ring_ns));
+    last_lead = int'($ceil((ask_cycles + 6) * ring_ns / clk_ns)) + 4;
 
     foreach (spans[s])
-      for (int delay = first_delay; delay <= last_delay; delay++)
+      for (int lead = 0; lead <= last_lead; lead++)
         for (int snapshot = 0; snapshot < 2; snapshot++)
           for (int phase = 0; phase < PHASES; phase++) begin
-            trial(spans[s], delay, snapshot ? SNAPSHOT_LATENCY : 0);
+            trial(spans[s], lead, snapshot ? SNAPSHOT_LATENCY : 0);
             pair_trials++;
           end
     trials += pair_trials;
@@ -352,9 +486,14 @@ module ring_cdc_tb;
                      clk_ns, ring_ns));
     if (legal_abandoned == 0)
       fail($sformatf("no request abandoned in a legal core reset, clk %0.3f ns, ring_clk %0.3f ns", clk_ns, ring_ns));
-    $display("ring crossing at clk %0.3f ns, ring_clk %0.3f ns: %0d core resets, %0d starts, %0d abandoned (%0d in legal resets), request low at the core side %0.3f ns after TA at most, core ready from %0.3f ns",
-             clk_ns, ring_ns, pair_trials, starts - pair_starts, abandoned - pair_abandoned, legal_abandoned,
-             worst_drop_ns, (MINIMUM_SPAN + 8) * clk_ns);
+    if (tries_before_ta == 0 || tries_after_ta == 0)
+      fail($sformatf("%0d starts tried in the two ring_clk cycles before TA and %0d after, clk %0.3f ns, ring_clk %0.3f ns",
+                     tries_before_ta, tries_after_ta, clk_ns, ring_ns));
+    if (!drop_measured) fail($sformatf("no request up at the core side in a legal core reset, ring_clk %0.3f ns",
+                                       ring_ns));
+    $display("ring crossing at clk %0.3f ns, ring_clk %0.3f ns: %0d core resets, %0d starts, %0d tried in the two ring_clk cycles before TA and %0d after, %0d abandoned (%0d in legal resets), request low at the core side by %s at the latest, core ready from %s",
+             clk_ns, ring_ns, pair_trials, starts - pair_starts, tries_before_ta, tries_after_ta,
+             abandoned - pair_abandoned, legal_abandoned, from_ta(worst_drop_ns), from_ta(first_ready_ns));
   endtask
 
   initial begin
@@ -368,11 +507,11 @@ module ring_cdc_tb;
       $finish;
     end
 
-    wait_clk(4);
+    wait_clk(RESET_EDGES + 4);
     @(negedge ring_clk);
     ring_rst = 1'b0;
     @(posedge clk);
-    rst <= 1'b0;
+    #(clk_ns / 4.0) rst_n = 1'b1;
     wait_link_idle("the first reset");
 
     foreach (pair_clk_ns[p]) begin
@@ -381,15 +520,15 @@ module ring_cdc_tb;
       sweep_pair();
     end
 
-    // shorter spans than the minimum leave the request up after T0, so only the take's own condition holds the
-    // core side back; without such cycles the sweep would prove nothing
+    // between TA - 22 and TA, and after T0 in the shorter spans, only the take's own condition holds the core
+    // side back; without such cycles the sweep would prove nothing
     if (exposed_cycles == 0) fail("no cycle with the request up at the core side while core ready was low");
     if (abandoned == 0 || core_takes == 0) fail("no access abandoned or none taken");
     $display("ring crossing: %0d core resets, %0d starts, %0d refused, %0d completed, %0d abandoned, %0d takes",
              trials, starts, refused, completed, abandoned, core_takes);
     $display("ring crossing: %0d cycles with the request up while core ready was low", exposed_cycles);
     if (failures == 0)
-      $display("RING CDC PASS: no take without core ready and no abandoned request taken in %0d core resets, %0d clock pairs, %0d ring_clk phases",
+      $display("RING CDC PASS: no take without core ready, no start with status OK after TA and no abandoned request taken in %0d core resets, %0d clock pairs, %0d ring_clk phases",
                trials, pair_clk_ns.size(), PHASES);
     else $display("RING CDC FAIL: %s (%0d failures)", first_failure, failures);
     $finish;

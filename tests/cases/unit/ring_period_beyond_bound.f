@@ -1,5 +1,5 @@
-// ring_clk at 6.4 ns against clk at 0.909 ns, beyond the 1.1 GHz grade's
-// bound: a request that the ring side abandons in a core reset of the minimum
-// length is still up at the core side when core ready rises, and is taken
+// ring_clk at 12.0 ns against clk at 0.909 ns, above 11 clk periods: the ring
+// sees core ready low up to two ring_clk cycles after it falls at TA - 22, that
+// is up to 4 ns after TA, and starts accesses there with status OK
 +clk_ns=0.909
-+ring_ns=6.4
++ring_ns=12.0
