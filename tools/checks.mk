@@ -88,18 +88,19 @@ define bad_case
 	@echo "case $(1): failed as required ($(4))"
 endef
 
-# the ring crossing alone, over core resets at every ring_clk phase, for the
-# clk and ring_clk periods of both grades up to their bounds: the core must
-# never take a request while core ready is low, nor one that the ring side
-# abandoned
-RING_CDC_FILES := tb/models/ICGx1_ASAP7_75t_R.sv rtl/tcx_sync.sv rtl/tcx_clock_gate.sv rtl/tcx_ring_cdc.sv \
-	tests/unit/ring_cdc_tb.sv
+# the ring crossing behind the core reset path, over core resets at every
+# ring_clk phase, for the clk and ring_clk periods of both grades up to their
+# bounds: the core must never take a request while core ready is low, nor one
+# that the ring side abandoned, and the ring side must start no access with
+# status OK at or after TA
+RING_CDC_FILES := tb/models/ICGx1_ASAP7_75t_R.sv rtl/tcx_sync.sv rtl/tcx_clock_gate.sv rtl/tcx_reset_sync.sv \
+	rtl/tcx_ring_cdc.sv tests/unit/ring_cdc_tb.sv
 RING_CDC_CASE := $(CHECKS_DIR)/ring_cdc_case
 RING_CDC_PATCH := tests/cases/unit/take_without_core_ready.patch
 ring_cdc_fault := take without core ready
 RING_CDC_BOUND_CASE := $(CHECKS_DIR)/ring_cdc_bound_case
 RING_CDC_BOUND_PERIODS := tests/cases/unit/ring_period_beyond_bound.f
-ring_cdc_bound_fault := abandoned request taken after core reset
+ring_cdc_bound_fault := access reported OK after TA
 
 .PHONY: check-ring-cdc check-ring-cdc-case check-ring-cdc-bound-case
 
