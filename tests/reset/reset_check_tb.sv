@@ -5,6 +5,7 @@ module reset_check_tb;
   localparam real CLK_PERIOD = 1.0;
   localparam real RING_PERIOD = 4.0;
   localparam int CORE_RESET_CYCLES = 16;
+  localparam int CORE_RESET_EDGES = 25;
   localparam int RING_RESET_CYCLES = 4;
   localparam int READ_TRIES = 20;
 
@@ -87,7 +88,7 @@ module reset_check_tb;
     failures++;
   endfunction
 
-  // control outputs, from the release of each reset on
+  // control outputs, from T0 and from the release of ring_rst_n on
   logic core_released = 1'b0;
   logic ring_released = 1'b0;
 
@@ -108,11 +109,14 @@ module reset_check_tb;
   end
 
   // minimum reset lengths, asserted at time 0 with both clocks running
+  // The core's reset follows rst_n by 25 clk edges, so it starts after the
+  // release and ends at T0, the 25th edge after it.
   initial begin
     rst_n = 1'b0;
     repeat (CORE_RESET_CYCLES) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
+    repeat (CORE_RESET_EDGES) @(posedge clk);
     core_released = 1'b1;
   end
 
@@ -193,7 +197,7 @@ module reset_check_tb;
     if (unknown_samples != 0)
       fail($sformatf("%0d unknown control output samples after reset, the first %s", unknown_samples, first_unknown));
     if (failures == 0) begin
-      $display("RESET CHECK PASS: control outputs known in %0d core cycles from the release, ring read and collect answered OK",
+      $display("RESET CHECK PASS: control outputs known in %0d core cycles from T0, ring read and collect answered OK",
                samples);
     end else begin
       $display("RESET CHECK FAIL: %s (%0d fault%s)", first_failure, failures, failures == 1 ? "" : "s");
