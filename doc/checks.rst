@@ -401,10 +401,12 @@ read and the build folder ``build/GRADE``.
      - final DEF and SPEF, the windows of ``flow/macro_windows.tcl``
      - hold at least 15 ps at each corner
    * - ``check-ring-cdc``
-     - The unit run of the ring crossing at the periods of both grades up to
-       their ring bound (Design specification, section Control ring)
-     - RTL of the crossing
-     - no take without core ready, no abandoned request taken
+     - The unit run of the ring crossing behind the delayed core reset, at
+       the periods of both grades up to their largest ``ring_clk`` period
+       (Design specification, section Resets)
+     - RTL of the crossing and the reset synchronizer
+     - no take without core ready, no start with status OK at or after TA,
+       no abandoned request taken
    * - ``flow-check``
      - The floorplan check takes the grade's utilization window: 44 to 48%
        at 1.0 GHz, and at 1.1 GHz from 44% up to the share of the frozen
@@ -440,9 +442,10 @@ its two faults.
      - ``u_counters`` under 50 ps; a calendar row below the session's
        figure
    * - ``check-ring-cdc-bound-case``
-     - the unit run with ``ring_clk`` at 6.4 ns against ``clk`` at 0.909 ns,
-       beyond the 1.1 GHz grade's bound of 6.06 ns
-     - an abandoned request taken after the core reset
+     - the unit run with ``ring_clk`` at 12.0 ns against ``clk`` at 0.909 ns,
+       beyond the 11 ``clk`` periods at which the RTL first answers OK after
+       TA
+     - an access reported OK after TA
 
 The sign-off chain of revision 4.0 adds ``check-ring-cdc-bound-case``,
 ``check-unit-setup`` and ``check-unit-setup-case``. ``make signoff GRADE=tcx``

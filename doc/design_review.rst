@@ -463,10 +463,14 @@ copies and bad layouts for the check.
        resets at every phase of ``ring_clk`` gave 15.0 ns at most, 8 ns
        before the core is ready again.
      - minor
-     - Design specification (Resets) and the integration notes give 15 ns
-       and 8 ns, valid for ``ring_clk`` periods up to 6.6 ns.
-     - the review's unit simulation, not in the repository; the bench cannot
-       see the margin
+     - The core reset now follows core ready by 23 cycles (CR-1). The Design
+       specification (Resets) and the integration notes give the margin by
+       which the ring refuses accesses ahead of TA: 9.0 ns at 1.0 GHz and
+       7.1 ns at 1.1 GHz at a 4.0 ns ``ring_clk``, shrinking by 3 ns for
+       each nanosecond of ring period to one ``clk`` cycle at the largest
+       period and to zero at 7 ``clk`` periods.
+     - ``check-ring-cdc`` without wire delays; the bench cannot see the
+       margin
    * - RV2-7
      - The 72 ns after a ring reset is the time until the ring side can
        raise a new request; the new word comes 4 ns later.
@@ -479,10 +483,9 @@ copies and bad layouts for the check.
        write got OK and was not performed), where the Interface
        specification promised NOT_READY.
      - minor
-     - The Interface specification (Reset behaviour) gives that window.
-     - ``core_reset``: accesses inside the window return OK or NOT_READY, a
-       read that got OK collects NOT_READY (18 of each kind in the window,
-       the edge at 8.87 ns after TA)
+     - The core reset follows core ready by 23 cycles, so every access whose
+       status byte passes at TA or later gets NOT_READY (CR-1).
+     - ``core_reset``: an OK status byte at or after TA fails the run
    * - RV2-9
      - The offsets -9 to +6 of the ``core_reset`` case never reach the
        refused path, a counter word 0 read or T0 - TA = 15.
@@ -497,10 +500,8 @@ copies and bad layouts for the check.
        the whole bench.
      - minor
      - A unit run of the crossing with this bad input.
-     - ``check-ring-cdc`` over 19,200 core resets at 64 ``ring_clk``
-       phases, and its bad case ``check-ring-cdc-case``. The bad input is
-       caught only through resets shorter than the 16-cycle minimum, since
-       the margin of RV2-6 hides it from resets of legal length
+     - ``check-ring-cdc`` over 894,976 core resets at 64 ``ring_clk``
+       phases, and its bad case ``check-ring-cdc-case``
    * - RV2-11
      - The ring spare flops stood only in clusters of a fixed control box,
        60 to 79 um from the ring logic that the placer put south-east of the
@@ -861,10 +862,11 @@ the records of release 3.0.
      - The crossing's reset argument allowed ring periods up to 6.6 ns at
        1.0 ns; at 0.909 ns the bound is 20 core periods over 3, 6.06 ns.
      - serious
-     - The Design specification gives the bound for each grade; the unit
-       run goes up to each bound and has a bad case beyond it.
+     - The Design specification derives the largest period from 3P + D < 22T
+       for each grade; the unit run goes up to each largest period and has a
+       bad case beyond the RTL's own limit.
      - ``check-ring-cdc`` (12 clock pairs) and ``check-ring-cdc-bound-case``
-       (6.4 ns against 0.909 ns)
+       (12.0 ns against 0.909 ns)
    * - RG-6
      - Port skew was planned as an own check at 50 ps, where the sign-off
        judges it at 5% of the period.
@@ -883,3 +885,122 @@ Not checked in this round: whether proofs from reset close for logic moved
 across stages (no RTL measure was taken, since the gap run met setup in every
 path class); electromigration at the grade's currents; SLVT leakage against
 the idle ratio; synchronizer MTBF at 1.1 GHz.
+
+Core reset change
+-----------------
+
+The delayed core reset was reviewed against the requirements and the two
+specifications alone, with concrete cases at both grades, a ``ring_clk`` of
+4.0 ns and the largest period, and minimum resets. ``check-ring-cdc`` and the
+``core_reset`` run of the testbench are named below as they stand after the
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - At 1.0 GHz and a 4.0 ns ``ring_clk``, a CREDIT_COUNT write whose
+       status byte passed 4.3 ns after TA got OK, and CREDIT_COUNT read 0
+       after the reset. Core ready fell at TA + 1 and the ring saw it up to
+       one ``clk`` cycle and two ``ring_clk`` cycles later.
+     - serious
+     - The core reset follows its synchronizer by 23 more flops, and an
+       early copy holds core ready low from TA - 22. The ring refuses every
+       access whose status byte passes more than T + 3P after TA - 22, which
+       is before TA for P below 7T.
+     - ``core_reset`` (an OK at or after TA fails; the earlier RTL failed
+       it, R097), ``check-ring-cdc``
+   * - CR-2
+     - An access whose status byte passes between the fall of ``rst_n`` and
+       TA - 22T + D + 3P can still get OK and be lost, up to 15 ns at 4.0 ns
+       and 23 ns at the largest period, since the core takes nothing from
+       TA - 22.
+     - minor
+     - None. The core is not in reset before TA, and an access answered
+       there is lost as one in flight at a reset is. Performing every such
+       access would need the core to take requests for about 25 more cycles
+       and a delay line of about 51 flops. The Interface specification
+       (Reset behaviour) states the loss.
+     - ``core_reset`` (OK and lost before TA is an outcome the sweep
+       reaches), ``check-ring-cdc``
+   * - CR-3
+     - The clock gate table gave the core ready gate's enable as core not
+       ready only, which cannot load the low level at TA - 22 in an idle
+       core.
+     - minor
+     - The gate's enable includes the early reset, in the RTL and in the
+       table, and the delay line's own gate is listed.
+     - ``check-ring-cdc`` compares core ready with the specified edges
+   * - CR-4
+     - The unit run failed an OK access lost before TA, and its bad case at
+       6.4 ns against 0.909 ns can no longer fail on an abandoned request.
+     - serious
+     - The unit run drives ``rst_n`` through the reset synchronizer, allows
+       an OK lost before TA, fails an OK at or after TA, and its bad case
+       runs 12.0 ns, beyond the 11T at which the RTL first answers OK after
+       TA.
+     - ``check-ring-cdc``, ``check-ring-cdc-bound-case``
+   * - CR-5
+     - A read of UNPROVISIONED_WORDS can no longer clear the count in the
+       cycle of a core reset, and a read lost to the reset was not in flight
+       at TA.
+     - minor
+     - The Colliding requests rows say that the last clear is at TA - 21
+       and that a lost read was in flight when ``rst_n`` fell.
+     - reading of the RTL; equivalence with the RTL
+   * - CR-6
+     - NOT_READY was given for a core in reset or initialising only, and a
+       second ``rst_n`` fall within 8 cycles of T0 keeps core ready low
+       past the promised first OK.
+     - minor
+     - The status table and Reset behaviour include the cycles from TA - 22
+       and qualify the first OK after T0.
+     - reading of the RTL
+   * - CR-7
+     - The early copy's definition read as the span from the release to T0,
+       and a copy built from the last delay flop alone would let core ready
+       rise during the reset.
+     - minor
+     - The Design specification defines the copy as high while the
+       synchronizer's output or any flop of the delay line holds the reset,
+       as the RTL builds it.
+     - ``check-ring-cdc`` compares the reset and core ready with the
+       specified edges at every ``clk`` edge
+   * - CR-8
+     - The text had ``scan_mode`` mask the synchronizer's output, ahead of
+       the delay line.
+     - minor
+     - Both internal resets and the early copy are masked where they leave
+       ``tcx_reset_sync``, as in the RTL, and the delay flops are scan flops.
+     - scan shift check
+   * - CR-9
+     - The crossing bound was written as 1.0 ns for both grades.
+     - minor
+     - It is one ``clk`` period.
+     - the sign-off's ``constrained`` and ``slack`` checks
+   * - CR-10
+     - A posted read lost to a core reset and then cleared by a ring reset
+       had no stated outcome.
+     - minor
+     - A Colliding requests row gives NOTHING.
+     - reading of the RTL
+   * - CR-11
+     - After power-up the delay line holds unknown values, so the core's
+       outputs are unknown for up to 26 edges.
+     - minor
+     - The Interface specification states it, and the four-state reset
+       check starts after T0.
+     - reset check
+
+Cases that passed: the margins of the Design specification (9.0 and 7.09 ns
+at 4.0 ns, 1.0 and 0.91 ns at the largest periods, zero at 7.0 and 6.36 ns),
+status bytes at TA - 1 ns, at TA and later, the abandoned request's bound of
+10.5T, a minimum reset at both grades (core ready low for 45 cycles), a
+counter word 0 read taken at TA - 22 and at TA - 25, a ring reset while core
+ready is low, a second reset inside the delay line and power-up.

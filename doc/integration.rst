@@ -33,9 +33,13 @@ Clocks and resets
 
 Both resets pass through synchronizers inside the block on both edges, so
 neither their assertion nor their release needs alignment to the clocks, and
-each can be applied alone. The block acts on a reset two or three clock edges
-after the input falls. The minimum lengths include that delay and let the
-reset reach the flops behind closed clock gates.
+each can be applied alone. The ring acts on ``ring_rst_n`` two or three
+``ring_clk`` edges after the input falls. The core acts on ``rst_n`` 25 or 26
+``clk`` edges after the input falls, and releases it as long after the input
+rises. In the first 22 of those cycles traffic flows as usual, but the core
+takes no new ring access and the ring answers NOT_READY, so that no access is
+accepted while the core is in reset. The minimum lengths count from the fall
+of the input and let the reset reach the flops behind closed clock gates.
 
 The port budgets below count from the mean clock arrival at the block's
 registers. The Liberty views carry the block's clock insertion delay, and the
@@ -787,12 +791,14 @@ sign-off of runs R017 (1.0), R022 (1.1), R037 (2.0), R042 (2.1) and R083
   abstracts without layout.
 - A ring reset relies on the 4:1 ratio of the clock periods for the request
   word to stay stable while the core may take it (DR2-5).
-- A minimum core reset leaves 8 ns at 1.0 GHz, and 6.2 ns at 1.1 GHz,
-  between the ring side dropping an abandoned request and the core becoming
-  ready again, for ``ring_clk`` periods up to 6.67 ns and 6.06 ns (DR3-1,
-  RV2-6, RG-5). The testbench cannot show this margin, since it simulates
-  without delays; the unit run of the crossing covers both grades up to
-  their bounds.
+- The ring refuses accesses ahead of a core reset with a margin of 9.0 ns
+  at 1.0 GHz and 7.1 ns at 1.1 GHz at a 4.0 ns ``ring_clk``, with core
+  ready's crossing path at its bound of one ``clk`` period. The margin
+  shrinks by 3 ns for each nanosecond of ring period, to one ``clk`` cycle at
+  the largest periods of 6.67 ns and 6.06 ns, and is zero at 7.0 ns and
+  6.36 ns (Design specification, section Resets). The testbench cannot show
+  this margin, since it simulates without delays; the unit run of the
+  crossing covers both grades up to their largest periods.
 - After a core reset of the engine alone, CREDIT_COUNT may be loaded only
   once the mapper has drained (Credits and latency).
 - Capture cycles (``scan_mode`` 1, ``scan_en`` 0) are not constrained as a

@@ -43,7 +43,8 @@ core's 23 ``clk`` cycles later, so that the ring can refuse accesses before
 the core is in reset (section Reset behaviour). The edge at which the internal
 reset rises is called TA (core) or RA (ring), and the edge at which it falls
 T0 (core) or R0 (ring). TA is therefore the 25th rising edge of ``clk`` after
-``rst_n`` falls and T0 the 25th after it rises (the 26th in the case above),
+``rst_n`` falls and T0 the 25th after it rises (either the 26th in the case
+above),
 and RA and R0 are the second (or third) rising edge of ``ring_clk``. Up to TA
 the domain works as usual, except that the core takes no new ring access
 from TA - 22 on. A reset must stay asserted for at least 16 cycles of ``clk``
@@ -482,8 +483,8 @@ it or a later read replaces it.
      - an earlier access has not completed; the frame is not executed
    * - 0x03
      - NOT_READY
-     - the core is in reset or initialising, or the posted read was lost to a
-       core reset
+     - the core is in reset, about to enter it or initialising, or the
+       posted read was lost to a core reset
    * - 0x04
      - PENDING
      - collect: the posted read has not completed yet
@@ -504,8 +505,9 @@ The status of a write or read is the first of ADDRESS_ERROR, NOT_READY, BUSY
 and SWITCH_PENDING that applies, and OK otherwise.
 
 The core is initialising for 8 ``clk`` cycles after T0. Accesses that need the
-core get NOT_READY while it is in reset or initialising. A collect does not
-need the core.
+core get NOT_READY while it is in reset or initialising, and from shortly
+after TA - 22, when it announces a reset (section Reset behaviour). A collect
+does not need the core.
 
 Register map
 ~~~~~~~~~~~~
@@ -650,16 +652,16 @@ status byte passes at TA or later gets NOT_READY. An access whose status byte
 passes after ``rst_n`` falls and before then, or that is in flight when
 ``rst_n`` falls, may return OK and be lost: a posted read then returns
 NOT_READY on collect, and a write may or may not have taken effect.
-A read of UNPROVISIONED_WORDS that clears it in the same cycle as the core
-reset leaves the count at 0, since the reset wins.
 
 From T0 on the core samples ``ing_valid`` and ``egr_credit``. A word sampled at
 T0 is checked as usual and, since every client is disabled, counted in
 UNPROVISIONED_WORDS. A credit sampled at T0 adds to the count. Ring accesses
 that need the core get NOT_READY up to at least 8 ``clk`` cycles plus two
 ``ring_clk`` cycles after T0, and OK from at most 8 ``clk`` cycles plus four
-``ring_clk`` cycles after T0, since the ring sees the core ready through its
-two-stage synchronizer.
+``ring_clk`` cycles after T0 unless ``rst_n`` falls again before then, since
+the ring sees the core ready through its two-stage synchronizer. After
+power-up the core's outputs and control state are unknown up to the first
+edge after TA.
 
 A ring reset alone clears the ring's framing state and any access in
 progress. The core keeps its configuration and traffic keeps flowing. The ring
@@ -714,14 +716,18 @@ Colliding requests
      - the read returns 0xFFFF and the count restarts from 0, or from 1 with
        a word in that cycle
    * - read of UNPROVISIONED_WORDS and core reset in one cycle
-     - the reset wins: the count ends at 0, the word of that cycle is not
-       counted, and the read is lost (NOT_READY on collect)
+     - never meet: the core takes no access from TA - 22 on, so a read
+       clears the count at TA - 21 at the latest
    * - read of UNPROVISIONED_WORDS replaced by a later read before its collect
      - the count was cleared and the value read is lost to software. The
        collect returns the later read
    * - read of UNPROVISIONED_WORDS whose data a ring reset takes
      - the count was cleared if the read was started before RA, and the value
        read is lost to software. The collect gets NOTHING
+   * - posted read lost to a core reset, then a ring reset before its
+       collect
+     - the collect gets NOTHING, since the ring reset clears the read state
    * - read of UNPROVISIONED_WORDS whose data a core reset takes
-     - the read was in flight at TA and is lost (NOT_READY on collect). It may
-       have cleared the count, and the reset clears it in any case
+     - the read was in flight when ``rst_n`` fell and is lost (NOT_READY on
+       collect). It may have cleared the count, and the reset clears it in
+       any case

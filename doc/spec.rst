@@ -787,7 +787,9 @@ completes two cycles after its snapshot is written, in cycle a + 25 at the
 latest. The ring side drops the request when it sees the acknowledge, and the
 core side drops the acknowledge when it sees the request low. A new request
 waits until the acknowledge is seen low, and frames that would start one get
-BUSY until then.
+BUSY until then. When the ring side sees core ready low while its request is
+up and not acknowledged, it drops the request and reports the access as
+abandoned (section Resets).
 
 The ring's copy of the switch pending flag decides SWITCH_PENDING. The flag
 is set at the same ``clk`` edge as the acknowledge of the CAL_SWITCH write
@@ -906,46 +908,65 @@ internal reset drives synchronous resets and clock gate enables across the
 whole domain, and an asynchronous assertion would reach their D and enable
 pins at any time, inside their setup windows too. Static timing now covers
 every path from the synchronizer's second flop, and only the path from the
-port to the first flop is bounded as asynchronous. ``scan_mode`` masks the
-synchronizer output, and test mode thereby holds both internal resets
-inactive. Inside the domain the reset acts synchronously, so that all other
+port to the first flop is bounded as asynchronous. ``scan_mode`` masks each
+internal reset where it leaves ``tcx_reset_sync`` (the core's behind its
+delay line, together with the early copy), and test mode thereby holds both
+internal resets inactive. The flops of the core's delay line are ordinary
+scan flops in the chains. Inside the domain the reset acts synchronously, so that all other
 flops can be mux-D scan flops (the PDK has no scan flop with an asynchronous
 reset), and no flop of the design has an asynchronous set or clear. Only
 control state is reset. Block data, CRC terms and the other data registers
 have no reset.
 
-The internal reset rises two edges after the reset input falls (TA or RA) and
-falls two edges after it rises (T0 or R0), or three when the first edge meets
-the input inside the setup window. Every clock gate enable includes the reset
-of its domain, and the root gate takes the internal reset directly as well as
-through its enable flop. Every register therefore sees the reset at the first
-edge of its clock after TA or RA, including one behind the root gate and a
-second gate. The minimum lengths of 16 ``clk`` and 4 ``ring_clk`` cycles
-include the three edges up to TA or RA.
+The synchronizer's output changes two edges after the reset input changes, or
+three when the first edge meets the input inside the setup window. The ring's
+internal reset is that output, so it rises at RA and falls at R0. The core's
+passes through 23 more flops, so TA and T0 come 23 cycles later, at the 25th
+edge after ``rst_n`` falls or rises. The flops of this delay line shift only
+while their contents differ from the synchronizer's output, behind a clock
+gate of their own. An early copy of the core reset is high while the
+synchronizer's output or any flop of the delay line holds the reset, so from
+the edge at which the synchronizer shows ``rst_n`` low up to T0. It holds
+core ready low, so that the ring side learns of a core reset before it takes
+effect. After power-up the delay line holds unknown values until the
+synchronizer's output has passed through it, so the core's control state is
+unknown up to the first edge after TA. Every clock gate enable
+includes the reset of its domain, and the root gate takes the internal reset
+directly as well as through its enable flop. Every register therefore sees
+the reset at the first edge of its clock after TA or RA, including one behind
+the root gate and a second gate. The minimum lengths of 16 ``clk`` and 4
+``ring_clk`` cycles include the three edges of the synchronizer.
 
 The state of each domain during its reset and from T0 or R0 is given in the
 Interface specification (section Reset behaviour). The port registers of
 ``ing_*`` and ``ring_in_*`` and the credit return register have no reset, so
-the word, the frame byte or the credit sampled at T0 or R0 is processed. Core ready is 1
-from the eighth ``clk`` edge after T0. After R0 the ring side raises no request
-for 15 ``ring_clk`` cycles and until it sees the acknowledge low.
+the word, the frame byte or the credit sampled at T0 or R0 is processed. Core
+ready is 0 from TA - 22 and 1 from the eighth ``clk`` edge after T0. After R0
+the ring side raises no request for 15 ``ring_clk`` cycles and until it sees
+the acknowledge low.
 
-The minimum reset lengths of the Interface specification (section Clocks,
-resets and modes) come from the crossing. On a core reset the core side
-clears its access state and the acknowledge. The ring side, seeing core ready
-low while its request is up and not acknowledged, abandons the request, and a
-posted read becomes lost. Core ready falls at the first edge after TA and
-rises at the eighth edge after T0, so it stays low for T0 - TA + 7 cycles. A
-reset of the minimum 16 ``clk`` cycles can give T0 - TA = 15 when its fall is
-seen at the third edge and its rise at the second, so core ready is low for at
-least 22 cycles and the core can take a request again from edge TA + 23. With
-a ``clk`` period T and a ``ring_clk`` period P, the ring side needs at most
-3T + 3P from TA to a dropped request at the core side: the first ``clk`` edge
-after TA (T), two ``ring_clk`` samples to see core ready low through its
-synchronizer (2P), the request register (P) and the request's own
-synchronizer into the core (2T). An abandoned request is therefore gone before
-the core can take it as long as 3T + 3P is at most 23T, which bounds P at
-20T / 3.
+The delay of the core reset comes from the crossing. Core ready falls at the
+first edge after the early reset rises, TA - 22. From then on the core side
+takes no request, and the ring side answers NOT_READY once its synchronizer
+shows core ready low, and abandons a request that is up and not
+acknowledged, so that a posted read becomes lost. With a ``clk`` period T, a
+``ring_clk`` period P and a delay D of core ready into the first stage of
+that synchronizer, the first stage holds the low level from at most
+TA - 22T + D + 2P (one ``ring_clk`` cycle to the next edge and one more when
+that edge meets the setup window), and the second stage from one cycle
+later. A status byte that passes after that edge gets NOT_READY, so the last
+one that can get OK passes at most at TA - 22T + D + 3P. No access gets OK
+at TA or later as long as
+
+    3P + D < 22T.
+
+The constraints bound every crossing path to one ``clk`` period (section
+Timing exceptions), so D is at most T and the condition holds for P below
+7T. The largest ``ring_clk`` period of the Interface specification, 20T / 3,
+leaves one ``clk`` cycle for the setup window of the first stage. At the
+ring's 4.0 ns the margin, with D at its bound, is 9.0 ns at 1.0 GHz and
+7.1 ns at 1.1 GHz. It shrinks by 3 ns for each nanosecond of ring period
+and is zero at 7T.
 
 .. list-table::
    :header-rows: 1
@@ -953,33 +974,49 @@ the core can take it as long as 3T + 3P is at most 23T, which bounds P at
    * - grade
      - ``clk`` period
      - largest ``ring_clk`` period
-     - drop ahead of the first take at 4.0 ns
+     - margin at the largest period
+     - margin at 4.0 ns
+     - zero at
    * - ``tcx``
      - 1.0 ns
      - 6.67 ns
-     - 8.0 ns
+     - 1.0 ns
+     - 9.0 ns
+     - 7.0 ns
    * - ``tcx_g11``
      - 0.909 ns
      - 6.06 ns
-     - 6.2 ns
+     - 0.91 ns
+     - 7.1 ns
+     - 6.36 ns
 
-Beyond the bound a reset of the minimum length lets the core take, once it is
-ready, a request that the ring side has already reported as NOT_READY, so
-that a CREDIT_COUNT write, for example, lands after all. The drop falls on a
-``clk`` edge, so the zero-delay RTL holds for P up to just below 7T (6.36 ns
-and 7.0 ns). The bound leaves that last ``clk`` cycle as margin for the setup
-windows and clock-to-output delays of the synchronizer flops.
+An abandoned request is gone long before the core side can take it again.
+The ring side drops it one ``ring_clk`` cycle after it sees core ready low,
+at most at TA - 22T + D + 4P. A reset of the minimum 16 ``clk`` cycles can
+give T0 - TA = 15 when its fall is seen at the third edge and its rise at
+the second, so the core side can take a request again from edge TA + 23.
+With the request's own delay into the core side's synchronizer also bounded
+to T, the dropped request is low there before edge TA + 22 for P up to
+10.5T. Without delays the RTL gives an OK after TA only for P above 11T
+(10.0 ns at 0.909 ns).
 
-The unit run of the crossing (Own checks, ``check-ring-cdc``) takes each grade
-at the ring's 4.0 ns, at four ``clk`` periods and at ``ring_clk`` periods up
-to the bound (5.0, 5.6, 6.0 and 6.06 ns against 0.909 ns, 5.0, 5.6, 6.0, 6.6
-and 6.666 ns against 1.0 ns). At each it cuts core resets of T0 - TA = 15,
-16, 17 and 24 cycles, and shorter ones, at 64 ``ring_clk`` phases into
-accesses. It fails a take while core ready is low, an access reported
-NOT_READY that the core performs after TA, and an access reported OK that the
-core never performs. Its bad case, ``check-ring-cdc-bound-case``, runs
-``ring_clk`` at 6.4 ns against 0.909 ns and must fail on an abandoned request
-taken after the core reset.
+The unit run of the crossing (Own checks, ``check-ring-cdc``) drives
+``rst_n`` through ``tcx_reset_sync`` and takes each grade at the ring's
+4.0 ns, at four ``clk`` periods and at ``ring_clk`` periods up to the largest
+(5.0, 5.6, 6.0 and 6.06 ns against 0.909 ns, 5.0, 5.6, 6.0, 6.6 and 6.666 ns
+against 1.0 ns). At each it cuts core resets of T0 - TA = 15, 16, 17 and 24
+cycles, and shorter ones, with the access asked for at a fixed ``ring_clk``
+edge and the reset moved in ``clk`` cycles, so that starts fall on every edge
+around TA, at 64 ``ring_clk`` phases. It checks the reset's edges against
+those given above and fails a take while core ready is low, a start with
+status OK at or after TA, an access reported NOT_READY that the core
+performs, an abandoned access that had ended before ``rst_n`` fell, and a
+request still up at the core side later than 3T + 3P after TA - 23. Every
+pair must have starts within two ``ring_clk`` cycles on both sides of TA. The
+run has no wire delays, so it cannot show the margin for D. Its bad case,
+``check-ring-cdc-bound-case``, runs ``ring_clk`` at 12.0 ns against
+0.909 ns, beyond the 11T at which the RTL first answers OK after TA, and must
+fail on an access reported OK after TA.
 
 On a ring reset the core side finishes the access it has taken. The request
 word cannot change under the core side while it may still take it. The word
@@ -989,8 +1026,8 @@ to 3 and 5 to 7 of an addressed frame, and of any frame while the ring is in
 reset. After the status byte that raised the request, the first such byte is
 byte 1 of the next frame, which is processed two ``ring_clk`` edges later at
 the earliest, so a reset can reload the word with other values no earlier than
-the third edge after the request rose, 12 ns later. The core side takes a
-request within four ``clk`` cycles. A write in flight at RA is therefore
+the third edge after the request rose, 12 ns later. While core ready is high
+the core side takes a request within four ``clk`` cycles. A write in flight at RA is therefore
 performed with its own word or not at all. The reset of at least 4 ``ring_clk`` cycles, of which
 3 may lie between RA and R0, and the wait of 15 after R0 last at least 72 ns
 together before the ring side can raise a new request. That covers the
@@ -1032,13 +1069,14 @@ Timing exceptions
    * - exception
      - mode
      - reason
-   * - ``set_max_delay`` 1.0 ns between ``clk`` and ``ring_clk``, both ways,
-       without clock latency, and no hold check
+   * - ``set_max_delay`` of one ``clk`` period between ``clk`` and
+       ``ring_clk``, both ways, without clock latency, and no hold check
      - both
      - the clocks are asynchronous, and each crossing ends in a synchronizer
-       or captures a word held stable by the handshake
-   * - ``set_max_delay`` 1.0 ns from ``rst_n`` and ``ring_rst_n``, no hold
-       check
+       or captures a word held stable by the handshake. The bound on core
+       ready carries the largest ``ring_clk`` period (section Resets)
+   * - ``set_max_delay`` of one ``clk`` period from ``rst_n`` and
+       ``ring_rst_n``, no hold check
      - both
      - the reset inputs are asynchronous and reach only the first flop of
        their synchronizers, so only that delay is bounded
@@ -1180,8 +1218,12 @@ enable of its flops.
      - captured word
    * - ``u_ring_cdc/u_ready_gate``
      - ``clk``
-     - core not ready
+     - core not ready, the early core reset
      - ready count, core ready
+   * - ``u_core_reset/g_delayed/u_delay_gate``
+     - ``clk``
+     - a delay line that differs from the synchronizer's output
+     - core reset delay line
    * - ``u_ring_cdc/u_ring_state_gate``
      - ``ring_clk``
      - an access starting, in flight or recovering
