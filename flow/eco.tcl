@@ -11,7 +11,12 @@ set block [ord::get_db_block]
 source $::env(TCX_ROUTER_HOOKS)
 
 # extracted parasitics of the routed layout, read once for each corner
-foreach scene {slow fast} {
+# The stage runs twice: with both corners for setup and the electrical
+# limits, then with the fast corner alone for hold. With both corners loaded
+# the fast corner takes the port budgets' reference arrival from the slow
+# one, which hid hold misses of 5 to 8 ps at the ingress inputs (R098).
+set ::scenes $::env(CORNERS)
+foreach scene $::scenes {
   read_spef -corner $scene [file join $::env(RESULTS_DIR) 6_0_routed.spef]
 }
 
@@ -23,6 +28,33 @@ unset_case_analysis [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk] -min 0 \
   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports {scan_in[7]}]
+
+# port hold at the fast corner as the sign-off times it
+# The router's timer launched the ingress inputs 11 ps after the early clock
+# arrival at their reference pin, where the sign-off launches them at that
+# early arrival, so it saw 19 ps of hold on a path that the sign-off gave
+# 5.6 ps (R098). The fast corner's pass gives every data input that early
+# arrival as its minimum budget, which the sign-off's timing then matches.
+proc tcx_early_arrival { pin clock } {
+  with_output_to_variable text [list report_arrival -scene fast -digits 3 $pin]
+  foreach {match name early late} [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+    if { $name == $clock } {
+      return $early
+    }
+  }
+  error "tcx eco: no early arrival of $clock at [get_full_name $pin]"
+}
+
+if { $::scenes == "fast" } {
+  foreach {clock ports} [list clk {ing_valid[*] ing_client[*] ing_block[*] egr_credit} \
+                              ring_clk {ring_in_data[*] ring_in_frame}] {
+    set reference [lindex [at_mean_arrival $clock] end]
+    set early [tcx_early_arrival $reference $clock]
+    set_input_delay -clock $clock -min $early [get_ports $ports]
+    puts [format "tcx eco: %s inputs launched at %.1f ps, the early arrival at %s" $clock $early \
+      [get_full_name $reference]]
+  }
+}
 
 # On the endpoints within 20 ps of a hold miss, the sign-off's extraction
 # at FF gave at most 3.0 ps less hold slack than the flow's (R013). The base
@@ -44,7 +76,7 @@ proc tcx_eco_hold_scan_mode { } {
 
 proc tcx_eco_state { } {
   set state {}
-  foreach scene {slow fast} {
+  foreach scene $::scenes {
     dict set state $scene setup [worst_slack -max -scene $scene]
     dict set state $scene hold [worst_slack -min -scene $scene]
   }
@@ -56,7 +88,7 @@ proc tcx_eco_state { } {
 }
 
 proc tcx_eco_print { label state } {
-  foreach scene {slow fast} {
+  foreach scene $::scenes {
     puts [format "tcx eco: %s, %s setup worst %.1f ps, hold worst %.1f ps" $label $scene \
       [dict get $state $scene setup] [dict get $state $scene hold]]
   }
@@ -68,7 +100,7 @@ tcx_eco_print "routed layout" $before
 
 set setup_miss 0
 set hold_miss 0
-foreach scene {slow fast} {
+foreach scene $::scenes {
   if { [dict get $before $scene setup] < $setup_margin } {
     set setup_miss 1
   }
