@@ -163,17 +163,41 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_MAKE) do-6_report do-gds
 	test -s $@
 
-flow-eco: flow-recover $(ECO_RESULTS)/6_final.gds
+# The same script again on that result, with the fast corner alone loaded,
+# for hold: a session with both corners times the fast corner's port
+# budgets from the slow corner's reference arrival.
+ECO_HOLD_RESULTS := $(FLOW_WORK)/results/asap7/tcx/eco_hold
+ECO_HOLD_LOGS := $(FLOW_WORK)/logs/asap7/tcx/eco_hold
+ECO_HOLD_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco_hold
+
+$(ECO_HOLD_RESULTS)/6_0_routed.odb: $(ECO_RESULTS)/6_final.gds
+	rm -rf $(ECO_HOLD_RESULTS) $(ECO_HOLD_LOGS) $(FLOW_WORK)/reports/asap7/tcx/eco_hold
+	mkdir -p $(ECO_HOLD_RESULTS) $(ECO_HOLD_LOGS)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_HOLD_RESULTS)/6_0_routed.sdc
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_HOLD_RESULTS)/6_0_routed.spef
+	cp $(ECO_RESULTS)/6_final.odb $@
+
+$(ECO_HOLD_RESULTS)/6_1_fill.odb: $(ECO_HOLD_RESULTS)/6_0_routed.odb
+	$(ECO_HOLD_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco CORNERS=fast > /dev/null
+	grep '^tcx eco:' $(ECO_HOLD_LOGS)/6_0_eco.log
+	test -s $@ || { tail -20 $(ECO_HOLD_LOGS)/6_0_eco.log; exit 1; }
+	cp $(ECO_HOLD_RESULTS)/6_0_routed.sdc $(ECO_HOLD_RESULTS)/6_1_fill.sdc
+
+$(ECO_HOLD_RESULTS)/6_final.gds: $(ECO_HOLD_RESULTS)/6_1_fill.odb
+	$(ECO_HOLD_MAKE) do-6_report do-gds
+	test -s $@
+
+flow-eco: flow-recover $(ECO_HOLD_RESULTS)/6_final.gds
 
 # the layout as the sign-off configuration reads it
 FLOW_FINAL := $(FLOW_WORK)/final
 
 flow-export: flow-eco
 	mkdir -p $(FLOW_FINAL)
-	cp $(ECO_RESULTS)/6_final.def $(FLOW_FINAL)/tcx.def
-	cp $(ECO_RESULTS)/6_final.gds $(FLOW_FINAL)/tcx.gds
-	cp $(ECO_RESULTS)/6_final.v $(FLOW_FINAL)/tcx.v
-	cp $(ECO_RESULTS)/6_final.spef $(FLOW_FINAL)/tcx.spef
+	cp $(ECO_HOLD_RESULTS)/6_final.def $(FLOW_FINAL)/tcx.def
+	cp $(ECO_HOLD_RESULTS)/6_final.gds $(FLOW_FINAL)/tcx.gds
+	cp $(ECO_HOLD_RESULTS)/6_final.v $(FLOW_FINAL)/tcx.v
+	cp $(ECO_HOLD_RESULTS)/6_final.spef $(FLOW_FINAL)/tcx.spef
 
 # hand-off views, one timing view a corner in sessions of their own
 # $(1) is the views' folder, $(2) the flow's make command for the layout's
@@ -216,7 +240,7 @@ define handoff_views
 endef
 
 flow-handoff: flow-export
-	$(call handoff_views,$(HANDOFF),$(ECO_MAKE),$(FLOW_FINAL),$(FLOW_LOGS),$(FLOW_WORK),$(ECO_LOGS))
+	$(call handoff_views,$(HANDOFF),$(ECO_HOLD_MAKE),$(FLOW_FINAL),$(FLOW_LOGS),$(FLOW_WORK),$(ECO_HOLD_LOGS))
 
 # The open tools cannot read laypnr's databases, so they get DEF copies.
 $(FLOW_WORK)/tcx_%.def: $(FLOW_RESULTS)/%.odb $(FLOW_ROOT)/flow/write_def.tcl
