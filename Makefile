@@ -99,7 +99,8 @@ hold-classes: $(FLOW_WORK)/tcx_4_cts.def
 		$(HOLD_CLASSES) > $(HOLD_DIR)/estimate.log 2>&1 || { tail -5 $(HOLD_DIR)/estimate.log; exit 1; }
 	python3 scripts/hold_classes.py --routed $(HOLD_DIR)/routed.tsv --routed-slow $(HOLD_DIR)/routed_slow.tsv \
 		--estimate $(HOLD_DIR)/estimate.tsv --log $(FLOW_LOGS)/4_1_cts.log --log $(FLOW_LOGS)/5_1_grt.log \
-		--log $(ECO_LOGS)/6_0_eco.log --report $(HOLD_DIR)/report.txt --rst $(HOLD_DIR)/table.rst
+		--log $(ECO_LOGS)/6_0_eco.log --log $(ECO_HOLD_LOGS)/6_0_eco.log --report $(HOLD_DIR)/report.txt \
+		--rst $(HOLD_DIR)/table.rst
 
 # feed points of the sign-off configuration on the abstract's M7 pins
 FEED_LEF ?= $(GRADE_DIR)/handoff/tcx.lef

@@ -72,6 +72,8 @@ def inserted_buffers(logs):
         except OSError as error:
             fail(f"cannot read {path}: {error.strerror}")
         found = [int(count) for count in re.findall(r"Inserted (\d+) hold buffers", text)]
+        if not found and re.search(r"^tcx eco: nothing to repair", text, re.M):
+            found = [0]
         if not found:
             fail(f"{path} reports no inserted hold buffers")
         total += sum(found)
