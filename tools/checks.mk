@@ -282,7 +282,8 @@ $(POWER_DIR)/%.vcd: $(POWER_DIR)/%.full.log scripts/bench_window.py
 		+activity_vcd=$@.part > $(POWER_DIR)/$*.dump.log 2>&1 \
 		|| { tail -20 $(POWER_DIR)/$*.dump.log; echo "IDLE POWER FAIL: the $* dump run failed"; exit 1; }
 	$(PYTHON_EXE) scripts/bench_window.py replay $< $(POWER_DIR)/$*.dump.log
-	mv $@.part $@
+	grep -v -E '^(\$$var real(time)? |[rR][^ ]* )' $@.part > $@.nets
+	rm $@.part && mv $@.nets $@
 
 $(POWER_DIR)/%.power: $(POWER_DIR)/%.vcd $(POWER_DIR)/spef.txt scripts/cell_power.tcl
 	LIBERTY_FILES="$(LIBERTY)" NETLIST_IN=$(CHECK_NETLIST) SDC_IN=constraints/tcx_func.sdc SPEF_IN=$(SPEF) \
