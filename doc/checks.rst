@@ -411,7 +411,7 @@ read and the build folder ``build/GRADE``.
      - The floorplan check takes the grade's utilization window: 44 to 48%
        at 1.0 GHz, and at 1.1 GHz from 44% up to the share of the frozen
        core that the area goal of 7,264 um2 and the macros take (49.0%).
-       At 1.1 GHz the south macro row is turned upside down (FS and S).
+       The south macro row is turned upside down (FS and S).
      - floorplan and placed DEF
      - the window
 

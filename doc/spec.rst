@@ -1517,8 +1517,9 @@ Macro rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Macros sit flush with their core edge in R0 or MY only, so their pins stay on
-a vertical edge on M4. The 1.1 GHz grade turns the south row upside down (MX
-in place of R0, R180 in place of MY), which keeps each pin edge on its side. Neighbours either face each other across a channel or
+a vertical edge on M4. The south row is turned upside down (MX in place of
+R0, R180 in place of MY), which keeps each pin edge on its side. Neighbours
+either face each other across a channel or
 abut back to back. No row lies within 2 um of a macro (the halo). The
 remaining width of each row is shared equally by its channels, and the
 placement script stops if a channel falls under 8 um.
@@ -1559,13 +1560,16 @@ and the first counter macro face each other across the gap between their rows
 A register file holds its read data pins at the bottom of its pin edge and
 its write data pins above them. In the north row they lie next to the logic
 below, but in the south row they face the core edge, and their wires run
-along the pin edge for up to 30 um before they reach the logic. At 1.1 GHz
-the south row is turned upside down, so that the data pins lie next to the
-logic there too. On the same netlist the register files' figure fell from
-26.340 to 26.210 mW and the drop on VSS from 2.93% to 2.84% (R085 against
-R086), while global routing moved its few edges over capacity from the pin
-edges into the central band and ended with more of them. The 1.0 GHz grade
-keeps release 3.0's row.
+along the pin edge for up to 30 um before they reach the logic. The south
+row is therefore turned upside down, so that the data pins lie next to the
+logic there too. At 1.1 GHz, on the same netlist, the register files' figure
+fell from 26.340 to 26.210 mW and the drop on VSS from 2.93% to 2.84% (R085
+against R086), while global routing moved its few edges over capacity from
+the pin edges into the central band and ended with more of them. At 1.0 GHz
+the receivers of the first ingress macro had spread up to 40 um north of its
+top edge, and turning the row took the register files' figure from 23.916 to
+23.795 mW and the edges over capacity from 6 to 1, for 0.15 mW more in the
+standard cells (R098 against R100).
 
 Channels are placement blockages over the macro height and halo. A soft
 blockage 9 um deep under the whole context row lets global placement fill it

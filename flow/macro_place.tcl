@@ -30,20 +30,19 @@ set groups {
 # the south row they face the core edge, and their wires run up to 30 um
 # along the pin edge before they reach the logic: at 1.1 GHz the last
 # counter macro and the first ingress macro overflowed at their write data
-# pins (R085). The 1.1 GHz grade turns the south row upside down, which
-# keeps each pin edge on its side.
-if { $::env(TCX_GRADE) == "tcx_g11" } {
-  set flipped {R0 MX MY R180}
-  set south_groups {}
-  foreach group $groups {
-    lassign $group pattern master_name edge span_lx span_ux slots
-    if { $edge == "south" } {
-      set slots [lmap slot $slots { regsub {(R0|MY)$} $slot [dict get $flipped [regsub {^.*-} $slot {}]] }]
-    }
-    lappend south_groups [list $pattern $master_name $edge $span_lx $span_ux $slots]
+# pins (R085), and at 1.0 GHz the receivers of the first ingress macro
+# spread 40 um north of it (R098). Both grades turn the south row upside
+# down, which keeps each pin edge on its side.
+set flipped {R0 MX MY R180}
+set south_groups {}
+foreach group $groups {
+  lassign $group pattern master_name edge span_lx span_ux slots
+  if { $edge == "south" } {
+    set slots [lmap slot $slots { regsub {(R0|MY)$} $slot [dict get $flipped [regsub {^.*-} $slot {}]] }]
   }
-  set groups $south_groups
+  lappend south_groups [list $pattern $master_name $edge $span_lx $span_ux $slots]
 }
+set groups $south_groups
 
 set channels {}
 set rows {}

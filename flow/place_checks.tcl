@@ -77,9 +77,9 @@ foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] ni {FIRM LOCKED COVER} } {
     lappend failures "macro $name is [$inst getPlacementStatus], not fixed"
   }
-  # the 1.1 GHz grade turns the south row upside down
+  # the south row is turned upside down
   set orients {R0 MY}
-  if { [$box yMin] + [$box yMax] < [$core yMin] + [$core yMax] && $::env(TCX_GRADE) == "tcx_g11" } {
+  if { [$box yMin] + [$box yMax] < [$core yMin] + [$core yMax] } {
     set orients {MX R180}
   }
   if { [$inst getOrient] ni $orients } {

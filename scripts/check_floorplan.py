@@ -20,8 +20,8 @@ CORE = (2.160, 2.160, 195.534, 123.390)
 HALO = 2.0
 MIN_CHANNEL = 8.0
 MACRO_ORIENTS = {"N": "R0", "FN": "MY"}
-# the 1.1 GHz grade turns the south row upside down, data pins to the north
-SOUTH_ORIENTS = {"tcx": MACRO_ORIENTS, "tcx_g11": {"FS": "MX", "S": "R180"}}
+# the south row is turned upside down, data pins to the north
+SOUTH_ORIENTS = {"FS": "MX", "S": "R180"}
 MIN_LAYER = "M2"
 MAX_LAYER = "M7"
 STACK_ABOVE_M7 = {"V7", "M8", "V8", "M9", "V9", "Pad"}
@@ -360,7 +360,7 @@ def check(design, lef, settings, fp_settings, pin_folder, stage):
         box = outline(component, masters[component["master"]])
         south = abs(box[1] - core[1]) < row_height
         north = abs(core[3] - box[3]) < row_height
-        orients = SOUTH_ORIENTS[os.environ.get("TCX_GRADE", "")] if south else MACRO_ORIENTS
+        orients = SOUTH_ORIENTS if south else MACRO_ORIENTS
         report.item(component["orient"] in orients, "macro orientation",
                     f"{name} {component['orient']}, {' or '.join(orients)} in its row")
         inside = contains(core, box)

@@ -23,8 +23,8 @@ GROUPS = [
      "R0 MY C-R0 MY C-R0 MY C-R0 MY C-R0"),
 ]
 DEF_ORIENT = {"R0": "N", "MY": "FN"}
-# the 1.1 GHz grade turns the south row upside down
-SOUTH_ORIENT = {"tcx": DEF_ORIENT, "tcx_g11": {"R0": "FS", "MY": "S"}}
+# the south row is turned upside down
+SOUTH_ORIENT = {"R0": "FS", "MY": "S"}
 
 
 def um(value):
@@ -50,7 +50,7 @@ def macros():
             name = f"{group}.g_ram\\[{index}\\].u_ram.u_macro"
             orient = slot[-2:]
             if edge == "south":
-                orient = SOUTH_ORIENT[os.environ["TCX_GRADE"]][orient]
+                orient = SOUTH_ORIENT[orient]
             placed.append((name, master, x, y, orient))
             x += width
         if group == "u_ingress_buffer":
