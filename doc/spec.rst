@@ -857,8 +857,7 @@ reader that sets neither stops.
 
 The register files' windows are derived again at 0.909 ns in Register file
 clock window. The flow takes the grade from ``TCX_GRADE``, and the settings
-that differ by grade are the windows and the orientation of the south macro
-row (see Floorplan).
+that differ by grade are the windows and the recovery margins.
 
 Clocks, resets and modes
 ------------------------
