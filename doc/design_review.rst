@@ -1004,3 +1004,7 @@ status bytes at TA - 1 ns, at TA and later, the abandoned request's bound of
 10.5T, a minimum reset at both grades (core ready low for 45 cycles), a
 counter word 0 read taken at TA - 22 and at TA - 25, a ring reset while core
 ready is low, a second reset inside the delay line and power-up.
+
+The 1.0 GHz grade's south macro row, turned upside down in the same release
+to bring its register files within their goal (R100), repeats the 1.1 GHz
+grade's floorplan and was not reviewed on its own.

@@ -927,6 +927,78 @@ each run that decided something.
      - 0
      - 43,779 placed
      - 6,848.3 cells; 23,443 core
+   * - R097
+     - d9f7bf3
+     - bench only: the testbench's new rule on the RTL before the core reset
+       change; ``core_reset`` fails at both grades (OK status bytes 0.87 to
+       8.87 ns after TA), the other eleven runs pass
+     - not laid out
+     - not laid out
+     - not laid out
+     - not laid out
+     - not laid out
+     - not laid out
+     - not laid out
+   * - R098
+     - 36cb106
+     - ``make all`` of both grades, sign-off timing, power and drop; 1.1 GHz
+       every goal met; 1.0 GHz hold at FF +5.6 ps and ``macro_power_mw``
+       23.916 mW over their goals; then the ECO stage's fast pass (1.0 GHz:
+       hold +12.3 ps at FF)
+     - +50.4 (1.1 GHz), +80.6 (1.0 GHz)
+     - 0
+     - +13.4 (FF) at 1.1 GHz; +5.6, then +12.3 (FF) at 1.0 GHz
+     - 44 (1.1 GHz), 6 (1.0 GHz)
+     - 0
+     - 44,331 placed (1.1 GHz)
+     - 6,904.2 cells (1.1 GHz)
+   * - R099
+     - 72d46e1
+     - ``make signoff`` from a clean checkout, 1.1 GHz grade, as a trial:
+       SIGNOFF PASS, 30 passed; own chain 26 passed, 2 failed (overflow,
+       idle power unmeasured)
+     - +50.4
+     - 0
+     - +13.4 (FF), +24.8 (SS)
+     - 44
+     - 0
+     - 44,331 placed
+     - 6,904.2 cells
+   * - R100
+     - a86da23 with the flow changes of 34cb91f, 7c816a8 and 8e07de2
+     - ``make all GRADE=tcx`` with the south row turned and the ECO stage's
+       fast pass, sign-off timing, power and drop: every goal met but
+       ``cell_power_mw`` (14.586 mW, pending)
+     - +78.0
+     - 0
+     - +13.2 (FF), +32.2 (SS)
+     - 1
+     - 0
+     - 44,308 placed
+     - 6,874.2 cells
+   * - R101
+     - 8e07de2
+     - ``make signoff`` from a clean checkout, 1.1 GHz grade, release 4.1:
+       SIGNOFF PASS, 30 passed; own chain 27 passed, 1 failed (overflow)
+     - +50.4
+     - 0
+     - +13.4 (FF), +24.8 (SS)
+     - 44
+     - 0
+     - 44,331 placed, 36,829 synthesized
+     - 6,904.2 cells; 23,443 core
+   * - R102
+     - 8e07de2
+     - ``make signoff GRADE=tcx`` in the same checkout, 1.0 GHz grade,
+       release 4.1: SIGNOFF OPEN, 29 passed, open: goals
+       (``cell_power_mw``); own chain 27 passed, 1 failed (overflow, 1 edge)
+     - +78.0
+     - 0
+     - +13.2 (FF), +32.2 (SS)
+     - 1
+     - 0
+     - 44,308 placed, 37,013 synthesized
+     - 6,874.2 cells; 23,443 core
 
 Records
 -------
@@ -945,9 +1017,9 @@ Records
 - `R044 to R063 revision 3.0 <r044-revision3.rst>`_
 - `R064 to R083 revision 3.0, fourth attempt and release <r064-revision3-fourth.rst>`_
 - `R084 to R096 revision 4.0, the 1.1 GHz grade, and release 4.0 <r084-revision4.rst>`_
+- `R097 to R102 delayed core reset and release 4.1 <r097-core-reset.rst>`_
 
-``runs/signoff.csv`` holds the main figures of the 1.0 GHz grade
-(``tcx``) as the sign-off command wrote them with ``--record`` in R083,
-which R096 wrote again unchanged, and those of release 4.0, the 1.1 GHz
-grade (``tcx_g11``), as R095 wrote them; later whole runs are held to them
-within 2%. Releases 1.0, 1.1, 2.1 and 3.0 keep theirs at their own commits.
+``runs/signoff.csv`` holds the main figures of both grades as the sign-off
+command wrote them with ``--record`` in release 4.1's runs, R101 (1.1 GHz,
+``tcx_g11``) and R102 (1.0 GHz, ``tcx``); later whole runs are held to them
+within 2%. Releases 1.0 to 4.0 keep theirs at their own commits.
