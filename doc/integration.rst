@@ -34,12 +34,15 @@ Clocks and resets
 Both resets pass through synchronizers inside the block on both edges, so
 neither their assertion nor their release needs alignment to the clocks, and
 each can be applied alone. The ring acts on ``ring_rst_n`` two or three
-``ring_clk`` edges after the input falls. The core acts on ``rst_n`` 25 or 26
-``clk`` edges after the input falls, and releases it as long after the input
-rises. In the first 22 of those cycles traffic flows as usual, but the core
-takes no new ring access and the ring answers NOT_READY, so that no access is
-accepted while the core is in reset. The minimum lengths count from the fall
-of the input and let the reset reach the flops behind closed clock gates.
+``ring_clk`` edges after the input falls. The core acts on ``rst_n`` at TA,
+the 25th or 26th ``clk`` edge after the input falls, and releases it as long
+after the input rises. Traffic flows as usual up to TA. From TA - 22, the
+third (or fourth) of those edges, the core takes no new ring access, and the
+ring answers NOT_READY from at most one ``clk`` cycle plus three ``ring_clk``
+cycles later, which is before TA at every allowed ``ring_clk`` period. An
+access that gets OK before then may be lost (Interface specification, section
+Reset behaviour). The minimum lengths count from the fall of the input and let
+the reset reach the flops behind closed clock gates.
 
 The port budgets below count from the mean clock arrival at the block's
 registers. The Liberty views carry the block's clock insertion delay, and the
